@@ -1,0 +1,733 @@
+Interface
+=========
+
+Pomelo-DMC is seen from outside through four host ports, four PHY
+interfaces, the configuration ring, two clocks, two resets and the scan
+ports. This page states what each of them carries and what the design
+does with it, including every case in which two requests or events meet
+on one address or resource. Figures in DRAM clocks (tCK) count periods of
+the divided clock, which is four ``core_clk`` periods.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 850 MHz (1.176 ns) in ``func``, 100 MHz in ``shift``. Every host,
+       crossbar, scheduler and PHY register.
+   * - ``ring_clk``
+     - in
+     - 100 MHz in both modes, asynchronous to ``core_clk``. Ring registers only.
+   * - ``core_rst_n``
+     - in
+     - Active low, asserted asynchronously, released synchronously inside.
+   * - ``ring_rst_n``
+     - in
+     - Active low, asserted asynchronously, released synchronously inside.
+   * - ``scan_en``
+     - in
+     - 0 in ``func``, 1 while shifting. Also the test enable of every clock gate.
+   * - ``scan_in[6:0]``
+     - in
+     - Scan chain inputs. Chains 0 to 5 are on ``core_clk``, chain 6 on ``ring_clk``.
+   * - ``scan_out[6:0]``
+     - out
+     - Scan chain outputs.
+
+Every register is a rising-edge register. Edges are numbered in the
+clock of the path that is discussed.
+
+Host ports
+----------
+
+Each host port N (0 to 3) has three links. Every signal is sampled or
+driven at ``core_clk`` rising edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``hostN_ready``
+     - out
+     - The port takes transfers. See `Credits and ready`_.
+   * - ``hostN_req_credit``
+     - out
+     - One-cycle pulse that returns one request credit.
+   * - ``hostN_req_valid``
+     - in
+     - A request is presented in this cycle.
+   * - ``hostN_req[63:0]``
+     - in
+     - The request, laid out as in `Request layout`_.
+   * - ``hostN_wdata_valid``
+     - in
+     - A write-data beat is presented in this cycle.
+   * - ``hostN_wdata[127:0]``
+     - in
+     - Write-data beat, bytes 16k to 16k+15 of the line for beat k.
+   * - ``hostN_rsp_valid``
+     - out
+     - A read-response beat is driven in this cycle. There is no back-pressure.
+   * - ``hostN_rsp_tag[7:0]``
+     - out
+     - Tag of the read request that the beat answers.
+   * - ``hostN_rsp_beat[1:0]``
+     - out
+     - Beat number k within the line.
+   * - ``hostN_rsp_data[127:0]``
+     - out
+     - Bytes 16k to 16k+15 of the line.
+
+Request layout
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[24:0]``
+     - line address
+     - Address of a 64-byte line (byte address bits 30 to 6). 2 GiB in all.
+   * - ``[31:25]``
+     - reserved
+     - Ignored.
+   * - ``[39:32]``
+     - tag
+     - Returned with every beat of a read response. Ignored for a write.
+   * - ``[40]``
+     - write
+     - 1 for a write of a whole line, 0 for a read of a whole line.
+   * - ``[63:41]``
+     - reserved
+     - Ignored.
+
+Credits and ready
+~~~~~~~~~~~~~~~~~
+
+Each host port has a credit count C of 4. One credit covers one request
+and, for a write, its four data beats.
+
+- ``hostN_ready`` rises once the port partition and every channel have
+  left reset, finished the DRAM start-up or recovery and been enabled over
+  the ring. When it rises, the host holds exactly C credits. It stays high
+  until the next core reset, or until a commit clears a ``CTRL.enable``
+  bit (port or any channel).
+- A request (``req_valid``) and a write-data beat (``wdata_valid``) count
+  only in a cycle in which ``hostN_ready`` is high. In any other cycle the
+  port ignores both.
+- The host spends one credit for each request that it presents. It never
+  presents a request without a credit.
+- The port returns a credit with one ``hostN_req_credit`` pulse when the
+  request has left its ingress queue (it was granted toward a channel) and,
+  for a write, when its fourth beat has also left the port's write-data
+  queue. At most one credit returns per cycle. Returns that fall due
+  together are given in later cycles, in any order.
+- When ``hostN_ready`` falls, the host discards its credits, its write beats
+  not yet sent, and the tags of all reads that have not received their
+  last beat. The port drops everything that it had taken from that host.
+  No beat answering a request made before the fall is ever driven after
+  ``hostN_ready`` rises again.
+- ``hostN_ready`` falls within the cycle in which ``core_rst_n`` is asserted
+  (the path from the reset synchronizer to the port is asynchronous), so
+  no transfer is taken while the logic behind the port is in reset.
+
+Write data
+~~~~~~~~~~
+
+- A write sends exactly four beats, beat 0 first, in the order of the
+  host's write requests on that port.
+- A beat is never presented before the cycle of its own request. It may
+  be presented in the same cycle.
+- The fourth beat of a write is presented at most 16 cycles after the
+  cycle of its request.
+- The host never holds back a beat while it waits for a read response.
+- At most one beat is presented per cycle, so beats of two writes never
+  overlap.
+
+The host-side test driver asserts each of these rules.
+
+Read responses
+~~~~~~~~~~~~~~
+
+- Each read returns four beats on the port that made the request. Beats of
+  one line come in order 0, 1, 2, 3, not necessarily in consecutive cycles.
+- Beats of different lines may interleave in any order, also between
+  reads to one channel. Each beat carries its tag and beat number.
+- The host keeps the tags of its outstanding reads distinct on its port.
+- A write has no response.
+
+Ordering and data
+~~~~~~~~~~~~~~~~~
+
+- Requests from one host port to one line complete in request order: a
+  read returns the data of the latest earlier write to that line from the
+  same port, unless a write from another port came between (below).
+- Requests from different host ports to one line are ordered by the order
+  in which the port partition grants them toward the channel. That order
+  is free. A read returns exactly the line written by one write (or the
+  DRAM's earlier contents), never a mix of two.
+- Reads and writes to different lines may complete in any order.
+
+Address map
+~~~~~~~~~~~
+
+The port partition takes the two channel bits from the line address at
+``CH_SHIFT`` (port register) and forwards a 23-bit channel-local line
+address with those bits removed:
+
+.. code-block:: text
+
+   channel = line[CH_SHIFT+1 : CH_SHIFT]
+   local   = { line[24 : CH_SHIFT+2], line[CH_SHIFT-1 : 0] }
+
+The channel takes the two bank bits from ``local`` at ``BANK_SHIFT``
+(channel register) and splits the remaining 21 bits into column and row:
+
+.. code-block:: text
+
+   bank   = local[BANK_SHIFT+1 : BANK_SHIFT]
+   rest   = { local[22 : BANK_SHIFT+2], local[BANK_SHIFT-1 : 0] }
+   column = rest[6:0]          (line within the row)
+   row    = rest[20:7]
+
+``CH_SHIFT`` may be 0 to 23 and ``BANK_SHIFT`` 0 to 21. The reset values,
+``CH_SHIFT`` = 0 and ``BANK_SHIFT`` = 7, put consecutive lines on the four
+channels in turn and keep 128 consecutive lines of one channel in one row.
+A column address on the PHY is the line's first 128-bit word:
+``phy_addr[8:0] = {column, 2'b00}``.
+
+PHY interface
+-------------
+
+Each channel N drives one Wide I/O SDR channel with four banks, a 128-bit
+data bus and a burst of four. The DRAM clock is ``core_clk`` divided by
+four. Every PHY port is timed on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``chN_phy_phase[1:0]``
+     - out
+     - Phase of the DRAM clock: counts 0, 1, 2, 3 in consecutive core cycles.
+   * - ``chN_phy_cke``
+     - out
+     - Clock enable. Low in power-down.
+   * - ``chN_phy_cs_n``, ``_ras_n``, ``_cas_n``, ``_we_n``
+     - out
+     - Command, as in `Commands`_.
+   * - ``chN_phy_ba[1:0]``
+     - out
+     - Bank.
+   * - ``chN_phy_addr[13:0]``
+     - out
+     - Row, column or mode-register value.
+   * - ``chN_phy_wrdata[127:0]``
+     - out
+     - Write beat.
+   * - ``chN_phy_wrdata_en``
+     - out
+     - ``wrdata`` carries a beat for this DRAM clock.
+   * - ``chN_phy_rddata_en``
+     - out
+     - A read beat is due from the DRAM in this DRAM clock.
+   * - ``chN_phy_rddata[127:0]``
+     - in
+     - Read beat.
+   * - ``chN_phy_rddata_valid``
+     - in
+     - ``rddata`` holds a read beat in this core cycle.
+
+Phase rule
+~~~~~~~~~~
+
+A DRAM clock is the four core cycles in which ``phy_phase`` reads 0, 1,
+2 and 3. The command outputs (``cke``, ``cs_n``, ``ras_n``, ``cas_n``,
+``we_n``, ``ba``, ``addr``) and ``wrdata``, ``wrdata_en`` and ``rddata_en``
+change only at the edge after which ``phy_phase`` reads 0, and hold for the
+four cycles of that DRAM clock. The DRAM samples one command per DRAM
+clock. ``phy_phase`` never has a period other than four core cycles after
+the first core reset ends: a core reset alone keeps it counting.
+
+While ``scan_en`` is high, every channel drives ``phy_cs_n`` high and
+``phy_cke`` low.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - cs_n
+     - ras_n
+     - cas_n
+     - we_n
+     - ba, addr
+   * - deselect
+     - 1
+     - x
+     - x
+     - x
+     - don't care
+   * - no operation
+     - 0
+     - 1
+     - 1
+     - 1
+     - don't care
+   * - activate (ACT)
+     - 0
+     - 0
+     - 1
+     - 1
+     - bank, row
+   * - read (RD)
+     - 0
+     - 1
+     - 0
+     - 1
+     - bank, column word (``addr[10]`` = 0)
+   * - write (WR)
+     - 0
+     - 1
+     - 0
+     - 0
+     - bank, column word (``addr[10]`` = 0)
+   * - precharge (PRE)
+     - 0
+     - 0
+     - 1
+     - 0
+     - bank, ``addr[10]`` = 0
+   * - precharge all (PREA)
+     - 0
+     - 0
+     - 1
+     - 0
+     - ``addr[10]`` = 1
+   * - refresh (REF)
+     - 0
+     - 0
+     - 0
+     - 1
+     - don't care
+   * - mode register set (MRS)
+     - 0
+     - 0
+     - 0
+     - 0
+     - ``{ba, addr}`` = ``MODE``
+
+In a DRAM clock with no command the channel drives deselect. Power-down
+is entered by taking ``cke`` low with deselect and left by taking it high.
+
+Data timing
+~~~~~~~~~~~
+
+- Write at DRAM clock n: beat k (k = 0 to 3) is on ``wrdata`` with
+  ``wrdata_en`` high in DRAM clock n + WL + k.
+- Read at DRAM clock n: ``rddata_en`` is high in DRAM clocks n + RL to
+  n + RL + 3, and the DRAM returns beat k in DRAM clock n + RL + k. The PHY
+  presents each beat on ``rddata`` with ``rddata_valid`` high for exactly
+  one core cycle within that DRAM clock, in any of its four cycles. Beats
+  come in the order of the read commands.
+- Beats that arrive with no read outstanding are ignored.
+
+Timing parameters
+~~~~~~~~~~~~~~~~~
+
+All are ring registers of each channel, in DRAM clocks, measured from the
+DRAM clock of the first command to the earliest DRAM clock of the second.
+The reset values suit the DRAM at 212.5 MHz (tCK 4.706 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Between
+     - Scope
+     - Reset value
+   * - RL
+     - RD and its first beat
+     - channel
+     - 3
+   * - WL
+     - WR and its first beat
+     - channel
+     - 1
+   * - tRCD
+     - ACT and RD or WR, same bank
+     - bank
+     - 4
+   * - tRP
+     - PRE and ACT or REF, same bank
+     - bank
+     - 4
+   * - tRAS
+     - ACT and PRE, same bank
+     - bank
+     - 9
+   * - tRC
+     - ACT and ACT, same bank
+     - bank
+     - 13
+   * - tWR
+     - last write beat and PRE, same bank
+     - bank
+     - 4
+   * - tRTP
+     - RD and PRE, same bank
+     - bank
+     - 2
+   * - tRRD
+     - ACT and ACT, different banks
+     - channel
+     - 3
+   * - tWTR
+     - last write beat and RD
+     - channel
+     - 4
+   * - tRTW
+     - RD and WR
+     - channel
+     - 7
+   * - tCCD
+     - RD or WR and the next RD or WR, any banks (at least 4, the burst)
+     - channel
+     - 4
+   * - tRFC
+     - REF and ACT or REF
+     - channel
+     - 28
+   * - tREFI
+     - average interval between REF
+     - channel
+     - 828
+   * - tXP
+     - ``cke`` high and the next command
+     - channel
+     - 3
+   * - tMRD
+     - MRS and the next command
+     - channel
+     - 2
+   * - tINIT
+     - end of start-up reset and the first command
+     - channel
+     - 42500
+
+"Last write beat" is DRAM clock n + WL + 3 of a WR at n. PREA counts as a
+PRE of every bank that is open. Parameters are valid when tCCD is at least
+4, tRC is at least tRAS + tRP, and tRTW is at least RL + 4 − WL.
+
+Configuration ring
+------------------
+
+The ring runs on ``ring_clk`` through one node in the port partition and
+one in each channel, in the order port, channel 0, 1, 2, 3, then back
+along the strip to ``ring_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ring_in_valid``
+     - in
+     - A ring word is presented.
+   * - ``ring_in_data[47:0]``
+     - in
+     - The word.
+   * - ``ring_out_valid``
+     - out
+     - A word leaves the ring. The receiver takes one in every cycle.
+   * - ``ring_out_data[47:0]``
+     - out
+     - The word.
+   * - ``ring_out_ready``
+     - out
+     - The ring takes words. Low from the cycle in which ``ring_rst_n`` is
+       asserted until the ring has left reset. A word presented while it
+       is low is dropped.
+
+Ring word
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[31:0]``
+     - data
+     - Write data, or read data on the way back.
+   * - ``[39:32]``
+     - register
+     - Register index.
+   * - ``[42:40]``
+     - node
+     - 0 the port partition, 1 to 4 channels 0 to 3, 7 every node.
+   * - ``[44:43]``
+     - operation
+     - 0 write, 1 read, 2 commit, 3 none.
+   * - ``[45]``
+     - done
+     - Set by each node that acted on the word.
+   * - ``[47:46]``
+     - reserved
+     - Passed on unchanged.
+
+Every word comes out of ``ring_out`` after a fixed number of ``ring_clk``
+cycles, changed only as follows. A node that a write names stores the
+data into the ring-side register and sets done. A node that a read names
+replaces the data with that register's ring-side value and sets done.
+A read with node 7 returns the last node's value. A commit acts on every
+node whatever its node field: each node copies all its ring-side
+registers to its core side in one ``core_clk`` cycle, within 8
+``core_clk`` cycles plus 3 ``ring_clk`` cycles of the word passing the
+node, and sets done. An index that a node does not have reads as 0 and
+ignores writes, and done is still set. Words may be sent back to back.
+
+Registers
+~~~~~~~~~
+
+Port partition (node 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x00
+     - ``CTRL``
+     - [0] enable
+     - 0
+     - The port takes host requests while enabled.
+   * - 0x03
+     - ``CH_SHIFT``
+     - [4:0]
+     - 0
+     - Position of the channel bits in the line address.
+
+Each channel (nodes 1 to 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x00
+     - ``CTRL``
+     - [0] enable, [1] init, [2] power-down enable
+     - 0
+     - See `Start-up and enable`_.
+   * - 0x01
+     - ``BATCH``
+     - [3:0]
+     - 8
+     - Column commands of one direction in a row while the other direction
+       has a ready command. 0 reads as 1.
+   * - 0x02
+     - ``PD_IDLE``
+     - [7:0]
+     - 16
+     - Idle DRAM clocks before power-down.
+   * - 0x03
+     - ``BANK_SHIFT``
+     - [4:0]
+     - 7
+     - Position of the bank bits in the channel-local line address.
+   * - 0x10 to 0x1F
+     - RL, WL, tRCD, tRP, tRAS, tRC, tWR, tRTP, tRRD, tWTR, tRTW, tCCD,
+       tRFC, tREFI, tXP, tMRD
+     - [3:0], except tRAS and tRC [4:0], tRFC [6:0], tREFI [11:0]
+     - as in `Timing parameters`_
+     - In this index order.
+   * - 0x20
+     - ``T_INIT``
+     - [15:0]
+     - 42500
+     - tINIT.
+   * - 0x21
+     - ``MODE``
+     - [15:0]
+     - 0x0032
+     - Value of ``{ba, addr}`` in the MRS command.
+
+Reads return the ring-side value. The core side of each node changes only
+at a commit or after a core reset, when it reloads from the ring side.
+The address map and the timing parameters may be changed only while the
+port and every channel are disabled, all queues are empty and every
+credit is back with the host. The order of a reconfiguration is: stop the
+hosts and wait for their last responses, commit ``CTRL.enable`` = 0 in every
+node, write the new values, then commit ``CTRL.enable`` = 1.
+
+Start-up and enable
+~~~~~~~~~~~~~~~~~~~
+
+At power-up both resets are asserted together and held for at least four
+cycles of each clock. The channels then drive deselect with ``cke`` low
+and wait for the ring. The host programs the ring registers and commits
+``CTRL.init`` = 1 with ``CTRL.enable`` = 1. At the commit in which ``init``
+first reads 1 on its core side, each channel runs the start-up sequence:
+
+1. ``cke`` low for ``T_INIT`` DRAM clocks, then ``cke`` high and tXP.
+2. PREA, then tRP.
+3. Two REF, each followed by tRFC.
+4. MRS with ``MODE``, then tMRD.
+
+It then returns its queue and write-buffer credits to the port partition
+and reports ready. ``hostN_ready`` rises when every channel is ready and
+the port is enabled. A commit with ``CTRL.enable`` = 0 lowers every
+``hostN_ready`` and the channel stops taking requests. A channel that is
+disabled still finishes the requests it holds.
+
+Resets of one domain
+--------------------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` asserted while ``ring_rst_n`` is high:
+
+- Every ``hostN_ready`` falls within the cycle of assertion (see
+  `Credits and ready`_). Requests, beats and responses in flight are lost.
+  The host discards its credits and outstanding tags.
+- The port partition is reset first and released last: its reset starts
+  before any channel's and ends after every channel's.
+- The channels issue no command during reset. ``phy_phase`` keeps its
+  four-cycle cadence.
+- The ring-side registers, ring words in flight and ``ring_out_ready`` are
+  not affected.
+
+After the release each channel reloads its core side from its ring-side
+registers and, if ``CTRL.init`` reads 1, recovers the DRAM, which kept its
+contents and may have been in any state:
+
+1. Deselect with ``cke`` as it was, for W DRAM clocks, where W is the
+   largest of tRFC, tRAS, WL + 4 + tWR and RL + 4. Read beats that arrive
+   in this time are ignored.
+2. ``cke`` high, then tXP.
+3. PREA, then tRP.
+4. Eight REF, each followed by tRFC. Up to eight refreshes can be owed when
+   a reset starts.
+
+It then returns its credits and reports ready as at start-up. If
+``CTRL.init`` reads 0 the channel waits for the start-up commit. A core
+reset that falls inside the start-up sequence leaves the DRAM
+uninitialized: the host then commits ``init`` = 0 and ``init`` = 1 again.
+
+The first request in the first cycle after ``hostN_ready`` rises is taken
+and served like any other.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+``ring_rst_n`` asserted while ``core_rst_n`` is high:
+
+- ``ring_out_ready`` falls within the cycle of assertion and rises after
+  the release. Ring words in flight are lost and ``ring_out_valid`` stays
+  low until new words come out.
+- Ring-side registers return to their reset values. The core sides keep
+  their committed values, so traffic, refresh and ``hostN_ready`` go on
+  unchanged.
+- A commit, or a core reset, after a ring reset alone loads the ring-side
+  values into the core side. The host rewrites the registers before either.
+
+The first word presented in the first cycle after ``ring_out_ready`` rises
+is taken.
+
+Both resets
+~~~~~~~~~~~
+
+Both resets asserted together act as at power-up: ``phy_phase`` restarts
+at 0 and the channels wait for the start-up commit.
+
+Scheduling
+----------
+
+Each channel holds up to ``QUEUE_DEPTH`` requests in arrival order.
+
+- Row commands (PRE and ACT) are issued for requests in arrival order:
+  a request's row is opened or closed only when every older request in the
+  queue has had its row opened.
+- A column command (RD or WR) is the first and only command of a request
+  whose row is open. Among requests whose column command is ready against
+  every timing parameter, the oldest is picked.
+- A row hit is not picked while an older request in the queue needs a
+  different row in the same bank. The precharge for that older request
+  waits only for the older requests to the open row.
+- The scheduler keeps one direction while ready column commands of that
+  direction remain, for at most ``BATCH`` of them while the other
+  direction has a ready one.
+- A write's column command waits until all four of its beats have reached
+  the channel.
+- A request to a line that an older request in the queue also names waits
+  until that older request's column command has issued. A request that
+  arrives in the cycle in which the older one's column command is picked
+  takes the pick as issued.
+- Refresh is owed every tREFI. It waits while requests are queued, up to
+  eight owed, and is forced at eight: the channel then stops opening rows,
+  precharges and refreshes. With the queue empty, owed refreshes are
+  issued at once.
+- With power-down enabled, the channel takes ``cke`` low after ``PD_IDLE``
+  DRAM clocks with an empty queue, every bank closed and no refresh owed.
+  It leaves power-down for a request or a refresh that falls due. A request
+  that arrives in the DRAM clock of entry is served after the exit.
+
+One command is picked per DRAM clock.
+
+Latency
+-------
+
+Latency is counted in edges of ``core_clk`` for an idle design: power-down
+disabled, no refresh owed, the channel's banks closed and no other traffic.
+
+Request path. Edge 1 is the edge at which the port partition registers the
+request. The queue entry is written at edge 6 (5 cycles). An entry written
+at edge E is first picked in the DRAM clock that starts at the first edge
+P ≥ E after which ``phy_phase`` reads 0, and its first command (ACT for
+closed banks) is on the PHY outputs from edge P + 4. The bound on the
+request path is 6 cycles.
+
+Response path. Edge 1 is the edge at which the channel registers a beat
+from ``rddata``. The beat is on the host port from edge 7 (6 cycles).
+The bound is 8 cycles.
+
+Throughput
+----------
+
+On a stream of row-hit reads spread evenly over the four channels, each
+channel moves one line every four DRAM clocks (16 core cycles), and the
+whole design one line every 4 core cycles.
+
+Memory models
+-------------
+
+``fakeregfile_64x64`` and ``fakeregfile_128x64`` are modelled with the pins
+of their abstracts. A write at a ``wclk`` edge with ``wen_in`` high stores
+``wdata_in`` in the bits that ``wmask_in`` selects. A read at an ``rclk``
+edge with ``ren_in`` high drives the row on ``rdata_out`` from that edge
+until the next read. A read and a write of one row at the same edge return
+the old data. Both clocks are ``core_clk``.

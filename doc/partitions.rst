@@ -1,0 +1,153 @@
+Partitions and links
+====================
+
+The strip has three levels. ``dmc_top`` holds one ``dmc_port`` (``u_port``)
+and four ``dmc_channel`` (``u_ch0`` to ``u_ch3``), the pipeline stations,
+the reset synchronizers and reset pipeline and the ring return. Every
+partition port is registered just inside the partition.
+
+Resets inside the strip
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Made from
+     - Use
+   * - ``core_rst_early``
+     - ``core_rst_n`` through a two-stage synchronizer with asynchronous
+       assertion (``dmc_reset_sync``)
+     - Only to force ``hostN_ready`` low at the top, combinationally.
+   * - ``core_rst_sync``
+     - ``core_rst_early`` through two plain registers
+     - Head of the core reset pipeline.
+   * - ``core_rst`` of a channel
+     - ``core_rst_sync`` through two more registered stages (stations)
+     - Synchronous reset of the channel.
+   * - ``core_rst`` of ``u_port``
+     - a register fed by the OR of ``core_rst_sync`` and both stages
+     - Starts one cycle after ``core_rst_sync``, before any channel's, and
+       ends one cycle after every channel's.
+   * - ``cold_rst``
+     - ``ring_rst_n`` synchronized to ``core_clk`` (``dmc_reset_sync`` and
+       two plain registers), ANDed with ``core_rst_sync``, through the same
+       stages as ``core_rst``
+     - Both resets at once. Restarts ``phy_phase`` and drives ``cke`` low.
+   * - ``ring_rst_early``, ``ring_rst``
+     - ``ring_rst_n`` on ``ring_clk``, as for the core reset
+     - ``ring_out_ready`` and the ring registers.
+
+Synchronous reset is active high inside the strip.
+
+Channel partition ports
+-----------------------
+
+``dmc_channel`` has parameter ``QUEUE_DEPTH`` (default 48). Its ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``, ``ring_clk``
+     - in
+     - Clocks.
+   * - ``core_rst``, ``cold_rst``, ``ring_rst``
+     - in
+     - Synchronous resets, active high.
+   * - ``node_id[2:0]``
+     - in
+     - Ring node number (1 to 4), tied at the top.
+   * - ``scan_en``, ``scan_in[2:0]``
+     - in
+     - Scan. Chains 0 and 1 on ``core_clk``, chain 2 on ``ring_clk``.
+   * - ``scan_out[2:0]``
+     - out
+     - Scan. Tied low in the RTL, stitched in the layout.
+   * - ``xb_req_valid``, ``xb_req[63:0]``
+     - in
+     - Request from the port partition, see `Link`_.
+   * - ``xb_wdata_valid``, ``xb_wdata[127:0]``
+     - in
+     - Write beat.
+   * - ``xb_rsp_credit``
+     - in
+     - One response-buffer beat freed in the port partition.
+   * - ``xb_rsp_valid``, ``xb_rsp_data[127:0]``, ``xb_rsp_tag[7:0]``,
+       ``xb_rsp_beat[1:0]``, ``xb_rsp_port[1:0]``
+     - out
+     - Read response beat and the host port it goes to.
+   * - ``xb_req_credit``
+     - out
+     - One queue entry freed.
+   * - ``xb_wb_credit``
+     - out
+     - One write-buffer line freed.
+   * - ``xb_ready``
+     - out
+     - Start-up or recovery done, credits returned and enabled.
+   * - ``ring_in_valid``, ``ring_in_data[47:0]``
+     - in
+     - Ring word from the previous node.
+   * - ``ring_out_valid``, ``ring_out_data[47:0]``
+     - out
+     - Ring word to the next node.
+   * - ``phy_*``
+     - in and out
+     - The PHY ports of `Interface <interface.rst>`_ without the channel
+       prefix.
+
+Port partition ports
+--------------------
+
+``dmc_port`` has the host ports ``host0_*`` to ``host3_*`` named as at the
+top, with ``hostN_ready`` before the top's asynchronous gating; ``xb0_*`` to
+``xb3_*``, each the mirror of a channel's ``xb_*``; ``core_clk``,
+``ring_clk``, ``core_rst``, ``ring_rst``; ``scan_en``, ``scan_in[2:0]``,
+``scan_out[2:0]`` as for a channel; and ``ring_in_*``, ``ring_out_*``.
+
+Link
+----
+
+Each link between ``u_port`` and a channel carries 339 bits and has one
+pipeline station at the top in each direction, so every signal takes
+exactly two more cycles than its registers inside the partitions.
+
+Request word ``xb_req[63:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[22:0]``
+     - channel-local line address
+   * - ``[30:23]``
+     - tag
+   * - ``[31]``
+     - write
+   * - ``[33:32]``
+     - host port
+   * - ``[63:34]``
+     - zero
+
+Rules:
+
+- The port partition sends a request only while it holds a queue credit,
+  and a write only while it also holds a write-buffer credit. It starts
+  with none of either after reset. The channel returns ``QUEUE_DEPTH``
+  queue credits and 32 write-buffer credits, one pulse per cycle each,
+  when it finishes start-up or recovery, and then one for each entry or
+  line that it frees.
+- Write beats reach a channel in the order in which that channel's write
+  requests were sent, four per write, one per cycle at most. A write's
+  first beat is sent no earlier than the cycle after its request.
+- The channel sends a response beat only while it holds a response credit.
+  It holds 12 after reset, one per beat of the port partition's response
+  buffer for that channel, and the port returns one with each beat that
+  leaves the buffer.
+- ``xb_ready`` is a level. The port partition raises ``hostN_ready`` only
+  while every channel's ``xb_ready`` is high and its own ``CTRL.enable`` is
+  set.
