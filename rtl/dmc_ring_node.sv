@@ -1,0 +1,133 @@
+module dmc_ring_node (
+  input  logic        ring_clk,
+  input  logic        ring_rst,
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic [2:0]  node_id,
+  input  logic        ring_in_valid,
+  input  logic [47:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic [47:0] ring_out_data,
+  output logic        reg_write,
+  output logic [7:0]  reg_index,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata,
+  output logic        core_load
+);
+
+  localparam logic [1:0] OP_WRITE = 2'd0;
+  localparam logic [1:0] OP_READ = 2'd1;
+  localparam logic [1:0] OP_COMMIT = 2'd2;
+  localparam logic [2:0] NODE_ALL = 3'd7;
+
+  // settle time after a core reset, see the reload below
+  localparam logic [4:0] SETTLE_CYCLES = 5'd16;
+
+  logic [1:0]  operation;
+  logic [2:0]  target;
+  logic        addressed;
+  logic        do_write;
+  logic        do_read;
+  logic        do_commit;
+  logic [47:0] next_data;
+  logic        ring_live;
+  logic        commit_toggle;
+  logic [1:0]  ring_state_sync;
+  logic        live_sync;
+  logic        toggle_sync;
+  logic        toggle_seen;
+  logic [4:0]  settle_count;
+
+  // word decode
+  assign operation = ring_in_data[44:43];
+  assign target = ring_in_data[42:40];
+  assign addressed = (target == node_id) || (target == NODE_ALL);
+  assign do_write = ring_in_valid && (operation == OP_WRITE) && addressed;
+  assign do_read = ring_in_valid && (operation == OP_READ) && addressed;
+  assign do_commit = ring_in_valid && (operation == OP_COMMIT);
+
+  assign reg_write = do_write;
+  assign reg_index = ring_in_data[39:32];
+  assign reg_wdata = ring_in_data[31:0];
+
+  always_comb begin
+    next_data = ring_in_data;
+    if (do_read) begin
+      next_data[31:0] = reg_rdata;
+    end
+    if (do_write || do_read || do_commit) begin
+      next_data[45] = 1'b1;
+    end
+  end
+
+  // ring stage
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      ring_out_valid <= 1'b0;
+    end else begin
+      ring_out_valid <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_out_data <= next_data;
+  end
+
+  // commit toggle
+  // The toggle is cleared one cycle after ring_live falls and moves on a
+  // commit only while ring_live is set, so the core side sees ring_live low
+  // around every change that a ring reset makes and never takes it for a commit.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      ring_live <= 1'b0;
+    end else begin
+      ring_live <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst && !ring_live) begin
+      commit_toggle <= 1'b0;
+    end else if (do_commit && ring_live && !ring_rst) begin
+      commit_toggle <= !commit_toggle;
+    end
+  end
+
+  // crossing into core_clk
+  dmc_sync #(.WIDTH(2)) u_sync (
+    .clk (core_clk),
+    .d   ({ring_live, commit_toggle}),
+    .q   (ring_state_sync)
+  );
+
+  assign live_sync = ring_state_sync[1];
+  assign toggle_sync = ring_state_sync[0];
+
+  always_ff @(posedge core_clk) begin
+    toggle_seen <= toggle_sync;
+  end
+
+  // reload after core reset
+  // A ring reset that starts with the core reset can reach this node up to
+  // about one ring_clk cycle after the core reset ends. The reload therefore
+  // waits SETTLE_CYCLES core cycles, so it copies settled ring-side values,
+  // and commits are not looked at until then.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      settle_count <= SETTLE_CYCLES;
+    end else if (settle_count != 5'd0) begin
+      settle_count <= settle_count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_load <= 1'b0;
+    end else if (settle_count != 5'd0) begin
+      core_load <= (settle_count == 5'd1);
+    end else begin
+      core_load <= live_sync && (toggle_sync != toggle_seen);
+    end
+  end
+
+endmodule
