@@ -1,5 +1,5 @@
 module dmc_channel #(
-  parameter int QUEUE_DEPTH = 48
+  parameter int QUEUE_DEPTH = 52
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,

@@ -1,6 +1,4 @@
-module dmc_top #(
-  parameter int QUEUE_DEPTH = 48
-) (
+module dmc_top (
   input  logic         core_clk,
   input  logic         ring_clk,
   input  logic         core_rst_n,
@@ -319,9 +317,7 @@ module dmc_top #(
   );
 
   // channel partitions
-  dmc_channel #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_ch0 (
+  dmc_channel u_ch0 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
     .core_rst         (channel_core_rst),
@@ -363,9 +359,7 @@ module dmc_top #(
     .phy_rddata_valid (ch0_phy_rddata_valid)
   );
 
-  dmc_channel #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_ch1 (
+  dmc_channel u_ch1 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
     .core_rst         (channel_core_rst),
@@ -407,9 +401,7 @@ module dmc_top #(
     .phy_rddata_valid (ch1_phy_rddata_valid)
   );
 
-  dmc_channel #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_ch2 (
+  dmc_channel u_ch2 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
     .core_rst         (channel_core_rst),
@@ -451,9 +443,7 @@ module dmc_top #(
     .phy_rddata_valid (ch2_phy_rddata_valid)
   );
 
-  dmc_channel #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_ch3 (
+  dmc_channel u_ch3 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
     .core_rst         (channel_core_rst),

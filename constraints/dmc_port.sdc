@@ -1,0 +1,89 @@
+# mode, func unless sign-off names another
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clocks
+set core_period [dict get {func 1176 shift 10000} $mode]
+set ring_period 10000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_max_transition 200 [current_design]
+set_max_fanout 32 [current_design]
+
+# scan enable is held low in func and high in shift
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# host ports
+# The top adds its port buffer ahead of these, so the budget is 30 ps above the top's.
+set host_budget 670
+set host_in [get_ports {host*_req_valid host*_req[*] host*_wdata_valid host*_wdata[*]}]
+set host_out [get_ports {host*_ready host*_req_credit host*_rsp_valid host*_rsp_tag[*] host*_rsp_beat[*] host*_rsp_data[*]}]
+set_input_delay {*}$core -max $host_budget $host_in
+set_input_delay {*}$core -min 0 $host_in
+set_output_delay {*}$core -max $host_budget $host_out
+set_output_delay {*}$core -min 0 $host_out
+
+# links to the channels
+set link_budget 700
+set link_in [get_ports {xb*_rsp_valid xb*_rsp_data[*] xb*_rsp_tag[*] xb*_rsp_beat[*] xb*_rsp_port[*] xb*_req_credit xb*_wb_credit xb*_ready}]
+set link_out [get_ports {xb*_req_valid xb*_req[*] xb*_wdata_valid xb*_wdata[*] xb*_rsp_credit}]
+set_input_delay {*}$core -max $link_budget $link_in
+set_input_delay {*}$core -min 0 $link_in
+set_output_delay {*}$core -max $link_budget $link_out
+set_output_delay {*}$core -min 0 $link_out
+
+# resets from the reset pipeline
+set_input_delay {*}$core -max $link_budget [get_ports core_rst]
+set_input_delay {*}$core -min 0 [get_ports core_rst]
+set_input_delay {*}$ring -max 5000 [get_ports ring_rst]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst]
+
+# ring
+set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 5000 $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+set_output_delay {*}$ring -max 5000 $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# scan chains 0 and 1 on core_clk, chain 2 on ring_clk
+# The scan ports have no budget of their own and get half the period of
+# their chain's clock.
+set scan_core_budget [expr {$core_period / 2}]
+set_input_delay {*}$core -max $scan_core_budget [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$core -max $scan_core_budget [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[2]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[2]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[2]}]
+
+# ring to core crossing
+# Ring words reach the core side through the commit synchronizer
+# (u_config.u_node.u_sync) and core-side registers that load only on a
+# synchronized commit, so these paths get a bound of one core_clk period and
+# no hold check.
+set crossing_bound 1176
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $crossing_bound
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

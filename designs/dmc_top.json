@@ -1,0 +1,82 @@
+{
+  "top": "dmc_top",
+  "files": [
+    "rtl/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dmc_tb",
+    "files": [
+      "tb/dmc_tb_pkg.sv",
+      "tb/dmc_dram.sv",
+      "tb/dmc_host.sv",
+      "tb/dmc_ring.sv",
+      "tb/dmc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=refresh",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reconfig",
+      "+test=mixed",
+      "+test=scan"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dmc_ref.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "dmc_port",
+    "dmc_channel"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dmc_top/settings.tcl",
+    "sdc": [
+      "constraints/dmc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Cell Broadband Engine Interconnect and Memory Interface (IBM, 2005), section Memory Interface Controller",
+      "EV7 (Alpha 21364) overview (Bannon, 2003), section on the memory controller and DRAM scheduling"
+    ]
+  }
+}

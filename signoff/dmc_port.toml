@@ -1,0 +1,125 @@
+include = "signoff/dmc_port.limits.toml"
+design = "designs/dmc_port.json"
+
+[files]
+synth = "build/syn/dmc_port/netlist.v"
+def = "build/pnr/dmc_port/final.def"
+gds = "build/pnr/dmc_port/final.gds"
+
+# budgets of the partition's ports
+[[timing.port]]
+name = "host*"
+input_ns = [0.0, 0.67]
+output_ns = [0.0, 0.67]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "xb*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst"
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_rst"
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in[0]"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out[0]"
+modes = ["func"]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmc_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmc_port.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops and the chains are stitched after the floorplan; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_node.ring_live*", "u_config.u_node.commit_toggle*"]
+reason = "ring node state toward the core side, through dmc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.ring_enable*", "u_config.ring_ch_shift*"]
+reason = "ring-side registers, copied to the core side only on a commit that the synchronized toggle reports"
