@@ -1,0 +1,1188 @@
+Specification
+=============
+
+Pomelo-DMC is the DRAM controller of a mobile application processor. It
+sits on the logic die under a stacked Wide I/O DRAM and drives the four SDR
+channels of that DRAM, each 128 bits wide with four banks and a burst of
+four. Four host ports from the system fabric enter at the west end of a long
+strip, and the PHY pins of each channel lie on the north edge under that
+channel's microbump field. The design is built in ASAP7 for 850 MHz and holds
+about 118,000 cells and 20 register-file macros.
+
+The ports, registers and the outcome of each case in which requests meet
+are specified in `Interface <interface.rst>`__. The partition ports, the
+links and the reset signals inside the strip are specified in
+`Partitions and links <partitions.rst>`__. This document is the plan that
+implements them.
+
+Levels
+------
+
+The strip is built in three levels. Each partition is hardened once and
+placed as a block. The channel partition is one layout placed four times in
+orientation R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+     - Signal layers
+   * - top
+     - ``dmc_top``
+     - 1
+     - 10,000 (top cells only)
+     - none
+     - M1 to M7
+   * - port partition
+     - ``dmc_port``
+     - ``u_port``
+     - 20,000
+     - none
+     - M1 to M5
+   * - channel partition
+     - ``dmc_channel``
+     - ``u_ch0`` to ``u_ch3``
+     - 22,000 each
+     - 5 each
+     - M1 to M5
+
+The planned cell counts are estimates. M8 and M9 carry power only. Each
+level has a sign-off configuration in ``signoff/``, named after its module.
+
+The top level holds the pipeline stations of the links, the reset
+synchronizers and the reset pipeline, the return leg of the configuration
+ring, the gating of ``hostN_ready`` and ``ring_out_ready`` and one buffer on
+each top port.
+
+Data flow
+---------
+
+A request enters a host port, is decoded to a channel in the port
+partition, crosses the top on its link and is written into the queue of
+that channel. Write data follows its request over the same link into the
+channel's write buffer. Read data returns from the PHY through the
+channel's read return buffer, crosses back over the link into a response
+buffer of the port partition and leaves on the host port that made the
+request.
+
+Each partition port is registered just inside the partition, and each link
+has one pipeline station at the top in each direction. The path to each
+channel therefore has the same number of edges, and all four channels have
+the same latency whatever their distance from the port partition.
+
+Request path
+~~~~~~~~~~~~
+
+Edges are counted on ``core_clk`` from the edge at which the port partition
+registers the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register
+   * - 1
+     - ``u_port``
+     - host request register
+   * - 2
+     - ``u_port``
+     - channel select and ingress FIFO, bypassed when the FIFO is empty
+   * - 3
+     - ``u_port``
+     - round-robin grant and crossbar output register (``xbN_req``)
+   * - 4
+     - ``dmc_top``
+     - pipeline station
+   * - 5
+     - ``u_chN``
+     - channel input register (``xb_req``)
+   * - 6
+     - ``u_chN``
+     - queue entry written (state flops and payload macro)
+
+The queue entry is written 5 cycles after edge 1, against the bound of 6 in
+`Interface <interface.rst>`__ ("Latency"). The rule that ties the entry to
+the first command on the PHY is also given there. The pick that follows
+starts at the next edge after which ``phy_phase`` reads 0 and is described
+in `Scheduler`_.
+
+Write data path
+~~~~~~~~~~~~~~~
+
+A beat is registered by the port partition (edge 1), passes the write-data
+FIFO of its host (edge 2, bypassed when empty) and leaves on the crossbar
+write-data register of its channel no earlier than the cycle after its
+request left. It then passes the station and the channel input register,
+and is written into the write buffer at the next edge. The channel
+allocates a write-buffer line when the write request reaches its input
+register, so a beat that follows its request by at least one cycle always
+finds its line.
+
+Beats reach a channel in the order of that channel's write requests, four
+per write. The write-data-complete flag of the queue entry is set when the
+fourth beat is written, and only then may the write's column command be
+picked.
+
+Response path
+~~~~~~~~~~~~~
+
+Edges are counted from the edge at which the channel registers a beat from
+``phy_rddata``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register
+   * - 1
+     - ``u_chN``
+     - PHY read register
+   * - 2
+     - ``u_chN``
+     - read return buffer write
+   * - 3
+     - ``u_chN``
+     - read return buffer read
+   * - 4
+     - ``u_chN``
+     - channel response register (``xb_rsp``)
+   * - 5
+     - ``dmc_top``
+     - pipeline station
+   * - 6
+     - ``u_port``
+     - port response input register
+   * - 7
+     - ``u_port``
+     - host response register
+
+The beat reaches the host response register 6 cycles after edge 1, against
+the bound of 8.
+
+Credits
+~~~~~~~
+
+A transfer that could be refused is covered by a credit, so no link
+carries back-pressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - Held by
+     - Count
+     - Returned when
+   * - request
+     - host, per port
+     - 4
+     - the request has been granted and, for a write, its fourth beat has
+       left the write-data FIFO
+   * - queue entry
+     - ``u_port``, per channel
+     - ``QUEUE_DEPTH``
+     - the channel frees the entry at its column command
+   * - write-buffer line
+     - ``u_port``, per channel
+     - 32
+     - the fourth beat of the line has left for the PHY
+   * - response beat
+     - channel
+     - 12
+     - the beat leaves the response buffer in ``u_port``
+
+The response buffer of each channel holds 12 beats, which is three lines.
+A credit spent at the channel response register (edge c) comes back
+through the port partition, its credit register, the station and the
+channel's credit input register, and can be spent again at about edge c + 7.
+Two lines of credit cover that loop at one beat per cycle. The third line
+covers a line that waits in the buffer while the arbiter of its host serves
+the other three channels, which at one beat in four cycles takes up to 16
+cycles, as long as the channel needs to deliver its next line. The credit
+loop therefore never stalls a channel.
+
+Throughput
+~~~~~~~~~~
+
+On a stream of row-hit reads each channel issues one RD every tCCD = 4 DRAM
+clocks, which moves one line of four beats every 16 core cycles. Only one
+of the four command slots in that time is used, so row commands for the
+next rows fit into the other three. The four channels together move one
+line every 4 core cycles. One host response link takes one beat per cycle,
+which is the read rate of the whole design, so a stream that goes to one
+host alone is not slowed by its link.
+
+Two effects lower the rate below this peak:
+
+- A change of direction costs tRTW − tCCD = 3 DRAM clocks from read to
+  write and WL + 3 + tWTR − tCCD = 4 DRAM clocks from write to read at the
+  reset values. With ``BATCH`` = 8, a mixed stream of row hits moves 16
+  lines in about 64 + 7 DRAM clocks, or about 90% of the peak.
+- Refresh is postponed while requests are queued, up to eight owed. A
+  stream that starts with no refresh owed therefore runs at the peak for
+  eight tREFI (6,624 DRAM clocks, 26,496 core cycles at the reset values).
+  Over longer streams each refresh costs the precharge, tRFC and the
+  activates that follow, about 4 to 5% of the time (estimate).
+
+The queue depth does not change the peak rate, which needs only one entry
+per 16 cycles per channel. It sets how far the scheduler can look for row
+hits and ready banks.
+
+Channel partition
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Storage
+     - Function
+   * - request queue
+     - ``QUEUE_DEPTH`` entries (48, accepted range 32 to 56). State in
+       flops, payload in one 64x64 macro.
+     - Holds requests in arrival order until their column command issues.
+   * - write buffer
+     - 32 lines in two 128x64 macros side by side
+     - Holds write data from the link until its beats leave for the PHY.
+   * - read return buffer
+     - 16 lines in two 64x64 macros side by side
+     - Holds read beats from the PHY until they leave on the link.
+   * - bank and channel timers
+     - flops
+     - Count the timing parameters in DRAM clocks and give registered
+       ready bits.
+   * - refresh
+     - flops
+     - Counts tREFI and holds up to eight owed refreshes.
+   * - power-down
+     - flops
+     - Takes ``cke`` low after ``PD_IDLE`` idle DRAM clocks.
+   * - scheduler
+     - flops
+     - Picks one command per DRAM clock.
+   * - sequencer
+     - flops
+     - Runs the start-up and recovery sequences.
+   * - PHY interface
+     - registers under the north edge
+     - Drives commands and write data, captures read data, counts
+       ``phy_phase``.
+   * - ring node
+     - ring-side and core-side registers
+     - Holds the channel registers of `Interface <interface.rst>`__.
+   * - link registers
+     - flops on the west edge
+     - Register the ``xb_*`` ports.
+
+Request queue
+~~~~~~~~~~~~~
+
+Each entry holds in flops: valid, direction, bank, row, column within the
+row, the row-opened flag, the write-data-complete flag, the same-line
+dependency and a row of the age matrix. The tag, the host port and the
+write-buffer line are stored in the payload macro, written with the entry at
+edge 6 and read after the entry is picked. Bank, row and column are in
+flops so that the scheduler and the same-line check can compare them
+against all entries in one cycle.
+
+A new entry compares its bank, row and column with all valid entries and
+records the youngest older entry to the same line. It waits until that
+entry's column command has issued. If the older entry's column command is
+picked in the cycle in which the new entry arrives, the pick counts as
+issued and no dependency is recorded. Chains of requests to one line are
+served in channel arrival order.
+
+An entry is freed when its column command issues, and its queue credit is
+returned then. The upper end of the accepted depth, 56, stays inside the
+64 rows of the payload macro. The age matrix grows with the square of the
+depth and is the main reason that the depth moves the channel's size.
+
+Write buffer and read return buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 128-bit beat is one row across a pair of macros, 64 bits in each. The
+write buffer holds 32 lines of four beats, which fills the 128 rows of its
+two 128x64 macros. The read return buffer holds 16 lines, which fills the 64
+rows of its two 64x64 macros.
+
+A write-buffer line is allocated when its write request arrives and is
+freed when its fourth beat has been read for the PHY. The row of a beat is
+read in the core cycle before the DRAM clock in which it goes out, so that
+it is on ``phy_wrdata`` from the edge after which ``phy_phase`` reads 0.
+
+A read-return line is allocated when its RD is picked, and an RD is not
+ready while no line is free. Beats are written in the order of the read
+commands and read out toward the link while the channel holds a response
+credit. Each line keeps the tag and host port that it took from the payload
+at the pick, and is freed when its fourth beat has left.
+
+Timers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scope
+     - Parameters
+   * - per bank
+     - tRCD, tRP, tRAS, tRC, tWR, tRTP, and the open row
+   * - per channel
+     - tRRD, tWTR, tRTW, tCCD, tRFC, tXP, tMRD, and the direction of the
+       last column command
+
+tCCD and tRFC are channel timers because all four banks share one data bus
+and a refresh acts on all banks. The timers count DRAM clocks from the
+values that the ring node holds on its core side. Each timer drives a
+registered ready bit, so the scheduler reads flops only.
+
+Refresh and power-down
+~~~~~~~~~~~~~~~~~~~~~~
+
+The refresh counter adds one owed refresh every tREFI. With the queue
+empty, owed refreshes are issued at once. While requests are queued they
+wait, up to eight. At eight the refresh is forced: no row is opened, each
+open bank is precharged when its timers allow, and REF is issued once all
+banks are closed and tRP has passed.
+
+Rows stay open after their last column command (open-page policy).
+Power-down is entered only with all banks closed, so an idle channel with
+open rows waits for its next refresh to close them. With the power-down
+enable bit of ``CTRL`` set, power-down therefore begins at most about
+tREFI + tRP + tRFC + ``PD_IDLE`` DRAM clocks after the queue empties. The
+exit for a request or a due refresh raises ``cke`` and waits tXP before the
+next command.
+
+Scheduler
+~~~~~~~~~
+
+The scheduling policy is the one of `Interface <interface.rst>`__
+("Scheduling"). It follows two published controllers:
+
+- "EV7 (Alpha 21364) overview", in its part on the memory controller and
+  DRAM scheduling, places requests in a FIFO so that each makes its first
+  access to the memory in order, and serves them in any order after that.
+  Its CAS queue is split into reads and writes so that they can be batched
+  and fewer bus turnarounds are paid. The controller balances the order of
+  arrival, which keeps latency low and preserves the program's intent,
+  against reordering, which gains bandwidth.
+- "Cell Broadband Engine Interconnect and Memory Interface", section
+  "Memory Interface Controller", interleaves the physical address across
+  channels and internal banks and reorders commands so that they come in
+  groups of 8 or 16 of one direction before the bus is switched.
+
+Here the first access of a request is its row command, so row commands
+(PRE and ACT) follow arrival order. A row hit needs no row command and goes
+straight to the column pick, which takes the oldest ready request and
+batches reads and writes. ``BATCH`` resets to 8, the smaller of the group
+sizes of the Cell controller. Two choices differ from those controllers.
+The EV7 controller rejects a request that conflicts with one in progress and
+retries it later, while here the request stays in the queue and waits on its
+dependency, because the host link has no retry. The Cell controller keeps
+banks closed for random traffic, while here rows stay open, because row
+hits are the stream that sets the throughput target.
+
+One command is picked per DRAM clock, in the cycle in which ``phy_phase``
+reads 0. The pick reads only flops: the entry state, the age matrix and the
+registered ready bits of the timers. It updates the entry state and the
+timers at the next edge. The remaining three core cycles of the DRAM clock
+read the payload macro and form the command, which is registered onto the
+PHY outputs at the next edge after which ``phy_phase`` reads 0.
+
+Candidates are taken in this order of priority:
+
+1. A command of the start-up or recovery sequence, or of a forced refresh.
+2. A column command. An entry is ready when its row is open, its timers
+   allow the command, its same-line dependency has issued, a write has all
+   four beats, a read has a free read-return line, and no older entry needs
+   a different row in the same bank. Among ready entries the oldest of the
+   current direction is taken. The direction is kept while ready commands of
+   it remain, for at most ``BATCH`` column commands while the other
+   direction has a ready one.
+3. The row command of the oldest entry whose row has not been opened. If
+   its bank is closed, ACT is issued when tRP, tRC and tRRD allow. If the
+   bank holds another row, PRE is issued once all older entries to the open
+   row have issued their column commands and tRAS, tRTP and tWR allow.
+4. An owed refresh with the queue empty, and power-down entry or exit.
+
+tCCD is at least 4, so a stream of column commands leaves three of every
+four DRAM clocks to row commands, and the row command of priority 3 is
+never starved. The rule that holds a row hit while an older entry needs
+another row in its bank keeps a stream of younger row hits from holding
+off that older entry (see `Design review <design_review.rst>`__, R2-2).
+
+The pick closes in one core cycle: ready bits of all entries, the age
+matrix row across all entries, the grant and the state update. It is the
+path most likely to limit the channel at SS, and its slack is taken from
+the first synthesis of the channel and recorded in ``runs/``.
+
+Start-up and recovery
+~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer runs the start-up sequence at the commit in which
+``CTRL.init`` first reads 1, and the recovery sequence after a core reset
+alone when ``CTRL.init`` reads 1. Both sequences and their parameters are
+given in `Interface <interface.rst>`__ ("Start-up and enable", "Core reset
+alone"). A core reset alone never runs the start-up sequence.
+
+Before recovery starts, the ring node reloads the core side from the ring
+side, so the sequence counts with the programmed parameters and not with
+reset values. The wait W = max(tRFC, tRAS, WL + 4 + tWR, RL + 4) lets a
+refresh, an activate, a write and a read that were in flight at the reset
+end before the first command. At the reset values W is 28 DRAM clocks and
+the whole recovery takes about 260 DRAM clocks (about 1,040 core cycles)
+before the credits are returned. The start-up sequence at the reset values
+takes about 42,565 DRAM clocks (about 200 us), most of it ``T_INIT``.
+
+PHY interface
+~~~~~~~~~~~~~
+
+The command, write-data and read-capture registers sit in a band under the
+north edge, next to the PHY pins. ``phy_phase`` is a two-bit counter that
+is restarted only by ``cold_rst``. Command and write-data outputs are
+loaded at the edge after which ``phy_phase`` reads 0 and hold for four
+cycles.
+
+While ``scan_en`` is high, ``phy_cs_n`` is forced high and ``phy_cke`` low by
+one gate after the output register. These two ports are the only partition
+outputs with logic between register and pin.
+
+Read beats are captured in the cycle in which ``phy_rddata_valid`` is high
+and assigned to the oldest read whose ``rddata_en`` window they fall in.
+Beats with no read outstanding, and beats during the wait W of recovery,
+are dropped.
+
+Ring node
+~~~~~~~~~
+
+Each channel has one ring node on ``ring_clk``. It passes each ring word on
+after one register and acts on words that name it, as specified in
+`Interface <interface.rst>`__ ("Configuration ring"). A commit toggles a
+flag that crosses to ``core_clk`` through a two-stage synchronizer, and the
+core side copies all ring-side registers in one ``core_clk`` cycle when the
+toggle is seen. After a core reset the core side reloads after a short
+settling time, so that a ring reset released with it has settled first.
+
+Port partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - host ingress
+     - 4, one per host
+     - Host request and write-data registers, ingress request FIFO of 4
+       entries and write-data FIFO of 16 beats, both sized by the host's 4
+       credits. Returns host credits.
+   * - address map
+     - 4
+     - Takes the channel bits at ``CH_SHIFT`` and forms the channel-local
+       line address.
+   * - channel arbiter
+     - 4, one per channel
+     - Round robin over the hosts whose head request names the channel and
+       for which the channel has a queue credit and, for a write, a
+       write-buffer credit.
+   * - crossbar and egress
+     - 4x4
+     - Sends granted requests and streams the beats of granted writes in
+       grant order on the channel's write-data bus.
+   * - response buffer
+     - 4, one per channel
+     - FIFO of 12 beats, returned to the channel as credits.
+   * - host response arbiter
+     - 4, one per host
+     - Round robin over the channels whose head beat is for the host. One
+       beat per cycle into the host response register.
+   * - ring node
+     - 1
+     - Registers ``CTRL`` and ``CH_SHIFT``.
+
+All storage is flip-flops behind clock gates. The partition has no macro.
+
+.. list-table:: Storage in ``u_port`` (bits, from the RTL's FIFO sizes)
+   :header-rows: 1
+
+   * - Store
+     - Bits
+   * - write-data FIFOs, 4 x 16 x 128
+     - 8,192
+   * - response buffers, 4 x 12 x 140
+     - 6,720
+   * - link registers, 4 x 339
+     - 1,356
+   * - host request, write-data and response registers
+     - about 1,300
+   * - ingress request FIFOs, 4 x 4 x 36
+     - 576
+   * - total
+     - about 18,000
+
+This storage decides the size of the port partition, see `Partition
+sizing`_.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Function
+   * - pipeline stations
+     - gaps and spine
+     - One register each way on each link, 339 bits per link.
+   * - reset synchronizers
+     - west margin
+     - ``dmc_reset_sync`` on ``core_rst_n`` and ``ring_rst_n``, plus the
+       two plain registers behind each.
+   * - reset pipeline
+     - spine and gaps
+     - The stages of `Partitions and links <partitions.rst>`__ ("Resets
+       inside the strip").
+   * - ready gating
+     - west margin
+     - ``hostN_ready`` forced low by ``core_rst_early`` and
+       ``ring_out_ready`` by ``ring_rst_early``, without a register.
+   * - ring return
+     - east margin and spine
+     - Carries the ring from ``u_ch3`` back to ``ring_out`` on the west edge.
+   * - port buffers
+     - margins
+     - One buffer on each top port.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+     - Drives
+   * - ``core_clk``
+     - west edge port
+     - 1.176 ns
+     - 10 ns
+     - host, crossbar, queue, scheduler, PHY and macro registers
+   * - ``ring_clk``
+     - west edge port
+     - 10 ns
+     - 10 ns
+     - ring registers only
+
+No other clock is created. The DRAM clock is ``core_clk`` divided by four
+and exists only as the count on ``phy_phase``. The PHY ports are timed on
+``core_clk`` without a multicycle path. ``core_clk`` and ``ring_clk`` are
+asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - operation
+   * - ``shift``
+     - 1
+     - scan shift at 100 MHz on both clocks
+
+Both clocks enter on the west edge and run as trunks along the south spine.
+Each partition has a tree of its own, from a clock pin on its south edge.
+The top tree balances the stations and the top registers against the insertion
+delay of the partitions, so that the clock at a station and at the
+partition port register it talks to arrive together. Port budgets count
+from the mean clock arrival at the registers of each level.
+
+Clock gating uses ``dmc_clock_gate`` (``ICGx1``) with its test enable on
+``scan_en``.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``ring_clk`` commit toggle and ring-live flag
+     - ``core_clk``
+     - ``dmc_sync``, two stages
+   * - ring-side registers
+     - core-side registers
+     - Held stable by the ring from the commit until the core copy, which
+       follows the synchronized toggle. Bounded to one ``core_clk`` period
+       with no hold check.
+   * - ``core_rst_n``, ``ring_rst_n``
+     - the clock of the reset
+     - ``dmc_reset_sync``, asserted asynchronously, released after two
+       stages
+   * - ``ring_rst_n``
+     - ``core_clk``
+     - ``dmc_reset_sync`` and two plain registers, for ``cold_rst``
+
+The only paths without a synchronizer are the asynchronous gating of
+``hostN_ready`` and ``ring_out_ready``, which are bounded to one period of
+their clock.
+
+Resets
+~~~~~~
+
+Functional registers use a synchronous, active-high reset, because the
+scan flops of the kit have no asynchronous reset. The reset signals are
+made at the top as `Partitions and links <partitions.rst>`__ states. The
+rules behind them are:
+
+- The output of a synchronizer is asserted asynchronously and is used
+  directly only to force ``hostN_ready`` or ``ring_out_ready`` low, so that
+  they fall in the cycle of assertion. Any use as a synchronous reset
+  comes after two plain registers, so that assertion as well as release
+  reaches the logic on a clock edge.
+- The core reset reaches the channels through registered stages of equal
+  depth. The reset of ``u_port`` is registered from the OR of the
+  synchronized reset and all stages. It starts before any channel's reset
+  and ends after the last channel's, also for a pulse shorter than the
+  pipeline.
+- ``cold_rst`` marks both resets at once. It restarts ``phy_phase`` and
+  drives ``cke`` low. A core reset alone keeps the ``phy_phase`` cadence.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Kit macro
+     - Rows x bits
+     - Size (um)
+     - Use
+     - Per channel
+   * - ``dmc_rf64x64``
+     - ``fakeregfile_64x64``
+     - 64 x 64
+     - 8.36 x 28.0
+     - queue payload, read return buffer
+     - 3
+   * - ``dmc_rf128x64``
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 8.36 x 33.6
+     - write buffer
+     - 2
+
+The sizes are those of the kit's LEF abstracts. All signal pins are on M4
+on one long edge (west in R0), and the macros block M1 to M4. The wrappers
+tie both clocks to ``core_clk`` and the write mask high. The kit's
+simulation models of these macros have other pins and OR new data into
+old, so the project simulates models of its own (``rtl/macros/``), whose
+behaviour is given in `Interface <interface.rst>`__ ("Memory models").
+
+The Liberty views of the macros exist for the typical corner only. They are
+used at all corners with a 10% derate in place of the 5% of the cells.
+Timing figures through a macro, and power figures of a macro, are
+therefore estimates. For the IR drop, each 128x64 macro is taken at 2.2 mW
+and each 64x64 macro at 1.4 mW, as the specification's limits state.
+
+Test
+----
+
+Scan flops replace all functional flops after the floorplan, except the
+stages of ``dmc_sync`` and ``dmc_reset_sync``. Chains are stitched by
+placement, and each chain holds flops of one clock only. Partitions
+declare their scan ports in the RTL with ``scan_out`` tied low, and the
+layout connects the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top chain
+     - Clock
+     - Passes through
+   * - 0, 1
+     - ``core_clk``
+     - ``u_port`` chains 0 and 1
+   * - 2 to 5
+     - ``core_clk``
+     - ``u_ch0`` to ``u_ch3``, chains 0 and 1 of each in series
+   * - 6
+     - ``ring_clk``
+     - chain 2 of ``u_port`` and ``u_ch0`` to ``u_ch3``, in ring order
+
+The top-level flops join the chain of the nearest partition of their clock.
+``scan_en`` is buffered as a tree at the top and in each partition. While
+``scan_en`` is high, each channel holds ``phy_cs_n`` high and ``phy_cke``
+low, so shifting never sends a command to the DRAM. The scan shift
+simulation shifts a pattern through each chain of the top netlist and
+checks both outputs during the shift.
+
+Floorplan
+---------
+
+The strip is about 5.5 times as long as it is tall. North is the PHY and
+microbump field, south the GPU and west the fabric. The partitions stand in
+one row, the port partition at the west end and the channels west to east
+each under its PHY field. The top owns a spine along the south edge,
+narrow margins on the other edges and the gaps between partitions.
+
+.. list-table:: Strip, west to east (x from the south-west corner)
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Width (um)
+     - Holds
+   * - west margin
+     - 0 to 5
+     - 5
+     - port buffers of host ports, ring, clocks, resets and scan, and the
+       reset synchronizers
+   * - ``u_port``
+     - 5 to 83
+     - 78
+     - host ingress on its west side, crossbar and link registers on its
+       east and south sides
+   * - gap
+     - 83 to 93
+     - 10
+     - stations of channels 0 and 1
+   * - ``u_ch0``
+     - 93 to 199
+     - 106
+     -
+   * - gap
+     - 199 to 209
+     - 10
+     - station of channel 2, ring hop
+   * - ``u_ch1``
+     - 209 to 315
+     - 106
+     -
+   * - gap
+     - 315 to 325
+     - 10
+     - ring hop from ``u_ch1`` to ``u_ch2``
+   * - ``u_ch2``
+     - 325 to 431
+     - 106
+     -
+   * - gap
+     - 431 to 441
+     - 10
+     - ring hop, and the rise of channel 3's link from the spine
+   * - ``u_ch3``
+     - 441 to 547
+     - 106
+     -
+   * - east margin
+     - 547 to 550
+     - 3
+     - start of the ring return
+
+.. list-table:: Strip, south to north
+   :header-rows: 1
+
+   * - Region
+     - Height (um)
+     - Holds
+   * - south spine
+     - 14
+     - channel 3's link and its station, the ring return, the reset
+       pipeline, the clock trunks
+   * - partitions
+     - 86.4 (320 rows)
+     - ``u_port`` and ``u_ch0`` to ``u_ch3``
+   * - north margin
+     - 2
+     - PHY port buffers
+
+The outline is therefore about 550 um by 102 um, a ratio of 5.4:1. The
+channel pitch is 116 um. The floorplan scripts snap these figures to the
+row (0.27 um) and site (0.054 um) grid.
+
+Partition sizing
+~~~~~~~~~~~~~~~~
+
+Utilization is the area of standard cells and macros over the core area of
+the partition. The targets are 53% for the channel partition and 50% for
+the port partition. Each partition width is set from its synthesized area
+with all flops counted as scan flops, plus 25% for what placement and
+repair add later, at the fixed height of 86.4 um::
+
+   width = (A_cells_with_scan x 1.25 + A_macros) / (utilization x 86.4 um)
+
+The 25% covers hold buffers (about five on each of the channel's 394
+macro inputs, about 2,000 buffers), the clock tree and timing repair. The
+394 inputs are the data, address and enable pins of the five macros. The
+write masks are tied and the clocks belong to the tree. The growth is an
+estimate until the first routed partitions measure it, and the outline is
+fixed at RTL freeze from measured areas. The utilization check on the
+routed partitions holds the result to the targets.
+
+.. list-table:: Planned partition sizes (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Channel
+     - Port
+   * - width x height (um)
+     - 106 x 86.4
+     - 78 x 86.4
+   * - core area (um²)
+     - 9,158
+     - 6,739
+   * - at target utilization (um²)
+     - 4,854
+     - 3,370
+   * - macros (um²)
+     - 1,264
+     - 0
+   * - cells after growth (um²)
+     - 3,590
+     - 3,370
+   * - synthesized with scan (um²)
+     - 2,872
+     - 2,696
+   * - per planned cell (um²)
+     - 0.131
+     - 0.135
+
+The channel estimate is close. About 4,500 flops (the queue state with its
+age matrix, the timers, the ring node, the PHY and link registers) take
+about 1,640 um² as scan flops (``SDFHx1``, 0.36 um²). That leaves about
+1,230 um², or 0.07 um² for each of the other 17,500 cells, which is tight
+for the kit's gates (a ``NAND2x1`` is 0.087 um²). The channel may come out
+some 10% wider.
+
+The port estimate does not. Its 18,000 bits of storage alone take about
+6,600 um² as scan flops, about 2.4 times the 2,696 um² that 78 um allows.
+With its multiplexers the port partition may need about 9,000 um² after
+synthesis and about 260 um of width at 86.4 um height. The strip would then
+be about 730 um long (7.2:1). If the first synthesis confirms this, the
+outline is derived again by this method with taller partitions, so that the
+strip keeps its 5.5:1 ratio. This is the largest open risk of the
+floorplan.
+
+Channel interior
+~~~~~~~~~~~~~~~~
+
+The five macros stand in one row along the south edge of the channel. From
+west to east they are the queue payload, the write buffer pair and the read
+return buffer pair. The payload macro is in R0 with its pins facing west
+toward the queue. In each pair the western macro is in MY and the eastern
+in R0, so that their pin edges face one logic zone between them, which
+holds the shared address, enable and data registers of the pair. Where two
+back edges meet, the macros stand side by side. The row therefore has four
+logic zones of equal width: west of the row, inside each pair and east of
+the row. Each macro has a keep-out of 1 um. The macros take about 42 um of
+the 106 um width and 33.6 um of the height.
+
+The PHY registers fill a band under the north edge. The link registers
+stand along the west edge. The queue and the scheduler sit between the west
+link registers and the PHY band, above the macro row.
+
+Gaps, spine and margins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gaps are 10 um wide, inside the specification's limit of 12 um. The
+gap west of ``u_ch0`` holds two stations, 678 flops of about 250 um² with
+about as much again in buffers, which fills its 864 um² to about 60%. The
+other gaps are kept at the same width so that the four channel contexts
+are alike.
+
+The spine is 14 um tall. At its busiest it carries channel 3's link (339
+wires), the ring return (49), the reset pipeline, the scan joins and the
+two clock trunks, about 400 wires. Its horizontal layers give about 290
+tracks on M4, 220 on M6 and some 380 on M2 shared with the cells, so the
+wires use about half of them, with room for the station of channel 3 and
+its local wiring.
+
+The north margin of 2 um holds one buffer for each of the 282 PHY ports of
+a channel, about 107 um of cell row per channel in seven rows of 106 um
+(about 15%). The west margin of 5 um holds about 1,460 port buffers, the
+reset synchronizers and the ready gating, about 30% of its area. The east
+margin of 3 um lets the 49 wires of the ring return turn south from the
+east edge of ``u_ch3`` into the spine.
+
+Pins
+~~~~
+
+Partitions place pins on M4 on their west and east edges and on M5 on their
+north and south edges. The table gives the share of the edge's tracks that
+the pins use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Edge
+     - Pins
+     - Tracks used
+   * - ``u_port``
+     - west
+     - host requests, write data, ready and credits (784) and ring input (49)
+     - 833 of 1,800 on M4 (46%)
+   * - ``u_port``
+     - north
+     - host responses (556)
+     - 556 of 1,625 on M5 (34%)
+   * - ``u_port``
+     - east
+     - links to channels 0 to 2 (1,017) and ring output (49)
+     - 1,066 of 1,800 on M4 (59%)
+   * - ``u_port``
+     - south
+     - link to channel 3 (339), clocks, resets and scan
+     - about 350 of 1,625 on M5 (22%)
+   * - ``u_chN``
+     - west
+     - link (339) and ring input (49)
+     - 388 of 1,800 on M4 (22%)
+   * - ``u_chN``
+     - north
+     - PHY (282)
+     - 282 of 2,208 on M5 (13%)
+   * - ``u_chN``
+     - east
+     - ring output (49)
+     -
+   * - ``u_chN``
+     - south
+     - clocks, resets, ``node_id`` and scan, in the west logic zone
+     -
+
+The host responses leave the port partition on its north edge because its
+west edge cannot take all 1,340 host pins with room for pin access. The top
+routes them over the port on M6 to the west margin. The PHY pin order is
+written once, in ``flow/dmc_channel/phy_pins.txt``, and is the same for the
+four channels. At the top, the PHY pins of channel N lie over ``u_chN`` at
+the same offsets, one channel pitch apart.
+
+Routing over the channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a partition the top has M6 for east-west wires and M7 for north-south
+wires. The links to channels 1 and 2 cross ``u_ch0`` on M6: 678 wires with
+clock, reset and scan joins, about 700 in all. M6 has 1,350 tracks over 86.4
+um at its 64 nm pitch. Each M8 strap of the top drops a via stack 0.8 um
+tall onto each M5 strap of the partition that it crosses, which blocks about
+14 M6 tracks along the strap. With about 17 straps over a channel, about 240
+tracks are lost, which leaves about 1,110. The crossing then uses about 63%
+of M6 over ``u_ch0``.
+
+Channel 3's link would add 339 wires and bring that to about 94%, too full
+for the router to complete, so it runs in the spine on M2, M4 and M6 and
+rises to ``u_ch3`` through the gap west of it. The first top-level global
+route measures both the M6 use over ``u_ch0`` and the overflow in the
+spine.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Structure
+   * - top
+     - M9
+     - pads over the footprint of each supply bump, and vertical straps
+   * - top
+     - M8
+     - horizontal straps over the whole strip, VDD and VSS each on a pitch
+       of at most 10 um
+   * - top rows (margins, gaps, spine)
+     - M1, M2, M5
+     - rails on M1 and M2, M5 straps stacked up to M8
+   * - partitions
+     - M1, M2, M5
+     - rails on M1 and M2 and M5 straps, with supply pins on M5 at the
+       points where the top's stacks land
+
+The supply is fed on M9 over the pad footprint of each bump, on a regular
+bump pitch that stands for the chip grid above. A rail in the top's rows
+must meet an M5 strap and a stack, because the M1 and M2 rails and the M8
+straps all run east to west. The partitions' supply pins are M5 shapes at
+the stack points, so the drop inside a partition includes the M5 between
+stacks, at most 5 um from the nearest stack.
+
+The static drop limit is 2.5% per rail. The drop in a partition adds to the
+drop of the top above it, so the limit is shared as 2.0% at the top and
+0.5% in each partition (12.6 mV and 3.2 mV at 0.63 V). The top carries the
+current of the whole strip along M8 and M9, and the partitions carry theirs
+at most a few um along M5, which is why the top gets the larger share. The
+macros of one channel draw 8.6 mW (about 14 mA at 0.63 V). The cell power
+comes from the workload run's activity. Sign-off measures the drop at each
+level, and the sum of the top's and a partition's figures is held to 2.5%.
+
+Timing budgets
+--------------
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF. The setup
+uncertainty is 35 ps and the hold uncertainty 8 ps, with 5% derates on
+cells and nets, early and late, and 10% on the macros. Cells are LVT, and
+SLVT is used on at most 32% of the cells of each level.
+
+Link budget
+~~~~~~~~~~~
+
+A crossing between levels is register, pin, top wire and station, pin,
+register. A partition's link port therefore sees one top leg, from its
+pin to the station, and the external delay on that port covers the leg.
+
+.. list-table:: Contexts of the link (leg lengths, estimates)
+   :header-rows: 1
+
+   * - Channel
+     - Station
+     - ``u_port`` to station
+     - Station to channel
+   * - 0
+     - gap west of ``u_ch0``
+     - about 5 um
+     - about 5 um
+   * - 1
+     - gap west of ``u_ch0``
+     - about 5 um
+     - about 120 um
+   * - 2
+     - gap west of ``u_ch1``
+     - about 120 um
+     - about 120 um
+   * - 3
+     - spine near x = 300 um
+     - about 220 um
+     - about 220 um, with the rise from the spine
+
+The longest leg is about two channel pitches. One channel budget holds in
+all four contexts. Channels 1 to 3 set it for setup, and channel 0, whose
+legs are shortest, sets it for hold.
+
+.. list-table:: Derivation of the 700 ps external delay
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - station clock-to-output at SS (estimate)
+     - 60
+   * - top leg of up to 230 um, repeated, at 1.5 ps/um (estimate)
+     - 345
+   * - skew between station and partition port register (estimate)
+     - 100
+   * - 5% derate on the above
+     - 25
+   * - reserve
+     - 170
+   * - external delay
+     - 700
+   * - setup uncertainty
+     - 35
+   * - left inside the partition, pin to register with setup
+     - 441
+
+The minimum external delay of all partition ports is 0 ps. That is below
+what any placed context gives, since even channel 0's legs add the
+station's clock-to-output, so hold repair for the partition stays inside
+the partition. Hold at the stations is repaired at the top.
+
+Budgets per partition
+~~~~~~~~~~~~~~~~~~~~~
+
+Delays are in ps, in ``func`` unless stated. The last column is what is
+left inside the partition for setup, after the external delay and the
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clock
+     - External, max
+     - External, min
+     - Left inside
+   * - ``dmc_channel``
+     - ``xb_*``, ``core_rst``, ``cold_rst``
+     - ``core_clk``
+     - 700
+     - 0
+     - 441
+   * - ``dmc_channel``
+     - ``phy_*``
+     - ``core_clk``
+     - 450
+     - 0
+     - 691
+   * - ``dmc_channel``
+     - ``ring_*``, ``node_id``, ``ring_rst``
+     - ``ring_clk``
+     - 5,000
+     - 0
+     - 4,965
+   * - ``dmc_port``
+     - ``host*``
+     - ``core_clk``
+     - 670
+     - 0
+     - 471
+   * - ``dmc_port``
+     - ``xb*``, ``core_rst``
+     - ``core_clk``
+     - 700
+     - 0
+     - 441
+   * - ``dmc_port``
+     - ``ring_*``, ``ring_rst``
+     - ``ring_clk``
+     - 5,000
+     - 0
+     - 4,965
+   * - both partitions
+     - ``scan_in``, ``scan_out``, in ``shift``
+     - their chain's clock
+     - 5,000
+     - 0
+     - 4,965
+   * - ``dmc_top``
+     - ``host*``
+     - ``core_clk``
+     - 640
+     - 0
+     -
+   * - ``dmc_top``
+     - ``ch*_phy_*``
+     - ``core_clk``
+     - 420
+     - 0
+     -
+   * - ``dmc_top``
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 5,000
+     - 0
+     -
+
+The PHY budget of a channel is the top's 420 ps plus about 30 ps for the
+top's north port buffer and at most 2 um of wire. The host budget of the
+port partition is the top's 640 ps plus about 30 ps for the west port
+buffer, or for the gate and buffer on ``hostN_ready``. The ring and scan
+budgets are half the 10 ns period. The paths that start at the reset ports
+and reach ``hostN_ready`` and ``ring_out_ready`` without a register are
+bounded to one period of their clock.
+
+Flat timing with the extracted parasitics of both levels is the judge of
+these budgets. It is planned for the first routed strip.
