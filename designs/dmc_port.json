@@ -54,13 +54,15 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random",
-      "+test=refresh",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=reconfig",
-      "+test=mixed",
-      "+test=scan"
+      "+test=random +seed=1",
+      "+test=random +seed=2 +profile=alt",
+      "+test=refresh +seed=3",
+      "+test=core_reset +profile=ref +seed=4",
+      "+test=core_reset +profile=act +seed=5",
+      "+test=ring_reset +seed=6",
+      "+test=reconfig +seed=7",
+      "+test=mixed +seed=8",
+      "+test=scan +seed=9"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port"
