@@ -4,7 +4,8 @@ Partitions and links
 The strip has three levels. ``dmc_top`` holds one ``dmc_port`` (``u_port``)
 and four ``dmc_channel`` (``u_ch0`` to ``u_ch3``), the pipeline stations,
 the reset synchronizers and reset pipeline and the ring return. Every
-partition port is registered just inside the partition.
+partition port is registered just inside the partition, except
+``ring_hold`` (see `Ring hold`_).
 
 Resets inside the strip
 -----------------------
@@ -29,16 +30,34 @@ Resets inside the strip
      - a register fed by the OR of ``core_rst_sync`` and both stages
      - Starts one cycle after ``core_rst_sync``, before any channel's, and
        ends one cycle after every channel's.
-   * - ``cold_rst``
+   * - ``ring_hold``
      - ``ring_rst_n`` synchronized to ``core_clk`` (``dmc_reset_sync`` and
-       two plain registers), ANDed with ``core_rst_sync``, through the same
-       stages as ``core_rst``
+       two plain registers), to every partition without a station
+     - Stops every ring node from copying its ring-side registers to the
+       core side, see `Ring hold`_.
+   * - ``cold_rst``
+     - ``ring_hold`` ANDed with ``core_rst_sync``, through the same stages
+       as ``core_rst``
      - Both resets at once. Restarts ``phy_phase`` and drives ``cke`` low.
    * - ``ring_rst_early``, ``ring_rst``
      - ``ring_rst_n`` on ``ring_clk``, as for the core reset
      - ``ring_out_ready`` and the ring registers.
 
 Synchronous reset is active high inside the strip.
+
+Ring hold
+~~~~~~~~~
+
+A commit word that passes a node shortly before the node's ring reset
+would have its copy land two or three core cycles later, after the
+ring-side registers have been reset. ``ring_hold`` rises no later than two
+``core_clk`` periods after ``ring_rst_n`` falls and gates the copy without
+a register. The ring-side registers are reset at the fourth ``ring_clk``
+edge after the fall at the earliest (the fifth in a channel), 30 ns later.
+The margin is therefore 30 ns minus two core periods, 10 ns at the 10 ns
+period of ``shift`` (20 ns in a channel). A commit whose copy is held off
+is lost. A reload after a core reset that meets ``ring_hold`` waits until
+it falls.
 
 Channel partition ports
 -----------------------
@@ -57,6 +76,9 @@ Channel partition ports
    * - ``core_rst``, ``cold_rst``, ``ring_rst``
      - in
      - Synchronous resets, active high.
+   * - ``ring_hold``
+     - in
+     - Ring reset on ``core_clk``. Read without a register.
    * - ``node_id[2:0]``
      - in
      - Ring node number (1 to 4), tied at the top.
@@ -66,7 +88,7 @@ Channel partition ports
    * - ``scan_out[2:0]``
      - out
      - Scan. Tied low in the RTL, stitched in the layout.
-   * - ``xb_req_valid``, ``xb_req[63:0]``
+   * - ``xb_req_valid``, ``xb_req[33:0]``
      - in
      - Request from the port partition, see `Link`_.
    * - ``xb_wdata_valid``, ``xb_wdata[127:0]``
@@ -105,17 +127,18 @@ Port partition ports
 ``dmc_port`` has the host ports ``host0_*`` to ``host3_*`` named as at the
 top, with ``hostN_ready`` before the top's asynchronous gating; ``xb0_*`` to
 ``xb3_*``, each the mirror of a channel's ``xb_*``; ``core_clk``,
-``ring_clk``, ``core_rst``, ``ring_rst``; ``scan_en``, ``scan_in[2:0]``,
-``scan_out[2:0]`` as for a channel; and ``ring_in_*``, ``ring_out_*``.
+``ring_clk``, ``core_rst``, ``ring_rst``, ``ring_hold``; ``scan_en``,
+``scan_in[2:0]``, ``scan_out[2:0]`` as for a channel; and ``ring_in_*``,
+``ring_out_*``.
 
 Link
 ----
 
-Each link between ``u_port`` and a channel carries 339 bits and has one
+Each link between ``u_port`` and a channel carries 309 bits and has one
 pipeline station at the top in each direction, so every signal takes
 exactly two more cycles than its registers inside the partitions.
 
-Request word ``xb_req[63:0]``:
+Request word ``xb_req[33:0]``:
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +153,6 @@ Request word ``xb_req[63:0]``:
      - write
    * - ``[33:32]``
      - host port
-   * - ``[63:34]``
-     - zero
 
 Rules:
 

@@ -6,6 +6,7 @@ module dmc_channel #(
   input  logic         core_rst,
   input  logic         cold_rst,
   input  logic         ring_rst,
+  input  logic         ring_hold,
   input  logic [2:0]   node_id,
 
   input  logic         scan_en,
@@ -16,10 +17,7 @@ module dmc_channel #(
   output logic [2:0]   scan_out,
 
   input  logic         xb_req_valid,
-  // bits 63 to 34 of a request are zero
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]  xb_req,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [33:0]  xb_req,
   input  logic         xb_wdata_valid,
   input  logic [127:0] xb_wdata,
   input  logic         xb_rsp_credit,
@@ -228,6 +226,7 @@ module dmc_channel #(
     .ring_rst       (ring_rst),
     .core_clk       (core_clk),
     .core_rst       (core_reset),
+    .ring_hold      (ring_hold),
     .node_id        (node_id),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

@@ -3,6 +3,7 @@ module dmc_port (
   input  logic         ring_clk,
   input  logic         core_rst,
   input  logic         ring_rst,
+  input  logic         ring_hold,
   input  logic         scan_en,
   // the chains are stitched in the layout, so scan_in has no reader here
   /* verilator lint_off UNUSEDSIGNAL */
@@ -59,7 +60,7 @@ module dmc_port (
   output logic [1:0]   host3_rsp_beat,
   output logic [127:0] host3_rsp_data,
   output logic         xb0_req_valid,
-  output logic [63:0]  xb0_req,
+  output logic [33:0]  xb0_req,
   output logic         xb0_wdata_valid,
   output logic [127:0] xb0_wdata,
   output logic         xb0_rsp_credit,
@@ -72,7 +73,7 @@ module dmc_port (
   input  logic         xb0_wb_credit,
   input  logic         xb0_ready,
   output logic         xb1_req_valid,
-  output logic [63:0]  xb1_req,
+  output logic [33:0]  xb1_req,
   output logic         xb1_wdata_valid,
   output logic [127:0] xb1_wdata,
   output logic         xb1_rsp_credit,
@@ -85,7 +86,7 @@ module dmc_port (
   input  logic         xb1_wb_credit,
   input  logic         xb1_ready,
   output logic         xb2_req_valid,
-  output logic [63:0]  xb2_req,
+  output logic [33:0]  xb2_req,
   output logic         xb2_wdata_valid,
   output logic [127:0] xb2_wdata,
   output logic         xb2_rsp_credit,
@@ -98,7 +99,7 @@ module dmc_port (
   input  logic         xb2_wb_credit,
   input  logic         xb2_ready,
   output logic         xb3_req_valid,
-  output logic [63:0]  xb3_req,
+  output logic [33:0]  xb3_req,
   output logic         xb3_wdata_valid,
   output logic [127:0] xb3_wdata,
   output logic         xb3_rsp_credit,
@@ -128,7 +129,7 @@ module dmc_port (
   logic [3:0][1:0]        host_rsp_beat;
   logic [3:0][127:0]      host_rsp_data;
   logic [3:0]             xb_req_valid;
-  logic [3:0][63:0]       xb_req;
+  logic [3:0][33:0]       xb_req;
   logic [3:0]             xb_wdata_valid;
   logic [3:0][127:0]      xb_wdata;
   logic [3:0]             xb_rsp_credit;
@@ -295,6 +296,7 @@ module dmc_port (
     .ring_rst       (ring_rst),
     .core_clk       (core_clk),
     .core_rst       (core_reset),
+    .ring_hold      (ring_hold),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

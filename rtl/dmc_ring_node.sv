@@ -3,6 +3,7 @@ module dmc_ring_node (
   input  logic        ring_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        ring_hold,
   input  logic [2:0]  node_id,
   input  logic        ring_in_valid,
   input  logic [47:0] ring_in_data,
@@ -37,6 +38,8 @@ module dmc_ring_node (
   logic        toggle_sync;
   logic        toggle_seen;
   logic [4:0]  settle_count;
+  logic        reload_pending;
+  logic        load_request;
 
   // word decode
   assign operation = ring_in_data[44:43];
@@ -120,14 +123,33 @@ module dmc_ring_node (
     end
   end
 
+  // a reload held off by ring_hold is tried again until it has been copied
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      core_load <= 1'b0;
-    end else if (settle_count != 5'd0) begin
-      core_load <= (settle_count == 5'd1);
-    end else begin
-      core_load <= live_sync && (toggle_sync != toggle_seen);
+      reload_pending <= 1'b1;
+    end else if (core_load) begin
+      reload_pending <= 1'b0;
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      load_request <= 1'b0;
+    end else if (settle_count != 5'd0) begin
+      load_request <= (settle_count == 5'd1);
+    end else begin
+      load_request <= (reload_pending && !core_load) || (live_sync && (toggle_sync != toggle_seen));
+    end
+  end
+
+  // hold during a ring reset
+  // A commit word can pass this node just before the node's ring reset, and
+  // its copy would then land after the ring-side registers were reset. The
+  // copy is gated by ring_hold without a register, so no copy happens later
+  // than two core_clk periods after ring_rst_n falls. The ring-side registers
+  // are reset at the fourth ring_clk edge after the fall at the earliest (the
+  // fifth in a channel), which leaves 10 ns (20 ns) at the 10 ns shift period.
+  // A commit caught by the hold is lost.
+  assign core_load = load_request && !ring_hold;
 
 endmodule

@@ -112,6 +112,7 @@ module dmc_top (
   logic                   port_core_rst;
   logic                   channel_core_rst;
   logic                   channel_cold_rst;
+  logic                   ring_hold;
   logic                   ring_rst_early;
   logic                   port_ring_rst;
   logic                   channel_ring_rst;
@@ -123,7 +124,7 @@ module dmc_top (
 
   // link signals, port side (port_) and channel side (channel_) of the stations
   logic [3:0]             port_req_valid;
-  logic [3:0][63:0]       port_req;
+  logic [3:0][33:0]       port_req;
   logic [3:0]             port_wdata_valid;
   logic [3:0][127:0]      port_wdata;
   logic [3:0]             port_rsp_credit;
@@ -136,7 +137,7 @@ module dmc_top (
   logic [3:0]             port_wb_credit;
   logic [3:0]             port_xb_ready;
   logic [3:0]             channel_req_valid;
-  logic [3:0][63:0]       channel_req;
+  logic [3:0][33:0]       channel_req;
   logic [3:0]             channel_wdata_valid;
   logic [3:0][127:0]      channel_wdata;
   logic [3:0]             channel_rsp_credit;
@@ -161,6 +162,7 @@ module dmc_top (
     .port_core_rst    (port_core_rst),
     .channel_core_rst (channel_core_rst),
     .channel_cold_rst (channel_cold_rst),
+    .ring_hold        (ring_hold),
     .ring_rst_early   (ring_rst_early),
     .port_ring_rst    (port_ring_rst),
     .channel_ring_rst (channel_ring_rst)
@@ -191,7 +193,7 @@ module dmc_top (
 
   // one station each way on every link
   for (genvar c = 0; c < 4; c++) begin : g_link
-    top_station #(.WIDTH(195)) u_to_channel (
+    top_station #(.WIDTH(165)) u_to_channel (
       .clk (core_clk),
       .d   ({port_req_valid[c], port_req[c], port_wdata_valid[c], port_wdata[c], port_rsp_credit[c]}),
       .q   ({channel_req_valid[c], channel_req[c], channel_wdata_valid[c], channel_wdata[c], channel_rsp_credit[c]})
@@ -215,6 +217,7 @@ module dmc_top (
     .ring_clk          (ring_clk),
     .core_rst          (port_core_rst),
     .ring_rst          (port_ring_rst),
+    .ring_hold         (ring_hold),
     .scan_en           (scan_en),
     .scan_in           (3'b000),
     .scan_out          (),
@@ -323,6 +326,7 @@ module dmc_top (
     .core_rst         (channel_core_rst),
     .cold_rst         (channel_cold_rst),
     .ring_rst         (channel_ring_rst),
+    .ring_hold        (ring_hold),
     .node_id          (3'd1),
     .scan_en          (scan_en),
     .scan_in          (3'b000),
@@ -365,6 +369,7 @@ module dmc_top (
     .core_rst         (channel_core_rst),
     .cold_rst         (channel_cold_rst),
     .ring_rst         (channel_ring_rst),
+    .ring_hold        (ring_hold),
     .node_id          (3'd2),
     .scan_en          (scan_en),
     .scan_in          (3'b000),
@@ -407,6 +412,7 @@ module dmc_top (
     .core_rst         (channel_core_rst),
     .cold_rst         (channel_cold_rst),
     .ring_rst         (channel_ring_rst),
+    .ring_hold        (ring_hold),
     .node_id          (3'd3),
     .scan_en          (scan_en),
     .scan_in          (3'b000),
@@ -449,6 +455,7 @@ module dmc_top (
     .core_rst         (channel_core_rst),
     .cold_rst         (channel_cold_rst),
     .ring_rst         (channel_ring_rst),
+    .ring_hold        (ring_hold),
     .node_id          (3'd4),
     .scan_en          (scan_en),
     .scan_in          (3'b000),

@@ -13,7 +13,7 @@ module port_channel_egress (
   input  logic                  queue_credit,
   input  logic                  buffer_credit,
   output logic                  xb_req_valid,
-  output logic [63:0]           xb_req,
+  output logic [33:0]           xb_req,
   output logic                  xb_wdata_valid,
   output logic [127:0]          xb_wdata
 );
@@ -109,10 +109,8 @@ module port_channel_egress (
 
   // the payload select is zero without a grant, so the register needs no enable
   always_ff @(posedge clk) begin
-    xb_req[33:0] <= {granted_host, granted_payload};
+    xb_req <= {granted_host, granted_payload};
   end
-
-  assign xb_req[63:34] = 30'd0;
 
   // hosts of granted writes, in grant order
   port_fifo #(.WIDTH(2), .DEPTH(16)) u_order (

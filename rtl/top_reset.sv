@@ -7,6 +7,7 @@ module top_reset (
   output logic port_core_rst,
   output logic channel_core_rst,
   output logic channel_cold_rst,
+  output logic ring_hold,
   output logic ring_rst_early,
   output logic port_ring_rst,
   output logic channel_ring_rst
@@ -65,6 +66,9 @@ module top_reset (
   end
 
   assign channel_cold_rst = cold_rst_stage[1];
+
+  // ring reset seen on core_clk, ahead of the ring-side reset
+  assign ring_hold = cold_ring_sync;
 
   // ring reset
   dmc_reset_sync u_ring_sync (

@@ -189,3 +189,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after the floorplan; the RTL ties scan_out low"
+
+[[fault]]
+patch = "tests/faults/request_delay.patch"
+fails = "bench"
