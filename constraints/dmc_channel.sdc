@@ -46,7 +46,7 @@ set_output_delay {*}$core -max $link_budget $link_out
 set_output_delay {*}$core -min 0 $link_out
 
 # resets from the reset pipeline stations
-set resets_core [get_ports {core_rst cold_rst}]
+set resets_core [get_ports {core_rst cold_rst ring_hold}]
 set_input_delay {*}$core -max $link_budget $resets_core
 set_input_delay {*}$core -min 0 $resets_core
 set_input_delay {*}$ring -max 5000 [get_ports ring_rst]

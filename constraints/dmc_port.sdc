@@ -53,8 +53,8 @@ set_output_delay {*}$core -max $link_budget $link_out
 set_output_delay {*}$core -min 0 $link_out
 
 # resets from the reset pipeline
-set_input_delay {*}$core -max $link_budget [get_ports core_rst]
-set_input_delay {*}$core -min 0 [get_ports core_rst]
+set_input_delay {*}$core -max $link_budget [get_ports {core_rst ring_hold}]
+set_input_delay {*}$core -min 0 [get_ports {core_rst ring_hold}]
 set_input_delay {*}$ring -max 5000 [get_ports ring_rst]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst]
 

@@ -28,6 +28,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
+name = "ring_hold"
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
 name = "ring_rst"
 input_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
