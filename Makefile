@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 
-.PHONY: all lint sim synth place signoff model clean early
+.PHONY: all lint sim synth place signoff model clean early ci
 
 all: place
 
@@ -20,6 +20,10 @@ early: synth
 		tail -1 $(BUILD)/syn/early_$$level.txt; \
 		grep -q '^SIGNOFF PARTIAL' $(BUILD)/syn/early_$$level.txt || exit 1; \
 	done
+
+# the checks that run on every landing, with one closing line
+ci:
+	CI_TOP_CHECKS=,coverage,mutants scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -29,16 +29,6 @@ set_max_fanout 32 [current_design]
 # scan enable is held low in func and high in shift
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
-# The port partition ties request bits 63 to 34 low, so its timing view has no
-# arc to them and the stations that carry them hold a constant.
-set tied_request {}
-foreach link {0 1 2 3} {
-  for {set bit 34} {$bit < 64} {incr bit} {
-    lappend tied_request "u_port/xb${link}_req\[$bit\]"
-  }
-}
-set_case_analysis 0 [get_pins $tied_request]
-
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]

@@ -7,16 +7,20 @@ counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the hazards of the design itself. Only faults
 that could be shown with a failing case were kept. Rows DR-1 to DR-17 come
 from the first review of the plan. Rows R2-1 to R2-5 come from a second
-reading of the plan after those fixes. Each fix is part of the plan as it
-now stands in `Specification <spec.rst>`__ and `Interface <interface.rst>`__.
+reading of the plan after those fixes. R2-6 is a change of the plan made at
+the first synthesis and is reviewed like the plan. R2-7 was found by the
+testbench. Each fix is part of the design as it now stands in
+`Specification <spec.rst>`__ and `Interface <interface.rst>`__.
 
-A row is open until the run that covers it has been made and has passed. The
-runs named here are runs of the top-level testbench (``test=NAME``), layout
-runs and sign-off checks. None of them has been run yet.
+The runs named here are runs of the top-level testbench (``test=NAME``,
+listed in ``tb/README.rst``), layout runs recorded in ``runs/`` and sign-off
+checks. All eleven testbench runs pass in sign-off's bench check. A row is
+covered when the named run checks its failing case and passes, partly
+covered when only part of that has been run, and open otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 7 32 27 22 6
+   :widths: 6 7 30 26 25 6
 
    * - ID
      - Severity
@@ -31,10 +35,11 @@ runs and sign-off checks. None of them has been run yet.
        DRAM clocks. Writes collide the same way. No timer held off an
        activate for tRFC after a refresh.
      - tCCD, at least the burst length, and tRFC are channel timers.
-     - DRAM model of the testbench, which checks data-bus occupancy and
-       every timing parameter. ``test=rowmix`` alternates row-hit reads and
-       writes across banks. ``test=refresh`` refreshes under traffic.
-     - open
+     - The DRAM model of the testbench checks data-bus occupancy and every
+       timing parameter in every run. ``test=mixed`` mixes row-hit
+       reads and writes across the four banks of channel 0.
+       ``test=refresh`` refreshes under traffic.
+     - covered
    * - DR-2
      - high
      - Writes were granted on the request while their beats may lag. A write
@@ -44,18 +49,20 @@ runs and sign-off checks. None of them has been run yet.
        bound of 6.
      - Grant on the request. A write-data-complete flag per entry gates the
        write's column command. Beats fill lines in grant order per channel.
-     - ``test=random`` with beats lagging their request by up to the
-       interface's 16 cycles. The DRAM model checks every line written.
-     - open
+     - ``test=random`` (both profiles) with beats lagging their request by
+       up to the interface's 16 cycles. The DRAM model checks every line
+       written.
+     - covered
    * - DR-3
      - high
      - The core reset reached ``dmc_port`` last on assertion too. A host
        holding a credit sent a request in the cycles after the channels had
        entered reset. It was lost, with the remaining beats of a write.
      - ``dmc_port`` is reset first and released last.
-     - ``test=core_reset``, core reset alone in mid-traffic with a write
-       half sent.
-     - open
+     - ``test=core_reset`` (both profiles), a core reset alone in
+       mid-traffic with a write half sent. ``hostN_ready`` must be low at
+       the first edge, and every host must end with all its credits.
+     - covered
    * - DR-4
      - high
      - Credits held by the host survived a core reset alone. A host holding
@@ -66,8 +73,8 @@ runs and sign-off checks. None of them has been run yet.
        credits, unsent beats and tags. The ring has ``ring_out_ready``.
      - ``test=core_reset`` and ``test=ring_reset``, each in mid-traffic with
        credits held, then an access in the first cycle after the ready
-       rises.
-     - open
+       rises. The host agent fails if it ever holds more than C credits.
+     - covered
    * - DR-5
      - high
      - A core reset alone forgot the DRAM's state. An open bank got a second
@@ -77,10 +84,10 @@ runs and sign-off checks. None of them has been run yet.
      - Recovery before ready rises: no command during reset, read beats
        ignored, power-down exit, precharge all, the lost refreshes issued.
        ``phy_phase`` keeps its four-cycle cadence.
-     - ``test=core_reset`` with a bank open, seven refreshes owed and a read
-       in flight. The DRAM model checks protocol, refresh interval and clock
-       period.
-     - open
+     - ``test=core_reset`` profile ref, with a bank open, seven refreshes
+       owed and a read in flight. The DRAM model checks protocol, refresh
+       interval and clock period.
+     - covered
    * - DR-6
      - high
      - The kit's models of ``fakeregfile_64x64`` and ``fakeregfile_128x64``
@@ -89,20 +96,24 @@ runs and sign-off checks. None of them has been run yet.
      - The project's own model of each macro, with the LEF's pins,
        overwrite, a one-cycle read and a stated read-during-write outcome,
        used in every simulation.
-     - All tests on the RTL and the netlists. ``test=random`` writes one
-       line twice in succession.
-     - open
+     - Every run uses the project's models on the RTL, and ``test=random``
+       writes lines twice in a row. The runs on the netlists have not been
+       made.
+     - partly covered
    * - DR-7
      - high
      - M6 over ``u_ch0`` could not carry the links to channels 1 to 3:
-       1,017 link wires plus clock, reset and scan would fill about 94% of
+       1,017 link wires (339 bits each, before the request word was
+       narrowed) plus clock, reset and scan would fill about 94% of
        the 1,110 tracks that the M8 stacks leave, more than the router can
        complete.
      - A south spine of about 14 um owned by the top carries channel 3's
        link and station, the ring return, the reset pipeline and the clock
-       trunks. About 700 wires remain over ``u_ch0``.
-     - First top-level global route: M6 use over ``u_ch0`` and overflow in
-       the spine, recorded in ``runs/``.
+       trunks.
+     - First top-level global route, top-route-4 (``runs/top-route.rst``):
+       846 of 1,361 M6 tracks over ``u_ch0`` (62%), and the spine half full.
+       Overflow of 4,118 tracks remains, 855 of them in the spine, and
+       detailed routing has not been run.
      - open
    * - DR-8
      - high
@@ -110,7 +121,7 @@ runs and sign-off checks. None of them has been run yet.
        both run east to west, so most rails in a gap met no via and floated.
      - The top's rows get M1 and M2 rails and M5 straps stacked up to M8.
      - Unconnected-supply check of the flow in CI, and the grid check at the
-       top.
+       top. The grid is built in the top's layout but has not been checked.
      - open
    * - DR-9
      - high
@@ -123,7 +134,7 @@ runs and sign-off checks. None of them has been run yet.
        are the stack points on an M8 pitch of at most 10 um. The split is
        2.0% at the top and 0.5% in each partition.
      - ``signoff ir`` at each level, and the sum of the top's and a
-       partition's figures.
+       partition's figures. Not run yet.
      - open
    * - DR-10
      - medium
@@ -133,10 +144,11 @@ runs and sign-off checks. None of them has been run yet.
        one's column command was picked could wait forever.
      - The column within the row is in flops. Each entry waits for the
        youngest older request to its line. The same-cycle case is defined.
-     - ``test=random`` with read, write, read chains on one line from several
-       ports and an entry arriving in the pick cycle. The protocol models
-       (``make model``).
-     - open
+     - ``test=random`` checks read, write, read chains on one line from
+       every port. No run shows that an entry arrived in the pick cycle of
+       its predecessor, and the protocol models (``make model``) are not
+       yet part of the repository.
+     - partly covered
    * - DR-11
      - medium
      - The request bound could not be decided from the PHY command. The plan
@@ -146,9 +158,11 @@ runs and sign-off checks. None of them has been run yet.
      - The interface fixes both. The bound is measured with power-down
        disabled and no refresh owed, at all four phase alignments and for
        every channel. A request path delayed by one cycle must fail it.
-     - ``test=latency``, and the fault that delays the request path by one
-       cycle.
-     - open
+     - ``test=latency`` measures 5 cycles on the request path and 6 on the
+       response path. The fault ``tests/faults/request_delay.patch`` adds
+       one register to the port's request input, and ``test=latency`` then
+       reports 6 and fails (sign-off's faults check passes).
+     - covered
    * - DR-12
      - medium
      - The address map was changed over the ring under traffic. ``u_port``
@@ -158,8 +172,10 @@ runs and sign-off checks. None of them has been run yet.
      - The map and the timing parameters change only while the port and
        every channel are disabled, with queues empty and no credit
        outstanding, and are committed to every node in one step.
-     - ``test=reconfig``: disable, drain, reprogram, enable, traffic.
-     - open
+     - ``test=reconfig``: drain, disable, new ``CH_SHIFT``, ``BANK_SHIFT``
+       and timings, enable, and traffic on lines that map to the places used
+       before.
+     - covered
    * - DR-13
      - medium
      - Row hits issued their only command in arrival order, so batching never
@@ -167,8 +183,9 @@ runs and sign-off checks. None of them has been run yet.
        direction.
      - Arrival order binds row commands only. Column commands are picked
        oldest ready, with batching.
-     - ``test=rowmix``, which prints the turnaround count.
-     - open
+     - ``test=mixed`` counts 28 turnarounds over 240 column commands against
+       a bound of 62.
+     - covered
    * - DR-14
      - medium
      - A slow host stalled other hosts' writes to the same channel, and
@@ -176,8 +193,8 @@ runs and sign-off checks. None of them has been run yet.
        line returned.
      - The interface requires all four beats within 16 cycles of the request
        and never held back for a response.
-     - Assertions of the testbench's host driver, in all tests.
-     - open
+     - Assertions of the testbench's host agent, in every run.
+     - covered
    * - DR-15
      - medium
      - Sizing the outline at 53% from the first synthesis overshoots. Scan,
@@ -185,7 +202,9 @@ runs and sign-off checks. None of them has been run yet.
        add 20% to 40%, which lands at 60% to 68%.
      - Partitions are sized from the synthesized area with scan plus the
        growth, and the outline is fixed at RTL freeze from measured areas.
-     - Utilization check on the routed partitions.
+     - Utilization check on the routed partitions. The partitions are
+       placed at 47.7% and 44.3% (``runs/partitions-place-1.rst``) but not
+       yet routed.
      - open
    * - DR-16
      - medium
@@ -194,15 +213,17 @@ runs and sign-off checks. None of them has been run yet.
        room to route the return.
      - An east margin of about 3 um, and the ring return in the spine.
      - First top-level global route, and the routed top with no open on the
-       ring.
+       ring. The placed strip has an east margin of 3.024 um. The top is not
+       yet routed in detail.
      - open
    * - DR-17
      - medium
      - Scan shift toggled the PHY outputs into a live DRAM stack.
      - While ``scan_en`` is high, ``phy_cs_n`` is held high and ``phy_cke``
        low.
-     - Scan shift simulation, which checks both outputs during the shift.
-     - open
+     - ``test=scan`` raises ``scan_en`` in mid-traffic and checks both
+       outputs on both clock edges while it is high.
+     - covered
    * - R2-1
      - high
      - Recovery after a core reset alone could break a tRFC, tRAS or tWR
@@ -213,9 +234,11 @@ runs and sign-off checks. None of them has been run yet.
      - The channel reloads its core-side parameters from the ring side
        before recovery and waits W = max(tRFC, tRAS, WL + 4 + tWR, RL + 4)
        DRAM clocks before its first command.
-     - ``test=core_reset`` with resets just after a REF, an ACT and a WR,
-       and timing parameters other than the reset values.
-     - open
+     - ``test=core_reset``, profile ref with a reset one DRAM clock after a
+       REF and profile act with resets right after an ACT and a WR, with
+       tREFI programmed to 64 against 828 at reset. The DRAM model checks W
+       and every parameter after the release.
+     - covered
    * - R2-2
      - medium
      - An older request needs row A of a bank in which row B is open, and
@@ -223,24 +246,24 @@ runs and sign-off checks. None of them has been run yet.
        keeps serving row B and the precharge waits for every request to row
        B, new ones too. Row A waits until a forced refresh closes the bank,
        up to eight tREFI.
-     - A younger row hit is held while an older request needs a different
-       row in the same bank. The precharge for the older request waits only
-       for the older requests to the open row.
-     - ``test=rowmix``, with an older row miss behind a stream of row-hit
-       writes to the same bank.
-     - open
+     - Row runs. A request is a hit at arrival only while no request of its
+       bank waits for a row command, an ACT opens only the head's run, and
+       the head's PRE waits until its bank has no opened entry.
+     - ``test=mixed``, a row-miss read behind a stream of row-hit writes to
+       the same bank, served in 585 cycles against a bound of 1,192.
+     - covered
    * - R2-3
      - high
      - Nothing initialized the DRAM or wrote its mode register. The first
        activate after power-up reached a DRAM that had had no tINIT, PREA or
        REF, with a CAS latency that need not match RL.
-     - The start-up sequence runs at the commit in which ``CTRL.init`` first
-       reads 1: ``T_INIT`` with ``cke`` low, PREA, two REF, MRS with
+     - The start-up sequence runs at the commit that first sets
+       ``CTRL.init``: ``T_INIT`` with ``cke`` low, PREA, two REF, MRS with
        ``MODE``. A core reset alone skips it.
-     - Each test starts with it, and the DRAM model rejects any command
-       before it. ``test=core_reset`` checks that a core reset alone does
-       not repeat it.
-     - open
+     - Every run starts with it, and the DRAM model rejects any command
+       before it and checks the MRS value. ``test=core_reset`` checks that a
+       core reset alone runs the recovery instead.
+     - covered
    * - R2-4
      - high
      - The asynchronously asserted synchronizer output drove synchronous-reset
@@ -248,12 +271,13 @@ runs and sign-off checks. None of them has been run yet.
        of a unit took the reset one edge before the others, or went
        metastable.
      - The synchronizer output passes two plain registers before any use as
-       a synchronous reset, the port's reset included. Only ``hostN_ready``,
-       and ``ring_out_ready`` in the ring domain, are gated asynchronously
-       at the top, so that they fall in the first cycle.
-     - ``test=core_reset`` with the reset asserted at varying points of the
-       cycle, and the crossing check at sign-off.
-     - open
+       a synchronous reset, the port's reset included (``top_reset.sv``).
+       Only ``hostN_ready``, and ``ring_out_ready`` in the ring domain, are
+       gated asynchronously at the top, so that they fall in the first
+       cycle.
+     - ``test=core_reset`` asserts the reset at three points of the cycle
+       and passes. The crossing check at sign-off has not been run.
+     - partly covered
    * - R2-5
      - high
      - A core reset pulse shorter than the pipeline released ``dmc_port``
@@ -262,27 +286,60 @@ runs and sign-off checks. None of them has been run yet.
        while the pulse was still inside the pipeline, took requests, and
        the channels then lost them.
      - The port's reset is registered from the OR of the synchronized reset
-       and every pipeline stage.
-     - ``test=core_reset`` with the shortest ``core_rst_n`` pulse.
-     - open
+       and every pipeline stage. ``host_block`` holds ``hostN_ready`` low
+       until the port's internal reset has reached its ready register.
+     - ``test=core_reset`` profile ref, with a ``core_rst_n`` pulse of 0.4
+       core cycles and a request waiting at every port for the rise.
+     - covered
+   * - R2-6
+     - medium
+     - The plan's response buffer of 12 beats per channel made the port
+       partition about 35,300 cells. A smaller buffer is safe only if it
+       covers the credit loop. With fewer credits than a channel delivers
+       during the loop, the channel waits for credits and the rate falls
+       below one line per 4 core cycles.
+     - 4 beats (one line) per channel, 4 response credits. The loop is
+       about 8 core cycles and a channel delivers at most one beat per DRAM
+       clock (4 core cycles), so 4 credits last 16 cycles, twice the loop.
+     - ``test=workload`` measures 4.00 core cycles per line.
+     - covered
+   * - R2-7
+     - high
+     - A commit word that passed a node just before the node's ring reset
+       had its copy land after the ring-side registers were reset, so the
+       core side took reset values and every ``hostN_ready`` fell on a ring
+       reset alone. ``test=ring_reset`` showed it with ``core_clk`` at 10 ns.
+     - ``ring_hold``, the ring reset synchronized into ``core_clk``, gates
+       every core-side copy without a register. It acts at least 10 ns
+       before the ring-side registers are reset, at the 10 ns period of
+       ``shift``. A reload after a core reset that meets it is retried.
+     - ``test=ring_reset``, ten ring resets with a write or commit word in
+       flight, five of them with ``core_clk`` at 10 ns and its edge at five
+       offsets to the ring edge. ``hostN_ready`` must never fall.
+     - covered
 
 Points to measure
 -----------------
 
-These were noted in the review without a failing case. Each is measured by
-an early run.
+These were noted in the review without a failing case.
 
 .. list-table::
    :header-rows: 1
 
    * - Point
      - Measured by
+     - Result
    * - The one-cycle pick, with batching and the arrival-order rule in
        series, may exceed the period at SS.
      - First synthesis of the channel, slack of the pick path.
+     - The pick (``u_pick``) is not among the channel's latest paths
+       (``runs/synthesis.rst``).
    * - The skew at port registers may drift between corners along the strip.
      - Flat timing across both levels at SS and FF.
-   * - The storage of the port partition, about 18,000 bits in flops, may
-       not fit its planned width (see the specification, "Partition
-       sizing").
+     - Not run yet.
+   * - The storage of the port partition, about 18,000 bits in flops in the
+       plan, may not fit its planned width (see the specification,
+       "Partition sizing").
      - First synthesis of the port partition, area with scan.
+     - It did not fit: 27,874 cells and 6,446 um² with scan. The partitions
+       were made taller (``runs/partitions-place-1.rst``).

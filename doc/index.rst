@@ -19,7 +19,8 @@ of a mobile application processor, built in ASAP7 for 850 MHz.
      - Partition ports, the links between them and the reset signals inside
        the strip.
    * - `Design review <design_review.rst>`__
-     - Faults found in the plan, their fixes and the runs that cover them.
+     - Faults found in the plan and by the testbench, their fixes and the
+       runs that cover them.
    * - `Integration notes <integration.rst>`__
-     - Edges, pin order, clocks, reset sequencing, power-up over the ring and
-       hand-off views.
+     - Edges, pin order, clocks, reset sequencing, power-up over the ring,
+       hand-off views and status.

@@ -1,12 +1,13 @@
 Integration notes
 =================
 
-Pomelo-DMC is delivered as one hard block, ``dmc_top``, a strip of about 550
-um by 102 um that lies under the stacked Wide I/O DRAM with its long north
-edge toward the DRAM's microbump field. The figures of the outline are those
-of the plan (see `Specification <spec.rst>`__, "Floorplan") and are fixed
-at RTL freeze from measured areas. The block has one supply pair, ``VDD``
-and ``VSS``, and uses M1 to M7 for signals and M8 and M9 for power.
+Pomelo-DMC is delivered as one hard block, ``dmc_top``, a strip of 645.84 um
+by 115.92 um that lies under the stacked Wide I/O DRAM with its long north
+edge toward the DRAM's microbump field. The outline is the one of the
+placed strip (``runs/top-route.rst``, run top-route-4, and `Specification
+<spec.rst>`__, "Floorplan"), and it is fixed at RTL freeze from measured
+areas. The block has one supply pair, ``VDD`` and ``VSS``, and uses M1 to M7
+for signals and M8 and M9 for power.
 
 Edges
 -----
@@ -33,10 +34,11 @@ Edges
      - none
      -
 
-Each signal port has a buffer in the strip's margin next to its pin. The
-top-level constraints assume a ``BUFx4`` driving each input and a 5 fF load
-on each output. The reserved bits of ``hostN_req`` have pins but are not
-read.
+Each port on the west edge has a buffer in the west margin next to its pin.
+The PHY pins face their partition pins across the north margin, which has
+no cell rows over the channels. The top-level constraints assume a
+``BUFx4`` driving each input and a 5 fF load on each output. The reserved
+bits of ``hostN_req`` have pins but are not read.
 
 PHY pin order
 -------------
@@ -50,7 +52,7 @@ interleaved by bytes from bit 0 upward: eight bits of ``phy_wrdata``, then
 the same eight bits of ``phy_rddata``. The pins are spread evenly over the
 north edge of the channel partition. At the top, channel N uses the same
 order with the prefix ``chN_phy_`` and the same offsets within its span,
-so the four channels repeat at the channel pitch of 116 um.
+so the four channels repeat at the channel pitch of 118.8 um.
 
 Clocks
 ------
@@ -104,7 +106,8 @@ given in `Interface <interface.rst>`__ ("Resets of one domain").
        1,100 core cycles later at the reset timing values.
    * - ring reset alone
      - Asserts ``ring_rst_n``, then writes the ring registers again before
-       the next commit or core reset.
+       the next commit or core reset, and repeats a commit that was in
+       flight.
      - Lowers ``ring_out_ready`` in the cycle of assertion. Traffic goes on
        with the committed values.
    * - after scan
@@ -112,8 +115,10 @@ given in `Interface <interface.rst>`__ ("Resets of one domain").
      - Starts from reset. The DRAM is initialized again.
 
 A core reset that falls inside the start-up sequence leaves the DRAM
-uninitialized. The chip then commits ``CTRL.init`` = 0 and then
-``CTRL.init`` = 1 again to repeat the start-up.
+uninitialized, although ``hostN_ready`` rises after the recovery. The chip
+then sends no request, commits ``CTRL.init`` = 0 and then ``CTRL.init`` = 1
+again to repeat the start-up, and waits for ``hostN_ready`` to rise once
+more.
 
 Power-up over the ring
 ----------------------
@@ -123,15 +128,21 @@ A ring word is 48 bits. The fields are given in `Interface
 with the reset values of all timing parameters.
 
 1. Release both resets and wait until ``ring_out_ready`` is high.
-2. Write any timing parameter, ``T_INIT``, ``MODE``, ``BANK_SHIFT`` and
-   ``CH_SHIFT`` that must differ from its reset value. A write with node 7
-   reaches every channel at once.
+2. Write any timing parameter, ``T_INIT``, ``MODE``, ``BATCH``,
+   ``PD_IDLE``, ``BANK_SHIFT`` and ``CH_SHIFT`` that must differ from its
+   reset value. A write with node 7 reaches every channel at once. The
+   timing parameters must meet the validity rules in `Interface
+   <interface.rst>`__ ("Timing parameters"), tREFI ≥ 2 × tRFC + tRC among
+   them.
 3. Write ``CTRL`` of each channel with ``enable`` and ``init`` set, and
    ``CTRL`` of the port partition with ``enable`` set.
-4. Send a commit.
-5. Check that each word comes back on ``ring_out`` with ``done`` set.
+4. Send a commit. The commit that first sets ``init`` after a reset of both
+   domains starts the DRAM start-up in every channel.
+5. Check that each word comes back on ``ring_out`` with ``done`` set. Send
+   no further write until the commit word has come out.
 6. Wait for ``hostN_ready``. With the reset value of ``T_INIT`` the
-   start-up takes about 200 us.
+   start-up takes about 200 us. Each channel then holds 52 queue entries
+   (``QUEUE_DEPTH``), and each host port has 4 request credits.
 
 .. list-table:: Ring words for steps 3 and 4
    :header-rows: 1
@@ -159,11 +170,12 @@ with the reset values of all timing parameters.
      - ``0x370000000000``
 
 For example, ``0x071C0000001C`` writes tRFC = 28 into all four channels. The
-words may be sent back to back. To change the address map or a timing
-parameter later, follow the order given in `Interface <interface.rst>`__
-("Registers"): stop the hosts and wait for their last responses, commit
-``CTRL.enable`` = 0 in every node, write the new values and commit
-``CTRL.enable`` = 1.
+words up to and including the commit may be sent back to back. To change
+the address map or a timing parameter later, follow the order given in
+`Interface <interface.rst>`__ ("Registers"): stop the hosts and wait for
+their last responses and credits, commit ``CTRL.enable`` = 0 in every node,
+write the new values and commit ``CTRL.enable`` = 1. A disable flushes
+nothing, so it is committed only once the hosts have stopped.
 
 Test
 ----
@@ -215,9 +227,15 @@ are generated and are not committed.
 Status
 ------
 
-The layout and sign-off of the strip are in progress. No figure in these
-notes has been measured yet. The figures below are filled from the sign-off
-run of the strip once it has been made.
+The RTL and the testbench are complete. All eleven testbench runs pass in
+sign-off's bench check (``tb/README.rst``). Every level has been
+synthesized (``runs/synthesis.rst``) and placed
+(``runs/partitions-place-1.rst``, ``runs/top-place.rst``), and the top has
+been routed globally (``runs/top-route.rst``). The placements were made on
+the netlists from before ``QUEUE_DEPTH`` was set to 52 and the link was
+narrowed to 309 bits, and before ``ring_hold`` was added. Clock trees,
+detailed routing and sign-off have not been done yet, so the timing, power
+and utilization targets below are still open.
 
 .. list-table::
    :header-rows: 1
@@ -226,39 +244,41 @@ run of the strip once it has been made.
      - Target
      - Measured
      - Run
-   * - ``core_clk`` setup slack at SS
-     - 0 ps or more at 1.176 ns
-     - planned
-     -
-   * - hold slack at SS and FF
-     - 0 ps or more
-     - planned
-     -
    * - request latency
      - at most 6 cycles
-     - planned
-     -
+     - 5 cycles
+     - ``test=latency``
    * - response latency
      - at most 8 cycles
-     - planned
-     -
+     - 6 cycles
+     - ``test=latency``
    * - throughput
      - one line in 4 core cycles
-     - planned
+     - 4.00 core cycles per line
+     - ``test=workload``
+   * - ``core_clk`` setup slack at SS
+     - 0 ps or more at 1.176 ns
+     - not yet measured (at placement on ideal clocks, 101.4 ps in the
+       channel, 135.8 ps in the port partition and −423.6 ps at the top, all
+       of it on scan ports)
+     - partitions-place-1, top-route-4
+   * - hold slack at SS and FF
+     - 0 ps or more
+     - not yet measured
      -
    * - static IR drop
      - 2.0% top, 0.5% partition
-     - planned
+     - not yet measured
      -
    * - utilization
-     - 53% channel, 50% port
-     - planned
-     -
+     - 53% channel, 50% port, as routed
+     - not yet measured (47.7% and 44.3% at placement)
+     - partitions-place-1
    * - SLVT share
      - at most 32% of cells
-     - planned
-     -
+     - 1.5% of the strip's cells at synthesis
+     - first synthesis
    * - outline
      - about 5.5:1
-     - planned
-     -
+     - 645.84 um by 115.92 um, 5.57:1
+     - top-route-4

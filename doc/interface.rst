@@ -120,8 +120,8 @@ and, for a write, its four data beats.
 - ``hostN_ready`` rises once the port partition and every channel have
   left reset, finished the DRAM start-up or recovery and been enabled over
   the ring. When it rises, the host holds exactly C credits. It stays high
-  until the next core reset, or until a commit clears a ``CTRL.enable``
-  bit (port or any channel).
+  until the next core reset, a commit that clears a ``CTRL.enable`` bit
+  (port or any channel), or a repeated start-up (see `Core reset alone`_).
 - A request (``req_valid``) and a write-data beat (``wdata_valid``) count
   only in a cycle in which ``hostN_ready`` is high. In any other cycle the
   port ignores both.
@@ -134,12 +134,17 @@ and, for a write, its four data beats.
   together are given in later cycles, in any order.
 - When ``hostN_ready`` falls, the host discards its credits, its write beats
   not yet sent, and the tags of all reads that have not received their
-  last beat. The port drops everything that it had taken from that host.
-  No beat answering a request made before the fall is ever driven after
-  ``hostN_ready`` rises again.
+  last beat. At a core reset the port drops everything that it had taken
+  from that host. No beat answering a request made before the fall is
+  ever driven after ``hostN_ready`` rises again.
+- While ``hostN_ready`` is low the host ignores ``hostN_rsp_valid`` and
+  ``hostN_req_credit``. For a few cycles after the fall at a core reset
+  the port can still drive response beats and credit pulses.
 - ``hostN_ready`` falls within the cycle in which ``core_rst_n`` is asserted
   (the path from the reset synchronizer to the port is asynchronous), so
-  no transfer is taken while the logic behind the port is in reset.
+  no transfer is taken while the logic behind the port is in reset. It
+  stays low until the port partition's own reset has reached its ready
+  register, also after a ``core_rst_n`` pulse shorter than one cycle.
 
 Write data
 ~~~~~~~~~~
@@ -200,7 +205,9 @@ The channel takes the two bank bits from ``local`` at ``BANK_SHIFT``
    column = rest[6:0]          (line within the row)
    row    = rest[20:7]
 
-``CH_SHIFT`` may be 0 to 23 and ``BANK_SHIFT`` 0 to 21. The reset values,
+``CH_SHIFT`` may be 0 to 23 and ``BANK_SHIFT`` 0 to 21. Larger values are
+reserved and must not be written. With a reserved value the mapping is
+undefined, although every request still completes. The reset values,
 ``CH_SHIFT`` = 0 and ``BANK_SHIFT`` = 7, put consecutive lines on the four
 channels in turn and keep 128 consecutive lines of one channel in one row.
 A column address on the PHY is the line's first 128-bit word:
@@ -259,7 +266,9 @@ A DRAM clock is the four core cycles in which ``phy_phase`` reads 0, 1,
 change only at the edge after which ``phy_phase`` reads 0, and hold for the
 four cycles of that DRAM clock. The DRAM samples one command per DRAM
 clock. ``phy_phase`` never has a period other than four core cycles after
-the first core reset ends: a core reset alone keeps it counting.
+the first core reset ends, with one exception. A reset of both domains
+(`Both resets`_) restarts it at 0, which can cut short the DRAM clock in
+progress. A core reset alone keeps it counting.
 
 While ``scan_en`` is high, every channel drives ``phy_cs_n`` high and
 ``phy_cke`` low.
@@ -344,7 +353,11 @@ Data timing
   presents each beat on ``rddata`` with ``rddata_valid`` high for exactly
   one core cycle within that DRAM clock, in any of its four cycles. Beats
   come in the order of the read commands.
-- Beats that arrive with no read outstanding are ignored.
+- A read is outstanding from the edge after its RD is on the PHY outputs
+  until four beats have been taken for it. A beat sampled with
+  ``rddata_valid`` is taken for the oldest outstanding read, and ignored
+  when no read is outstanding. A stray beat sampled at or before that edge
+  is therefore dropped unless an earlier read is still outstanding.
 
 Timing parameters
 ~~~~~~~~~~~~~~~~~
@@ -405,7 +418,8 @@ The reset values suit the DRAM at 212.5 MHz (tCK 4.706 ns).
      - channel
      - 7
    * - tCCD
-     - RD or WR and the next RD or WR, any banks (at least 4, the burst)
+     - RD or WR and the next RD or WR, any banks (values below 4 act as 4,
+       the burst)
      - channel
      - 4
    * - tRFC
@@ -430,8 +444,11 @@ The reset values suit the DRAM at 212.5 MHz (tCK 4.706 ns).
      - 42500
 
 "Last write beat" is DRAM clock n + WL + 3 of a WR at n. PREA counts as a
-PRE of every bank that is open. Parameters are valid when tCCD is at least
-4, tRC is at least tRAS + tRP, and tRTW is at least RL + 4 − WL.
+PRE of every bank that is open. Parameters are valid when tRC is at least
+tRAS + tRP, tRTW is at least RL + 4 − WL, and tREFI is at least
+2 × tRFC + tRC. Below that bound a loaded channel can keep repeating ACT,
+PREA and REF without a column command (tREFI 40 with tRFC 28, for
+example).
 
 Configuration ring
 ------------------
@@ -501,7 +518,11 @@ node whatever its node field: each node copies all its ring-side
 registers to its core side in one ``core_clk`` cycle, within 8
 ``core_clk`` cycles plus 3 ``ring_clk`` cycles of the word passing the
 node, and sets done. An index that a node does not have reads as 0 and
-ignores writes, and done is still set. Words may be sent back to back.
+ignores writes, and done is still set.
+
+Words may be sent back to back, with one exception. After a commit the
+host sends no further write until the commit word has come out of
+``ring_out``, so that no node's ring side changes before its copy.
 
 Registers
 ~~~~~~~~~
@@ -520,7 +541,7 @@ Port partition (node 0):
      - ``CTRL``
      - [0] enable
      - 0
-     - The port takes host requests while enabled.
+     - ``hostN_ready`` can be high only while set.
    * - 0x03
      - ``CH_SHIFT``
      - [4:0]
@@ -547,7 +568,7 @@ Each channel (nodes 1 to 4):
      - [3:0]
      - 8
      - Column commands of one direction in a row while the other direction
-       has a ready command. 0 reads as 1.
+       has a ready command. A write of 0 is stored, and reads back, as 1.
    * - 0x02
      - ``PD_IDLE``
      - [7:0]
@@ -579,9 +600,12 @@ Reads return the ring-side value. The core side of each node changes only
 at a commit or after a core reset, when it reloads from the ring side.
 The address map and the timing parameters may be changed only while the
 port and every channel are disabled, all queues are empty and every
-credit is back with the host. The order of a reconfiguration is: stop the
-hosts and wait for their last responses, commit ``CTRL.enable`` = 0 in every
-node, write the new values, then commit ``CTRL.enable`` = 1.
+credit is back with the host. A reconfiguration takes these steps:
+
+1. Stop the hosts and wait for their last responses and credits.
+2. Commit ``CTRL.enable`` = 0 in every node.
+3. Write the new values.
+4. Commit ``CTRL.enable`` = 1.
 
 Start-up and enable
 ~~~~~~~~~~~~~~~~~~~
@@ -589,8 +613,10 @@ Start-up and enable
 At power-up both resets are asserted together and held for at least four
 cycles of each clock. The channels then drive deselect with ``cke`` low
 and wait for the ring. The host programs the ring registers and commits
-``CTRL.init`` = 1 with ``CTRL.enable`` = 1. At the commit in which ``init``
-first reads 1 on its core side, each channel runs the start-up sequence:
+``CTRL.init`` = 1 with ``CTRL.enable`` = 1. A commit that changes ``init``
+on a channel's core side from 0 to 1 runs the start-up sequence, provided
+that the channel has not finished a start-up since the last reset of
+both domains:
 
 1. ``cke`` low for ``T_INIT`` DRAM clocks, then ``cke`` high and tXP.
 2. PREA, then tRP.
@@ -599,9 +625,14 @@ first reads 1 on its core side, each channel runs the start-up sequence:
 
 It then returns its queue and write-buffer credits to the port partition
 and reports ready. ``hostN_ready`` rises when every channel is ready and
-the port is enabled. A commit with ``CTRL.enable`` = 0 lowers every
-``hostN_ready`` and the channel stops taking requests. A channel that is
-disabled still finishes the requests it holds.
+the port is enabled. Credits are returned once after each core reset, so
+a start-up that is repeated later returns none.
+
+A disable (a commit with ``CTRL.enable`` = 0) is made only with the hosts
+stopped and every credit back, as in the reconfiguration order under
+`Registers`_. It lowers every ``hostN_ready`` and flushes nothing. A
+channel takes every request that reaches it whatever its ``CTRL.enable``,
+and finishes every request that it has taken.
 
 Resets of one domain
 --------------------
@@ -633,10 +664,19 @@ contents and may have been in any state:
 4. Eight REF, each followed by tRFC. Up to eight refreshes can be owed when
    a reset starts.
 
-It then returns its credits and reports ready as at start-up. If
-``CTRL.init`` reads 0 the channel waits for the start-up commit. A core
-reset that falls inside the start-up sequence leaves the DRAM
-uninitialized: the host then commits ``init`` = 0 and ``init`` = 1 again.
+The reload waits 16 core cycles after the release, so that a ring reset
+released with the core reset has settled first. The channel then returns
+its credits and reports ready as at start-up.
+
+If ``CTRL.init`` reads 0 after the reload, the channel waits. A later
+commit that sets ``init`` runs the recovery if the channel has finished a
+start-up since the last reset of both domains, and the start-up sequence
+otherwise.
+
+A core reset that falls inside the start-up sequence leaves the DRAM
+uninitialized, although the channel recovers and ``hostN_ready`` rises.
+The host then sends no request and commits ``init`` = 0 and ``init`` = 1
+again, which repeats the start-up. ``hostN_ready`` is low while it runs.
 
 The first request in the first cycle after ``hostN_ready`` rises is taken
 and served like any other.
@@ -652,6 +692,9 @@ Ring reset alone
 - Ring-side registers return to their reset values. The core sides keep
   their committed values, so traffic, refresh and ``hostN_ready`` go on
   unchanged.
+- A commit that is in flight when ``ring_rst_n`` is asserted may take
+  effect in some nodes and not in others. It never loads reset values
+  into a core side. The host repeats it after the ring has left reset.
 - A commit, or a core reset, after a ring reset alone loads the ring-side
   values into the core side. The host rewrites the registers before either.
 
@@ -661,42 +704,85 @@ is taken.
 Both resets
 ~~~~~~~~~~~
 
-Both resets asserted together act as at power-up: ``phy_phase`` restarts
-at 0 and the channels wait for the start-up commit.
+Both resets asserted at once act as at power-up. ``phy_phase`` restarts at
+0, every channel takes ``cke`` low and waits for the start-up commit, and
+the next commit that sets ``CTRL.init`` runs the start-up sequence.
 
 Scheduling
 ----------
 
-Each channel holds up to ``QUEUE_DEPTH`` requests in arrival order.
+Each channel holds up to ``QUEUE_DEPTH`` = 52 requests in arrival order and
+picks at most one command per DRAM clock. Sequence commands (start-up,
+recovery, refresh and power-down entry and exit) come first, then a column
+command, then a row command.
 
-- Row commands (PRE and ACT) are issued for requests in arrival order:
-  a request's row is opened or closed only when every older request in the
-  queue has had its row opened.
-- A column command (RD or WR) is the first and only command of a request
-  whose row is open. Among requests whose column command is ready against
-  every timing parameter, the oldest is picked.
-- A row hit is not picked while an older request in the queue needs a
-  different row in the same bank. The precharge for that older request
-  waits only for the older requests to the open row.
-- The scheduler keeps one direction while ready column commands of that
-  direction remain, for at most ``BATCH`` of them while the other
-  direction has a ready one.
-- A write's column command waits until all four of its beats have reached
-  the channel.
-- A request to a line that an older request in the queue also names waits
-  until that older request's column command has issued. A request that
-  arrives in the cycle in which the older one's column command is picked
-  takes the pick as issued.
-- Refresh is owed every tREFI. It waits while requests are queued, up to
-  eight owed, and is forced at eight: the channel then stops opening rows,
-  precharges and refreshes. With the queue empty, owed refreshes are
-  issued at once.
-- With power-down enabled, the channel takes ``cke`` low after ``PD_IDLE``
-  DRAM clocks with an empty queue, every bank closed and no refresh owed.
-  It leaves power-down for a request or a refresh that falls due. A request
-  that arrives in the DRAM clock of entry is served after the exit.
+Row runs
+~~~~~~~~
 
-One command is picked per DRAM clock.
+Requests to one bank form row runs. A request joins the run of the
+previous request to its bank when both name the same row and the bank
+still has a request queued. Otherwise it starts a new run.
+
+- A request is a row hit when it arrives at the open row of its bank and
+  no request of that bank is waiting for a row command. A request that
+  arrives at the open row behind such a waiting request is not a hit. It
+  is served after its own run has been opened again.
+- The head is the oldest request whose row is not open. Row commands are
+  issued for the head only, so rows are opened in arrival order.
+- If the head's bank is closed, ACT is issued when tRP, tRC, tRRD and tRFC
+  allow, and it opens the row for every request of the head's run.
+- If the head's bank is open, PRE is issued once no request of that bank
+  has its row open, and when tRAS, tRTP and tWR allow.
+- Rows stay open after their last column command (open-page policy).
+
+Column commands
+~~~~~~~~~~~~~~~
+
+A request's column command (RD or WR) is its only command once its row is
+open. The command is ready when tRCD, tCCD, tRTW and tWTR allow it and:
+
+- for a write, all four of its beats have reached the channel,
+- for a read, the channel has a free read-return line,
+- the older request to the same line that it waits for, if any, has
+  been granted.
+
+Among ready commands of the current direction the oldest is picked. A
+request waits for the youngest older queued request to the same line.
+If its entry is written at the edge at which that older request is
+granted, it is released one cycle later, before the next pick, and loses
+no DRAM clock.
+
+The channel keeps one direction while it has ready column commands, and
+for at most ``BATCH`` of them while the other direction also has one. In
+this decision a command counts as ready without regard to tRTW, tWTR and
+tCCD, so a change of direction can be followed by a DRAM clock or two
+without a column command.
+
+Refresh
+~~~~~~~
+
+A refresh falls due every tREFI from the end of the start-up or recovery.
+
+- With the queue empty, owed refreshes are issued at once, after a PREA if
+  a bank is open.
+- While requests are queued, refreshes wait until eight are owed. The
+  channel then issues no ACT, PRE or column command for its queue, issues
+  PREA and refreshes until four remain owed. Under uniform load all four
+  channels can do this at the same time.
+
+Power-down
+~~~~~~~~~~
+
+With the power-down enable bit of ``CTRL`` set, a DRAM clock is idle when
+the queue is empty, every bank is closed, no refresh is owed, no data is
+on the bus or expected, tRFC has passed and no command is issued. ``cke``
+falls about ``PD_IDLE`` + 2 DRAM clocks after the first of a series of idle
+DRAM clocks. Because rows stay open, a channel that has served requests
+usually enters power-down only after its next refresh has closed them.
+
+A queued request or an owed refresh takes ``cke`` high, and tXP passes
+before the next command. A request that arrives in the DRAM clock of
+entry is served after the exit.
 
 Latency
 -------

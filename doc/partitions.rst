@@ -3,9 +3,21 @@ Partitions and links
 
 The strip has three levels. ``dmc_top`` holds one ``dmc_port`` (``u_port``)
 and four ``dmc_channel`` (``u_ch0`` to ``u_ch3``), the pipeline stations,
-the reset synchronizers and reset pipeline and the ring return. Every
-partition port is registered just inside the partition, except
-``ring_hold`` (see `Ring hold`_).
+the reset synchronizers and reset pipeline and the ring return.
+
+Every partition input reaches a register just inside the partition, with
+these exceptions:
+
+- ``ring_hold`` gates the core-side copy without a register (see `Ring
+  hold`_).
+- A channel's ``core_rst`` resets its link and PHY output registers
+  directly, so that they drop in the same cycle as the port partition
+  expects. For everything else each partition registers its core reset
+  once more inside.
+- The port partition writes ``hostN_wdata`` and the ``xbN_rsp_*`` beats
+  straight into a free FIFO slot, which is their input register. The
+  valid bits pass a little logic (slot select and fill count) before
+  their registers.
 
 Resets inside the strip
 -----------------------
@@ -19,17 +31,25 @@ Resets inside the strip
    * - ``core_rst_early``
      - ``core_rst_n`` through a two-stage synchronizer with asynchronous
        assertion (``dmc_reset_sync``)
-     - Only to force ``hostN_ready`` low at the top, combinationally.
+     - Only as part of ``host_block``.
    * - ``core_rst_sync``
      - ``core_rst_early`` through two plain registers
      - Head of the core reset pipeline.
    * - ``core_rst`` of a channel
      - ``core_rst_sync`` through two more registered stages (stations)
-     - Synchronous reset of the channel.
+     - Synchronous reset of the channel, registered once more inside.
    * - ``core_rst`` of ``u_port``
      - a register fed by the OR of ``core_rst_sync`` and both stages
      - Starts one cycle after ``core_rst_sync``, before any channel's, and
-       ends one cycle after every channel's.
+       ends one cycle after every channel's. Registered once more inside
+       the port partition, which keeps that order.
+   * - ``host_block``
+     - OR of ``core_rst_early``, the two plain registers behind it, both
+       stages, the port's ``core_rst`` and two registered copies of it
+     - Forces every ``hostN_ready`` low at the top without a register. It
+       holds the ready low until the port's internal reset has reached
+       its ready register, also for a ``core_rst_n`` pulse shorter than a
+       cycle.
    * - ``ring_hold``
      - ``ring_rst_n`` synchronized to ``core_clk`` (``dmc_reset_sync`` and
        two plain registers), to every partition without a station
@@ -56,13 +76,20 @@ a register. The ring-side registers are reset at the fourth ``ring_clk``
 edge after the fall at the earliest (the fifth in a channel), 30 ns later.
 The margin is therefore 30 ns minus two core periods, 10 ns at the 10 ns
 period of ``shift`` (20 ns in a channel). A commit whose copy is held off
-is lost. A reload after a core reset that meets ``ring_hold`` waits until
-it falls.
+does not happen in that node, so a commit in flight at a ring reset can
+take effect in some nodes and not in others, and never loads reset values.
+The host repeats it. A reload after a core reset that meets ``ring_hold``
+is retried until it has been copied.
+
+The reload after a core reset waits 16 core cycles (``SETTLE_CYCLES`` in
+``dmc_ring_node``), so that a ring reset released together with the core
+reset has reached the ring-side registers before they are copied.
 
 Channel partition ports
 -----------------------
 
-``dmc_channel`` has parameter ``QUEUE_DEPTH`` (default 48). Its ports:
+``dmc_channel`` has parameter ``QUEUE_DEPTH`` (default 52). ``dmc_top``
+instantiates the channels without overriding it. The channel's ports:
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +161,11 @@ top, with ``hostN_ready`` before the top's asynchronous gating; ``xb0_*`` to
 Link
 ----
 
-Each link between ``u_port`` and a channel carries 309 bits and has one
-pipeline station at the top in each direction, so every signal takes
+Each link between ``u_port`` and a channel carries 309 bits, 165 toward the
+channel (``xb_req_valid``, ``xb_req``, ``xb_wdata_valid``, ``xb_wdata``,
+``xb_rsp_credit``) and 144 toward the port partition (the response beat
+with its tag, beat and port, and the three credit and ready bits). It has
+one pipeline station at the top in each direction, so every signal takes
 exactly two more cycles than its registers inside the partitions.
 
 Request word ``xb_req[33:0]``:
@@ -160,15 +190,18 @@ Rules:
   and a write only while it also holds a write-buffer credit. It starts
   with none of either after reset. The channel returns ``QUEUE_DEPTH``
   queue credits and 32 write-buffer credits, one pulse per cycle each,
-  when it finishes start-up or recovery, and then one for each entry or
-  line that it frees.
+  when it first finishes start-up or recovery after a core reset, and then
+  one for each entry or line that it frees.
 - Write beats reach a channel in the order in which that channel's write
   requests were sent, four per write, one per cycle at most. A write's
   first beat is sent no earlier than the cycle after its request.
 - The channel sends a response beat only while it holds a response credit.
-  It holds 12 after reset, one per beat of the port partition's response
-  buffer for that channel, and the port returns one with each beat that
-  leaves the buffer.
-- ``xb_ready`` is a level. The port partition raises ``hostN_ready`` only
-  while every channel's ``xb_ready`` is high and its own ``CTRL.enable`` is
-  set.
+  It holds 4 after reset, one per beat of the port partition's response
+  buffer for that channel (one line), and the port returns one with each
+  beat that leaves the buffer.
+- ``xb_ready`` is a level, high while the channel has finished start-up or
+  recovery, returned its credits and has ``CTRL.enable`` set. The channel
+  takes every request whatever its ``CTRL.enable``, so no credit is lost
+  when a disable reaches the port partition and the channels at different
+  times. The port partition raises ``hostN_ready`` only while every
+  channel's ``xb_ready`` is high and its own ``CTRL.enable`` is set.

@@ -29,29 +29,39 @@ orientation R0.
      - Module
      - Instances
      - Planned cells
+     - First synthesis
      - Macros
      - Signal layers
    * - top
      - ``dmc_top``
      - 1
      - 10,000 (top cells only)
+     - about 2,900 (top cells only)
      - none
      - M1 to M7
    * - port partition
      - ``dmc_port``
      - ``u_port``
      - 20,000
+     - 27,874
      - none
      - M1 to M5
    * - channel partition
      - ``dmc_channel``
      - ``u_ch0`` to ``u_ch3``
      - 22,000 each
+     - 21,796 each
      - 5 each
      - M1 to M5
 
-The planned cell counts are estimates. M8 and M9 carry power only. Each
-level has a sign-off configuration in ``signoff/``, named after its module.
+The planned counts are the plan's estimates. The measured counts come from
+the first synthesis of each level (``runs/synthesis.rst``), the channel at
+``QUEUE_DEPTH`` = 52. The strip then holds about 118,000 cells (118,027),
+as planned, but the port partition is about 40% over its plan because of
+the 16-beat write-data FIFOs of the four hosts (see `Port partition`_).
+The top's count was taken before the link request word was narrowed, and
+the top has 1,357 registers since. M8 and M9 carry power only. Each level
+has a sign-off configuration in ``signoff/``, named after its module.
 
 The top level holds the pipeline stations of the links, the reset
 synchronizers and the reset pipeline, the return leg of the configuration
@@ -69,8 +79,9 @@ channel's read return buffer, crosses back over the link into a response
 buffer of the port partition and leaves on the host port that made the
 request.
 
-Each partition port is registered just inside the partition, and each link
-has one pipeline station at the top in each direction. The path to each
+Each partition port is registered just inside the partition, with the few
+exceptions listed in `Partitions and links <partitions.rst>`__, and each
+link has one pipeline station at the top in each direction. The path to each
 channel therefore has the same number of edges, and all four channels have
 the same latency whatever their distance from the port partition.
 
@@ -91,7 +102,8 @@ registers the request.
      - host request register
    * - 2
      - ``u_port``
-     - channel select and ingress FIFO, bypassed when the FIFO is empty
+     - channel select, ingress FIFO written (its head is a register, so an
+       entry into an empty FIFO is at the head at once)
    * - 3
      - ``u_port``
      - round-robin grant and crossbar output register (``xbN_req``)
@@ -114,11 +126,11 @@ in `Scheduler`_.
 Write data path
 ~~~~~~~~~~~~~~~
 
-A beat is registered by the port partition (edge 1), passes the write-data
-FIFO of its host (edge 2, bypassed when empty) and leaves on the crossbar
-write-data register of its channel no earlier than the cycle after its
-request left. It then passes the station and the channel input register,
-and is written into the write buffer at the next edge. The channel
+A beat is written into a free slot of its host's write-data FIFO (edge 1),
+which serves as its input register, and leaves on the crossbar write-data
+register of its channel (edge 2 at the earliest) no earlier than the cycle
+after its request left. It then passes the station and the channel input
+register, and is written into the write buffer at the next edge. The channel
 allocates a write-buffer line when the write request reaches its input
 register, so a beat that follows its request by at least one cycle always
 finds its line.
@@ -193,18 +205,26 @@ carries back-pressure.
      - the fourth beat of the line has left for the PHY
    * - response beat
      - channel
-     - 12
+     - 4
      - the beat leaves the response buffer in ``u_port``
 
-The response buffer of each channel holds 12 beats, which is three lines.
-A credit spent at the channel response register (edge c) comes back
-through the port partition, its credit register, the station and the
-channel's credit input register, and can be spent again at about edge c + 7.
-Two lines of credit cover that loop at one beat per cycle. The third line
-covers a line that waits in the buffer while the arbiter of its host serves
-the other three channels, which at one beat in four cycles takes up to 16
-cycles, as long as the channel needs to deliver its next line. The credit
-loop therefore never stalls a channel.
+The response buffer of each channel in ``u_port`` holds 4 beats, one line.
+A credit spent when the channel reads a beat from its read return buffer
+(edge 3 of the response path) comes back when the beat leaves the port's
+buffer for the host response register (edge 7). The credit pulse then
+passes the station and the channel's credit input register and can be
+spent again about 8 core cycles after it was spent. A channel delivers at
+most one beat per DRAM clock, four core cycles, so four credits last 16
+core cycles, twice the loop. A beat that waits up to three cycles while
+the host's response arbiter serves the other three channels still leaves
+the loop shorter than 16 cycles. The credit loop therefore never stalls a
+channel in steady state, and ``test=workload`` measures 4.00 core cycles
+per line with this buffer (``tb/README.rst``).
+
+The plan had 12 beats (three lines) per channel. With them the port
+partition came to about 35,300 cells, too large for its area and width,
+so the buffer was cut to one line (`Design review <design_review.rst>`__,
+R2-6).
 
 Throughput
 ~~~~~~~~~~
@@ -226,8 +246,11 @@ Two effects lower the rate below this peak:
 - Refresh is postponed while requests are queued, up to eight owed. A
   stream that starts with no refresh owed therefore runs at the peak for
   eight tREFI (6,624 DRAM clocks, 26,496 core cycles at the reset values).
-  Over longer streams each refresh costs the precharge, tRFC and the
-  activates that follow, about 4 to 5% of the time (estimate).
+  After that the channel refreshes until four remain owed, so one PREA and
+  the activates that follow serve four refreshes. That costs about
+  tRP + 4 tRFC + tRC = 129 DRAM clocks in every 4 tREFI (3,312), about 4%
+  of the time at the reset values (estimate). Under uniform load the four
+  channels can pay it at the same time.
 
 The queue depth does not change the peak rate, which needs only one entry
 per 16 cycles per channel. It sets how far the scheduler can look for row
@@ -243,7 +266,7 @@ Channel partition
      - Storage
      - Function
    * - request queue
-     - ``QUEUE_DEPTH`` entries (48, accepted range 32 to 56). State in
+     - ``QUEUE_DEPTH`` entries (52, accepted range 32 to 56). State in
        flops, payload in one 64x64 macro.
      - Holds requests in arrival order until their column command issues.
    * - write buffer
@@ -258,7 +281,7 @@ Channel partition
        ready bits.
    * - refresh
      - flops
-     - Counts tREFI and holds up to eight owed refreshes.
+     - Counts tREFI and the owed refreshes.
    * - power-down
      - flops
      - Takes ``cke`` low after ``PD_IDLE`` idle DRAM clocks.
@@ -283,24 +306,35 @@ Request queue
 ~~~~~~~~~~~~~
 
 Each entry holds in flops: valid, direction, bank, row, column within the
-row, the row-opened flag, the write-data-complete flag, the same-line
-dependency and a row of the age matrix. The tag, the host port and the
-write-buffer line are stored in the payload macro, written with the entry at
-edge 6 and read after the entry is picked. Bank, row and column are in
-flops so that the scheduler and the same-line check can compare them
-against all entries in one cycle.
+row, its row-run number, the row-opened flag, the write-data-complete flag,
+the same-line fields and a row of the age matrix. The same-line fields are
+a wait flag, a flag that marks the youngest request to its line, and the
+index of the request that waits for this one. The tag, the host port and
+the write-buffer line are stored in the payload macro, written with the
+entry at edge 6 and read after the entry is picked. Bank, row and column
+are in flops so that the row-run, row-hit and same-line checks can compare
+a new request against all entries in one cycle.
 
-A new entry compares its bank, row and column with all valid entries and
-records the youngest older entry to the same line. It waits until that
-entry's column command has issued. If the older entry's column command is
-picked in the cycle in which the new entry arrives, the pick counts as
-issued and no dependency is recorded. Chains of requests to one line are
+A new request finds the youngest older entry to its line, records itself
+as that entry's follower and waits. The wait is cleared at edge P + 2 of
+the older entry's pick (see `Scheduler`_). An entry written at P + 1, the
+edge of that grant, is still recorded as the follower and is released at
+P + 2 as well, before the next pick. Chains of requests to one line are
 served in channel arrival order.
 
-An entry is freed when its column command issues, and its queue credit is
-returned then. The upper end of the accepted depth, 56, stays inside the
-64 rows of the payload macro. The age matrix grows with the square of the
-depth and is the main reason that the depth moves the channel's size.
+Each bank keeps the row of its last arrival and its current run number,
+and a request's run number is taken from them at arrival
+(`Interface <interface.rst>`__, "Row runs"). An ACT sets the row-opened
+flag of every entry of its bank with the head's run number, and PREA
+clears every flag.
+
+An entry is freed at the edge after its column command is picked, and its
+queue credit is sent one edge later. ``QUEUE_DEPTH`` is 52. It was set at
+the first synthesis, where 52 entries gave 21,796 cells per channel, the
+nearest of the depths tried to the planned 22,000 (``runs/synthesis.rst``).
+The upper end of the accepted depth, 56, stays inside the 64 rows of the
+payload macro. The age matrix grows with the square of the depth and is
+the main reason that the depth moves the channel's size.
 
 Write buffer and read return buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,7 +353,13 @@ A read-return line is allocated when its RD is picked, and an RD is not
 ready while no line is free. Beats are written in the order of the read
 commands and read out toward the link while the channel holds a response
 credit. Each line keeps the tag and host port that it took from the payload
-at the pick, and is freed when its fourth beat has left.
+after the pick, and is freed when its fourth beat has left.
+
+No macro is ever read and written at one row at the same edge. A freed
+queue entry is written again at edge P + 3 at the earliest, after its
+payload was read at P + 2. A write-buffer line is reused only after its
+fourth beat has been read. A read-return row is written at edge 2 of the
+response path and read at edge 3 or later.
 
 Timers
 ~~~~~~
@@ -336,26 +376,27 @@ Timers
        last column command
 
 tCCD and tRFC are channel timers because all four banks share one data bus
-and a refresh acts on all banks. The timers count DRAM clocks from the
-values that the ring node holds on its core side. Each timer drives a
-registered ready bit, so the scheduler reads flops only.
+and a refresh acts on all banks. A tCCD below 4 is counted as 4, so bursts
+never overlap. The timers count DRAM clocks from the values that the ring
+node holds on its core side. Each timer drives a registered ready bit, so
+the scheduler reads flops only.
 
 Refresh and power-down
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The refresh counter adds one owed refresh every tREFI. With the queue
-empty, owed refreshes are issued at once. While requests are queued they
-wait, up to eight. At eight the refresh is forced: no row is opened, each
-open bank is precharged when its timers allow, and REF is issued once all
-banks are closed and tRP has passed.
+The rules are those of `Interface <interface.rst>`__ ("Refresh",
+"Power-down"). The refresh counter adds one owed refresh every tREFI while
+the channel runs. A forced flag is set at eight owed and cleared at four.
+While it is set, the queue issues no command and the sequencer precharges
+all banks and refreshes.
 
-Rows stay open after their last column command (open-page policy).
-Power-down is entered only with all banks closed, so an idle channel with
-open rows waits for its next refresh to close them. With the power-down
-enable bit of ``CTRL`` set, power-down therefore begins at most about
-tREFI + tRP + tRFC + ``PD_IDLE`` DRAM clocks after the queue empties. The
-exit for a request or a due refresh raises ``cke`` and waits tXP before the
-next command.
+Rows stay open after their last column command (open-page policy), and
+power-down is entered only with all banks closed. An idle channel with
+open rows therefore waits for its next refresh to close them, and with the
+power-down enable bit of ``CTRL`` set, power-down begins at most about
+tREFI + tRP + tRFC + ``PD_IDLE`` + 2 DRAM clocks after the queue empties.
+The exit for a request or a due refresh raises ``cke`` and waits tXP before
+the next command.
 
 Scheduler
 ~~~~~~~~~
@@ -386,48 +427,70 @@ dependency, because the host link has no retry. The Cell controller keeps
 banks closed for random traffic, while here rows stay open, because row
 hits are the stream that sets the throughput target.
 
-One command is picked per DRAM clock, in the cycle in which ``phy_phase``
-reads 0. The pick reads only flops: the entry state, the age matrix and the
-registered ready bits of the timers. It updates the entry state and the
-timers at the next edge. The remaining three core cycles of the DRAM clock
-read the payload macro and form the command, which is registered onto the
-PHY outputs at the next edge after which ``phy_phase`` reads 0.
+One command is picked per DRAM clock. The pick reads only flops: the entry
+state, the age matrix and the registered ready bits of the timers. Edges
+are counted from edge P, after which ``phy_phase`` reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What happens
+   * - P
+     - The permissions and ready bits for the pick are registered. The pick
+       is made in the phase-0 cycle that follows.
+   * - P + 1
+     - The grant is registered. A column pick frees its queue entry.
+   * - P + 2
+     - The picked entry's fields are loaded into the command registers, the
+       payload macro is read, a same-line follower is released and the
+       queue credit is sent.
+   * - P + 3
+     - ACT, PRE and PREA update the open-row table and the row-opened
+       flags, the timers load, and the read-return line takes its tag.
+   * - P + 4
+     - The PHY output registers load. The command is on the PHY.
+
+This pipeline gives the rule of `Interface <interface.rst>`__ ("Latency")
+that ties a queue entry to its first command on the PHY.
 
 Candidates are taken in this order of priority:
 
-1. A command of the start-up or recovery sequence, or of a forced refresh.
-2. A column command. An entry is ready when its row is open, its timers
-   allow the command, its same-line dependency has issued, a write has all
-   four beats, a read has a free read-return line, and no older entry needs
-   a different row in the same bank. Among ready entries the oldest of the
-   current direction is taken. The direction is kept while ready commands of
-   it remain, for at most ``BATCH`` column commands while the other
-   direction has a ready one.
-3. The row command of the oldest entry whose row has not been opened. If
-   its bank is closed, ACT is issued when tRP, tRC and tRRD allow. If the
-   bank holds another row, PRE is issued once all older entries to the open
-   row have issued their column commands and tRAS, tRTP and tWR allow.
-4. An owed refresh with the queue empty, and power-down entry or exit.
+1. A command of the sequencer: start-up and recovery, refresh (forced, or
+   owed with the queue empty), and power-down entry and exit.
+2. A column command. Among ready entries the oldest of the current
+   direction is taken. For the choice of direction, readiness leaves out
+   tRTW, tWTR and tCCD. Otherwise a stream of reads keeps tRTW running, no
+   write ever counts as ready and ``BATCH`` never acts.
+3. The row command of the head, the oldest entry whose row is not open.
 
 tCCD is at least 4, so a stream of column commands leaves three of every
-four DRAM clocks to row commands, and the row command of priority 3 is
-never starved. The rule that holds a row hit while an older entry needs
-another row in its bank keeps a stream of younger row hits from holding
-off that older entry (see `Design review <design_review.rst>`__, R2-2).
+four DRAM clocks to row commands, and the head's row command is never
+starved. Row runs keep a stream of younger row hits from holding off an
+older request that needs another row in the same bank. A request is a hit
+at arrival only while its bank has no request waiting for a row command,
+an ACT opens only the head's run, and a PRE for the head waits until its
+bank has no opened entry (see `Design review <design_review.rst>`__,
+R2-2).
 
 The pick closes in one core cycle: ready bits of all entries, the age
-matrix row across all entries, the grant and the state update. It is the
-path most likely to limit the channel at SS, and its slack is taken from
-the first synthesis of the channel and recorded in ``runs/``.
+matrix row across all entries, the grant and the state update. In the
+first synthesis the pick itself (``u_pick``) is not among the channel's
+latest paths. The latest runs from a queue entry's valid bit through the
+head search of the queue (``runs/synthesis.rst``).
 
 Start-up and recovery
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer runs the start-up sequence at the commit in which
-``CTRL.init`` first reads 1, and the recovery sequence after a core reset
-alone when ``CTRL.init`` reads 1. Both sequences and their parameters are
-given in `Interface <interface.rst>`__ ("Start-up and enable", "Core reset
-alone"). A core reset alone never runs the start-up sequence.
+The sequencer runs the start-up sequence and the recovery sequence given
+in `Interface <interface.rst>`__ ("Start-up and enable", "Core reset
+alone"). A flag that only ``cold_rst`` clears records that a start-up has
+finished. A rise of ``CTRL.init`` runs the start-up only while that flag is
+clear, so a ring reset and its rewrite leave an initialized DRAM alone.
+After a core reset the channel runs the recovery if ``init`` reads 1, and
+if ``init`` reads 0 it waits for a rise, which then runs the recovery or,
+with the flag clear, the start-up. Credits are returned once after each
+core reset.
 
 Before recovery starts, the ring node reloads the core side from the ring
 side, so the sequence counts with the programmed parameters and not with
@@ -451,10 +514,11 @@ While ``scan_en`` is high, ``phy_cs_n`` is forced high and ``phy_cke`` low by
 one gate after the output register. These two ports are the only partition
 outputs with logic between register and pin.
 
-Read beats are captured in the cycle in which ``phy_rddata_valid`` is high
-and assigned to the oldest read whose ``rddata_en`` window they fall in.
-Beats with no read outstanding, and beats during the wait W of recovery,
-are dropped.
+Read beats are captured in the cycle in which ``phy_rddata_valid`` is high.
+A counter adds four expected beats for each RD one edge after the RD is on
+the PHY outputs and takes one off for each beat it accepts. A beat that
+arrives while none is expected is dropped, and the counter is cleared by a
+core reset, so the beats of reads in flight at the reset are dropped too.
 
 Ring node
 ~~~~~~~~~
@@ -464,8 +528,15 @@ after one register and acts on words that name it, as specified in
 `Interface <interface.rst>`__ ("Configuration ring"). A commit toggles a
 flag that crosses to ``core_clk`` through a two-stage synchronizer, and the
 core side copies all ring-side registers in one ``core_clk`` cycle when the
-toggle is seen. After a core reset the core side reloads after a short
-settling time, so that a ring reset released with it has settled first.
+toggle is seen. The host sends no ring write until the commit word has
+come out of ``ring_out``, which keeps the ring side stable until the copy.
+
+The copy is gated by ``ring_hold`` while a ring reset is under way, so a
+commit word that passed the node just before the reset never copies reset
+values (`Partitions and links <partitions.rst>`__, "Ring hold"). After a
+core reset the core side reloads after 16 core cycles, so that a ring
+reset released with it has settled first, and a reload held off by
+``ring_hold`` is retried until it has been copied.
 
 Port partition
 --------------
@@ -478,9 +549,10 @@ Port partition
      - Function
    * - host ingress
      - 4, one per host
-     - Host request and write-data registers, ingress request FIFO of 4
-       entries and write-data FIFO of 16 beats, both sized by the host's 4
-       credits. Returns host credits.
+     - Host request register, ingress request FIFO of 4 entries and
+       write-data FIFO of 16 beats, both sized by the host's 4 credits.
+       Beats are written straight into the free slot of the write-data
+       FIFO. Returns host credits.
    * - address map
      - 4
      - Takes the channel bits at ``CH_SHIFT`` and forms the channel-local
@@ -496,7 +568,8 @@ Port partition
        grant order on the channel's write-data bus.
    * - response buffer
      - 4, one per channel
-     - FIFO of 12 beats, returned to the channel as credits.
+     - FIFO of 4 beats (one line), returned to the channel as credits. Its
+       free slot is the response input register.
    * - host response arbiter
      - 4, one per host
      - Round robin over the channels whose head beat is for the host. One
@@ -514,18 +587,23 @@ All storage is flip-flops behind clock gates. The partition has no macro.
      - Bits
    * - write-data FIFOs, 4 x 16 x 128
      - 8,192
-   * - response buffers, 4 x 12 x 140
-     - 6,720
-   * - link registers, 4 x 339
-     - 1,356
-   * - host request, write-data and response registers
-     - about 1,300
-   * - ingress request FIFOs, 4 x 4 x 36
-     - 576
+   * - response buffers, 4 x 4 x 140
+     - 2,240
+   * - link output registers, 4 x 165
+     - 660
+   * - host request and response registers, 4 x (35 + 139)
+     - 696
+   * - ingress request FIFOs, 4 x 4 x 37
+     - 592
    * - total
-     - about 18,000
+     - about 12,400
 
-This storage decides the size of the port partition, see `Partition
+The first synthesis counts 13,216 flops in the partition, the rest being
+pointers, fill counts, credit counters and the ring node. The partition
+came to 27,874 cells against the planned 20,000, about 40% over, and most
+of its flops are the write-data FIFOs. Each host may have four writes
+outstanding, and their 16 beats are held in the port partition until
+their channel takes them. This size sets the outline, see `Partition
 sizing`_.
 
 Top level
@@ -539,19 +617,20 @@ Top level
      - Function
    * - pipeline stations
      - gaps and spine
-     - One register each way on each link, 339 bits per link.
+     - One register each way on each link, 309 bits per link (165 toward
+       the channel, 144 toward the port partition).
    * - reset synchronizers
      - west margin
-     - ``dmc_reset_sync`` on ``core_rst_n`` and ``ring_rst_n``, plus the
-       two plain registers behind each.
+     - ``dmc_reset_sync`` on ``core_rst_n`` and on ``ring_rst_n`` in each
+       clock, plus the two plain registers behind each.
    * - reset pipeline
      - spine and gaps
      - The stages of `Partitions and links <partitions.rst>`__ ("Resets
        inside the strip").
    * - ready gating
      - west margin
-     - ``hostN_ready`` forced low by ``core_rst_early`` and
-       ``ring_out_ready`` by ``ring_rst_early``, without a register.
+     - ``hostN_ready`` forced low by ``host_block`` and ``ring_out_ready`` by
+       ``ring_rst_early``, without a register.
    * - ring return
      - east margin and spine
      - Carries the ring from ``u_ch3`` back to ``ring_out`` on the west edge.
@@ -623,16 +702,19 @@ Crossings
      - ``dmc_sync``, two stages
    * - ring-side registers
      - core-side registers
-     - Held stable by the ring from the commit until the core copy, which
-       follows the synchronized toggle. Bounded to one ``core_clk`` period
-       with no hold check.
+     - Held stable from the commit until the core copy, which follows the
+       synchronized toggle, because the host sends no ring write until the
+       commit word has come out of ``ring_out``. ``ring_hold`` blocks the
+       copy during a ring reset. Bounded to one ``core_clk`` period with no
+       hold check.
    * - ``core_rst_n``, ``ring_rst_n``
      - the clock of the reset
      - ``dmc_reset_sync``, asserted asynchronously, released after two
        stages
    * - ``ring_rst_n``
      - ``core_clk``
-     - ``dmc_reset_sync`` and two plain registers, for ``cold_rst``
+     - ``dmc_reset_sync`` and two plain registers, for ``ring_hold`` and
+       ``cold_rst``
 
 The only paths without a synchronizer are the asynchronous gating of
 ``hostN_ready`` and ``ring_out_ready``, which are bounded to one period of
@@ -655,7 +737,11 @@ rules behind them are:
   depth. The reset of ``u_port`` is registered from the OR of the
   synchronized reset and all stages. It starts before any channel's reset
   and ends after the last channel's, also for a pulse shorter than the
-  pipeline.
+  pipeline. Each partition registers its reset once more inside.
+- ``hostN_ready`` is held low by ``host_block`` from the synchronizer
+  output until two cycles after the port's reset has ended, so that a ``core_rst_n``
+  pulse shorter than a cycle cannot let it rise before the port's internal
+  reset has cleared the port's ready register.
 - ``cold_rst`` marks both resets at once. It restarts ``phy_phase`` and
   drives ``cke`` low. A core reset alone keeps the ``phy_phase`` cadence.
 
@@ -727,16 +813,19 @@ The top-level flops join the chain of the nearest partition of their clock.
 ``scan_en`` is high, each channel holds ``phy_cs_n`` high and ``phy_cke``
 low, so shifting never sends a command to the DRAM. The scan shift
 simulation shifts a pattern through each chain of the top netlist and
-checks both outputs during the shift.
+checks both outputs during the shift. On the RTL, whose chains are not yet
+stitched, ``test=scan`` checks the two outputs while ``scan_en`` is high.
 
 Floorplan
 ---------
 
-The strip is about 5.5 times as long as it is tall. North is the PHY and
-microbump field, south the GPU and west the fabric. The partitions stand in
-one row, the port partition at the west end and the channels west to east
-each under its PHY field. The top owns a spine along the south edge,
-narrow margins on the other edges and the gaps between partitions.
+North is the PHY and microbump field, south the GPU and west the fabric.
+The partitions stand in one row, the port partition at the west end and
+the channels west to east each under its PHY field. The top owns a spine
+along the south edge, narrow margins on the other edges and the gaps
+between partitions. The figures below are those of the placed strip
+(``runs/partitions-place-1.rst``, and ``runs/top-route.rst`` for the top,
+run top-route-4).
 
 .. list-table:: Strip, west to east (x from the south-west corner)
    :header-rows: 1
@@ -746,50 +835,50 @@ narrow margins on the other edges and the gaps between partitions.
      - Width (um)
      - Holds
    * - west margin
-     - 0 to 5
-     - 5
+     - 0 to 5.184
+     - 5.184
      - port buffers of host ports, ring, clocks, resets and scan, and the
        reset synchronizers
    * - ``u_port``
-     - 5 to 83
-     - 78
-     - host ingress on its west side, crossbar and link registers on its
-       east and south sides
+     - 5.184 to 167.616
+     - 162.432
+     - host ports on its west side, links to channels 0 to 2 on its east
+       side and channel 3's link on its south side
    * - gap
-     - 83 to 93
-     - 10
-     - stations of channels 0 and 1
+     - 167.616 to 177.984
+     - 10.368
+     - station of channel 0
    * - ``u_ch0``
-     - 93 to 199
-     - 106
+     - 177.984 to 286.416
+     - 108.432
      -
    * - gap
-     - 199 to 209
-     - 10
-     - station of channel 2, ring hop
+     - 286.416 to 296.784
+     - 10.368
+     - station of channel 1, ring hop
    * - ``u_ch1``
-     - 209 to 315
-     - 106
+     - 296.784 to 405.216
+     - 108.432
      -
    * - gap
-     - 315 to 325
-     - 10
-     - ring hop from ``u_ch1`` to ``u_ch2``
+     - 405.216 to 415.584
+     - 10.368
+     - station of channel 2, ring hop
    * - ``u_ch2``
-     - 325 to 431
-     - 106
+     - 415.584 to 524.016
+     - 108.432
      -
    * - gap
-     - 431 to 441
-     - 10
-     - ring hop, and the rise of channel 3's link from the spine
+     - 524.016 to 534.384
+     - 10.368
+     - ring hop, and channel 3's link entering ``u_ch3``
    * - ``u_ch3``
-     - 441 to 547
-     - 106
+     - 534.384 to 642.816
+     - 108.432
      -
    * - east margin
-     - 547 to 550
-     - 3
+     - 642.816 to 645.840
+     - 3.024
      - start of the ring return
 
 .. list-table:: Strip, south to north
@@ -799,19 +888,20 @@ narrow margins on the other edges and the gaps between partitions.
      - Height (um)
      - Holds
    * - south spine
-     - 14
+     - 14.40
      - channel 3's link and its station, the ring return, the reset
        pipeline, the clock trunks
    * - partitions
-     - 86.4 (320 rows)
+     - 99.36 (368 rows)
      - ``u_port`` and ``u_ch0`` to ``u_ch3``
    * - north margin
-     - 2
-     - PHY port buffers
+     - 2.16
+     - PHY pins, with cell rows only over the margins and gaps
 
-The outline is therefore about 550 um by 102 um, a ratio of 5.4:1. The
-channel pitch is 116 um. The floorplan scripts snap these figures to the
-row (0.27 um) and site (0.054 um) grid.
+The outline is 645.84 um by 115.92 um, a ratio of 5.57:1, and the channel
+pitch is 118.8 um. The partition height is a multiple of 2.16 um, so that
+cell rows (0.27 um) and M4 tracks repeat together, and widths are a
+multiple of 0.432 um, eight sites and nine M5 tracks.
 
 Partition sizing
 ~~~~~~~~~~~~~~~~
@@ -820,9 +910,9 @@ Utilization is the area of standard cells and macros over the core area of
 the partition. The targets are 53% for the channel partition and 50% for
 the port partition. Each partition width is set from its synthesized area
 with all flops counted as scan flops, plus 25% for what placement and
-repair add later, at the fixed height of 86.4 um::
+repair add later, at the common height of the partitions::
 
-   width = (A_cells_with_scan x 1.25 + A_macros) / (utilization x 86.4 um)
+   width = (A_cells_with_scan x 1.25 + A_macros) / (utilization x height)
 
 The 25% covers hold buffers (about five on each of the channel's 394
 macro inputs, about 2,000 buffers), the clock tree and timing repair. The
@@ -832,49 +922,44 @@ estimate until the first routed partitions measure it, and the outline is
 fixed at RTL freeze from measured areas. The utilization check on the
 routed partitions holds the result to the targets.
 
-.. list-table:: Planned partition sizes (estimates)
+.. list-table:: Partition sizes (``runs/partitions-place-1.rst``)
    :header-rows: 1
 
    * - Figure
      - Channel
      - Port
-   * - width x height (um)
-     - 106 x 86.4
-     - 78 x 86.4
-   * - core area (um²)
-     - 9,158
-     - 6,739
-   * - at target utilization (um²)
-     - 4,854
-     - 3,370
+   * - synthesized cells
+     - 20,311 (``QUEUE_DEPTH`` 48)
+     - 27,874
+   * - cell area with scan (um²)
+     - 3,555
+     - 6,446
    * - macros (um²)
      - 1,264
      - 0
-   * - cells after growth (um²)
-     - 3,590
-     - 3,370
-   * - synthesized with scan (um²)
-     - 2,872
-     - 2,696
-   * - per planned cell (um²)
-     - 0.131
-     - 0.135
+   * - core area with 25% growth (um²)
+     - 10,774
+     - 16,139
+   * - outline (um)
+     - 108.432 x 99.360
+     - 162.432 x 99.360
+   * - utilization at placement
+     - 47.7%
+     - 44.3%
 
-The channel estimate is close. About 4,500 flops (the queue state with its
-age matrix, the timers, the ring node, the PHY and link registers) take
-about 1,640 um² as scan flops (``SDFHx1``, 0.36 um²). That leaves about
-1,230 um², or 0.07 um² for each of the other 17,500 cells, which is tight
-for the kit's gates (a ``NAND2x1`` is 0.087 um²). The channel may come out
-some 10% wider.
+The plan had partitions 86.4 um tall, a channel 106 um and a port
+partition 78 um wide, and a strip of about 550 um by 102 um. The channel
+came close to its estimate. The port partition did not, because its
+storage (`Port partition`_) takes 6,446 um² with scan against the 2,696 um²
+planned. At 86.4 um it would have been about 187 um wide and the strip
+near 7:1. Both partitions were therefore made 99.36 um tall, which brings
+the strip back to about 5.5:1.
 
-The port estimate does not. Its 18,000 bits of storage alone take about
-6,600 um² as scan flops, about 2.4 times the 2,696 um² that 78 um allows.
-With its multiplexers the port partition may need about 9,000 um² after
-synthesis and about 260 um of width at 86.4 um height. The strip would then
-be about 730 um long (7.2:1). If the first synthesis confirms this, the
-outline is derived again by this method with taller partitions, so that the
-strip keeps its 5.5:1 ratio. This is the largest open risk of the
-floorplan.
+The channel was placed at ``QUEUE_DEPTH`` 48. At 52 its synthesized area is
+4,635 um² against 4,392 um² (``runs/synthesis.rst``), 243 um² more, and its
+width is derived again by the same method before it is placed at that
+depth. The utilization at placement leaves the clock tree and the hold
+buffers still to come, so the as-routed figures are not yet measured.
 
 Channel interior
 ~~~~~~~~~~~~~~~~
@@ -885,10 +970,11 @@ return buffer pair. The payload macro is in R0 with its pins facing west
 toward the queue. In each pair the western macro is in MY and the eastern
 in R0, so that their pin edges face one logic zone between them, which
 holds the shared address, enable and data registers of the pair. Where two
-back edges meet, the macros stand side by side. The row therefore has four
-logic zones of equal width: west of the row, inside each pair and east of
-the row. Each macro has a keep-out of 1 um. The macros take about 42 um of
-the 106 um width and 33.6 um of the height.
+back edges meet, the macros stand side by side. The row therefore has three
+logic zones, west of the payload macro and inside each pair, each 22.19 um
+wide, so that no cell row beside a macro is shorter than 14 um. Each macro
+has a keep-out of 1 um. The macros take about 42 um of the 108.432 um width
+and 33.6 um of the height.
 
 The PHY registers fill a band under the north edge. The link registers
 stand along the west edge. The queue and the scheduler sit between the west
@@ -897,32 +983,35 @@ link registers and the PHY band, above the macro row.
 Gaps, spine and margins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The gaps are 10 um wide, inside the specification's limit of 12 um. The
-gap west of ``u_ch0`` holds two stations, 678 flops of about 250 um² with
-about as much again in buffers, which fills its 864 um² to about 60%. The
-other gaps are kept at the same width so that the four channel contexts
-are alike.
+The gaps are 10.368 um wide, inside the specification's limit of 12 um.
+The gaps west of ``u_ch0``, ``u_ch1`` and ``u_ch2`` each hold the station of
+that channel (``runs/top-place.rst``), 309 registers and an inverter behind
+each, because every flop of the kit that has a scan twin drives only
+``QN``. Station 3 stands in the spine. Left free there, placement puts it
+under ``u_ch1`` and ``u_ch2`` (x = 237 to 403 um), and its outputs climb to
+M6 over ``u_ch2`` to reach the west edge of ``u_ch3`` (top-route-4). The
+gap west of ``u_ch3`` is kept at the same width so that the four channel
+contexts are alike.
 
-The spine is 14 um tall. At its busiest it carries channel 3's link (339
-wires), the ring return (49), the reset pipeline, the scan joins and the
-two clock trunks, about 400 wires. Its horizontal layers give about 290
-tracks on M4, 220 on M6 and some 380 on M2 shared with the cells, so the
-wires use about half of them, with room for the station of channel 3 and
-its local wiring.
+The spine is 14.40 um tall. It carries channel 3's link (309 wires) and
+station, the ring return (49), the reset pipeline, the scan joins and the
+two clock trunks. The global route of top-route-4 cuts it under the middle
+of ``u_ch1`` with 417 wires on 825 tracks (M2 158 of 320, M4 154 of 300, M6
+105 of 205), about half full.
 
-The north margin of 2 um holds one buffer for each of the 282 PHY ports of
-a channel, about 107 um of cell row per channel in seven rows of 106 um
-(about 15%). The west margin of 5 um holds about 1,460 port buffers, the
-reset synchronizers and the ready gating, about 30% of its area. The east
-margin of 3 um lets the 49 wires of the ring return turn south from the
-east edge of ``u_ch3`` into the spine.
+The north margin is 2.16 um tall and has cell rows only over the margins
+and gaps. Over the partitions its only users are the PHY pins, which face
+their partition pins across it (top-route-1). The west margin of 5.184 um
+holds about 1,460 port buffers, the reset synchronizers and the ready
+gating. The east margin of 3.024 um lets the 49 wires of the ring return
+turn south from the east edge of ``u_ch3`` into the spine.
 
 Pins
 ~~~~
 
 Partitions place pins on M4 on their west and east edges and on M5 on their
 north and south edges. The table gives the share of the edge's tracks that
-the pins use.
+the pins use, at the 48 nm pitch of both layers.
 
 .. list-table::
    :header-rows: 1
@@ -933,28 +1022,24 @@ the pins use.
      - Tracks used
    * - ``u_port``
      - west
-     - host requests, write data, ready and credits (784) and ring input (49)
-     - 833 of 1,800 on M4 (46%)
-   * - ``u_port``
-     - north
-     - host responses (556)
-     - 556 of 1,625 on M5 (34%)
+     - host ports (1,340) and ring input (49)
+     - 1,389 of 2,070 on M4 (67%)
    * - ``u_port``
      - east
-     - links to channels 0 to 2 (1,017) and ring output (49)
-     - 1,066 of 1,800 on M4 (59%)
+     - links to channels 0 to 2 (927) and ring output (49)
+     - 976 of 2,070 on M4 (47%)
    * - ``u_port``
      - south
-     - link to channel 3 (339), clocks, resets and scan
-     - about 350 of 1,625 on M5 (22%)
+     - link to channel 3 (309), clocks, resets and scan
+     - about 320 of 3,384 on M5 (9%)
    * - ``u_chN``
      - west
-     - link (339) and ring input (49)
-     - 388 of 1,800 on M4 (22%)
+     - link (309) and ring input (49)
+     - 358 of 2,070 on M4 (17%)
    * - ``u_chN``
      - north
      - PHY (282)
-     - 282 of 2,208 on M5 (13%)
+     - 282 of 2,259 on M5 (12%)
    * - ``u_chN``
      - east
      - ring output (49)
@@ -964,30 +1049,31 @@ the pins use.
      - clocks, resets, ``node_id`` and scan, in the west logic zone
      -
 
-The host responses leave the port partition on its north edge because its
-west edge cannot take all 1,340 host pins with room for pin access. The top
-routes them over the port on M6 to the west margin. The PHY pin order is
-written once, in ``flow/dmc_channel/phy_pins.txt``, and is the same for the
-four channels. At the top, the PHY pins of channel N lie over ``u_chN`` at
-the same offsets, one channel pitch apart.
+At the height of 99.36 um the west edge of the port partition takes all
+1,340 host pins, so the host responses no longer need the north edge that
+the plan gave them. The PHY pin order is written once, in
+``flow/dmc_channel/phy_pins.txt``, and is the same for the four channels. At
+the top, the PHY pins of channel N lie over ``u_chN`` at the same offsets,
+one channel pitch apart.
 
 Routing over the channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over a partition the top has M6 for east-west wires and M7 for north-south
-wires. The links to channels 1 and 2 cross ``u_ch0`` on M6: 678 wires with
-clock, reset and scan joins, about 700 in all. M6 has 1,350 tracks over 86.4
-um at its 64 nm pitch. Each M8 strap of the top drops a via stack 0.8 um
-tall onto each M5 strap of the partition that it crosses, which blocks about
-14 M6 tracks along the strap. With about 17 straps over a channel, about 240
-tracks are lost, which leaves about 1,110. The crossing then uses about 63%
-of M6 over ``u_ch0``.
+wires. The links to channels 1 and 2 cross ``u_ch0`` on M6, 618 link wires
+with the clock, reset, scan and ring joins. Over the 99.36 um height M6 has
+1,553 tracks at its 64 nm pitch, and 192 of them lie under the M8 straps,
+whose via stacks onto the partition's M5 block them. That leaves 1,361.
 
-Channel 3's link would add 339 wires and bring that to about 94%, too full
-for the router to complete, so it runs in the spine on M2, M4 and M6 and
-rises to ``u_ch3`` through the gap west of it. The first top-level global
-route measures both the M6 use over ``u_ch0`` and the overflow in the
-spine.
+Channel 3's link runs in the spine on M2, M4 and M6 instead, and rises to
+``u_ch3`` through the gap west of it. The first top-level global route
+measured the result (``runs/top-route.rst``). With station 3 in the spine
+(top-route-4) the wires over ``u_ch0`` take 846 of the 1,361 tracks, 62%.
+With station 3 in the gap west of ``u_ch3`` (top-route-3) they took 977 and
+the route overflowed by 93,828 tracks. Top-route-4 still leaves 4,118
+tracks of overflow, 1,362 of them over ``u_ch2`` where link 3 crosses, 855
+in the spine, 790 over ``u_port`` and 777 in the west margin. Detailed
+routing has not been run.
 
 Power grid
 ~~~~~~~~~~
@@ -1044,7 +1130,7 @@ A crossing between levels is register, pin, top wire and station, pin,
 register. A partition's link port therefore sees one top leg, from its
 pin to the station, and the external delay on that port covers the leg.
 
-.. list-table:: Contexts of the link (leg lengths, estimates)
+.. list-table:: Contexts of the link as placed in top-route-4 (leg lengths read from the outline, estimates)
    :header-rows: 1
 
    * - Channel
@@ -1056,21 +1142,25 @@ pin to the station, and the external delay on that port covers the leg.
      - about 5 um
      - about 5 um
    * - 1
-     - gap west of ``u_ch0``
-     - about 5 um
-     - about 120 um
-   * - 2
      - gap west of ``u_ch1``
      - about 120 um
-     - about 120 um
+     - about 5 um
+   * - 2
+     - gap west of ``u_ch2``
+     - about 240 um
+     - about 5 um
    * - 3
-     - spine near x = 300 um
-     - about 220 um
-     - about 220 um, with the rise from the spine
+     - spine, x = 237 to 403 um
+     - about 70 to 240 um
+     - about 130 to 300 um, with the climb over ``u_ch2``
 
-The longest leg is about two channel pitches. One channel budget holds in
-all four contexts. Channels 1 to 3 set it for setup, and channel 0, whose
-legs are shortest, sets it for hold.
+The plan put the stations of channels 0 and 1 in the gap west of ``u_ch0``
+and legs of at most about 230 um, which the derivation below assumes. As
+placed, the legs of channels 2 and 3 are longer. One channel budget still
+holds in all four contexts as far as measured: at placement in
+top-route-4, on ideal clocks, every link path of the top meets timing
+except two bits of link 3, at −1.0 ps (``runs/top-route.rst``). Channels 1 to 3 set the budget for setup,
+and channel 0, whose legs are shortest, sets it for hold.
 
 .. list-table:: Derivation of the 700 ps external delay
    :header-rows: 1
@@ -1177,7 +1267,9 @@ setup uncertainty.
      -
 
 The PHY budget of a channel is the top's 420 ps plus about 30 ps for the
-top's north port buffer and at most 2 um of wire. The host budget of the
+top's north port buffer and at most 2 um of wire. The layout has no cell
+rows in the north margin over the channels (top-route-1), so the 30 ps is
+margin there. The host budget of the
 port partition is the top's 640 ps plus about 30 ps for the west port
 buffer, or for the gate and buffer on ``hostN_ready``. The ring and scan
 budgets are half the 10 ns period. The paths that start at the reset ports

@@ -14,7 +14,9 @@ estimate of the layout, not a timing of a placed design.
 Cells per level
 ---------------
 
-``QUEUE_DEPTH`` = 48.
+The channel is given at ``QUEUE_DEPTH`` 48, the default when the run was
+made, and at 52, the depth chosen from the sweep below (counts of
+``build/syn/sweep/depth_52/counts.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +45,18 @@ Cells per level
      - 228 (1.1%)
      - 22,000
      - 5
+   * - ``dmc_channel``, depth 52
+     - 11,559
+     - 5,864
+     - 182
+     - 212
+     - 3,972
+     - 2
+     - 5
+     - 21,796
+     - 201 (0.9%)
+     - 22,000
+     - 13
    * - ``dmc_port``
      - 10,363
      - 13,216
@@ -68,16 +82,22 @@ Cells per level
      - 10,000
      - 171
 
-With four channels the strip holds 112,083 cells (the five partition
-instances of the top left out) against about 118,000 planned, and 1.5% of
-them are SLVT against the limit of 32%. Each synthesis run fails, and
+With four channels at depth 48 the strip holds 112,083 cells (the five
+partition instances of the top left out), and at depth 52 it holds 118,027,
+against about 118,000 planned. At depth 48, 1.5% of them are SLVT against
+the limit of 32%. Each synthesis run fails, and
 removes its netlist, when the SLVT share of its level passes 32%; with the
 limit set to 0.5% for a trial, the channel at depth 32 (0.8%) failed as it
 should. The port partition is 39% over its
 planned size. Its flops are mostly the ingress request and write-data
 FIFOs and the response buffers, so its size follows their depths rather
 than synthesis settings. An earlier RTL state of the same partition gave
-37,420 cells with 18,787 flops.
+37,420 cells with 18,787 flops, and with response buffers of 12 beats per
+channel it came to about 35,300 cells. The count above is with 4 beats
+(one line) per channel.
+
+The top's count was taken before the link request word was narrowed from
+64 to 34 bits. The top has 1,357 registers since.
 
 In a later run on the RTL after its next changes (20,311 cells), the
 channel's latest path runs from a queue entry's valid bit through the head
@@ -129,14 +149,16 @@ Queue depth
      - 125,811
 
 A queue entry costs 370 to 430 cells, more at the larger depths because
-the age matrix grows with the square of the depth. A depth of 52 gives
-21,796 cells per channel, nearest the planned 22,000, and 118,027 cells in
-the strip. The depth 52 point was run by hand
-(``make build/syn/sweep/depth_52/netlist.v``) beside the three of the
-sweep. When the depth changes, the default of
-``QUEUE_DEPTH`` in ``rtl/dmc_channel.sv`` must change with it, because the
-design checks and the testbench read the RTL's default and the top may
-not override it.
+the age matrix grows with the square of the depth. The depth 52 point was
+run by hand (``make build/syn/sweep/depth_52/netlist.v``) beside the three
+of the sweep.
+
+``QUEUE_DEPTH`` is set to 52, the default in ``rtl/dmc_channel.sv``. It gives
+21,796 cells per channel, the nearest of the four depths to the planned
+22,000, and 118,027 cells in the strip against the planned 118,000, with
+13 ps of slack. The default must change with any later choice, because the
+design checks and the testbench read the RTL's default and the top may not
+override it.
 
 Constraints before layout
 -------------------------

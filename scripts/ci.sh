@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# runs every CI step, keeps going after a failure, and closes with one summary line
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  $((SECONDS - start)) s"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# a sign-off run passes only with the verdict that its scope allows
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out" > "$out.txt" 2>&1
+  local status=$?
+  cat "$out.txt"
+  [ $status -eq 0 ] || return 1
+  tail -n 1 "$out.txt" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+step lock signoff lock
+
+for level in dmc_top dmc_port dmc_channel; do
+  checks=lock,design,bench
+  [ "$level" = dmc_top ] && checks=$checks${CI_TOP_CHECKS:-}
+  step "bench-$level" signoff_step "$log_dir/bench-$level" "signoff/$level.toml" --only "$checks"
+done
+
+step reference-model python3 model/test_ref.py
+step synthesis make synth
+step placement make place-dmc_channel
+step equivalence make equiv
+step early make early
+step floorplan-check make check-floorplan CHECK_FLOORPLAN_LEVELS=dmc_channel
+step floorplan-check-fault make check-floorplan-fault
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
