@@ -72,6 +72,17 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[6]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[6]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[6]}]
 
+# In func, scan_en is held low, so no flop selects its scan input and the
+# chain ends carry nothing that the function uses. The equivalence proof of
+# the scanned netlist against the RTL, with scan_en tied low, shows that the
+# scan ports reach no functional register or output. Inside a partition the
+# chain ends still meet half a period, but the top's legs to chains that
+# start or end deep in the strip cannot, and need not.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
+
 # asynchronous resets
 # Both resets are asserted asynchronously through the reset synchronizers
 # (u_reset.u_core_sync, u_cold_sync and u_ring_sync) and reach hostN_ready and
