@@ -1,0 +1,622 @@
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc master_area {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+}
+
+proc flop_base_name {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name {} base
+  return $base
+}
+
+proc flop_vt_suffix {master_name} {
+  regexp {_ASAP7_75t_[A-Z]+$} $master_name suffix
+  return $suffix
+}
+
+# module of an instance, from the hierarchy when the netlist kept it
+proc instance_module {inst} {
+  set module [$inst getModule]
+  if {$module eq "NULL" || $module eq ""} {
+    return ""
+  }
+  return [$module getName]
+}
+
+proc excluded_from_scan {inst} {
+  global scan_exclude_modules scan_exclude_patterns
+  set module [instance_module $inst]
+  foreach name $scan_exclude_modules {
+    if {[string match "${name}*" $module]} {
+      return 1
+    }
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $scan_exclude_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_candidates {} {
+  global scan_flop
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set base [flop_base_name [[$inst getMaster] getName]]
+    if {![info exists scan_flop($base)]} {
+      continue
+    }
+    if {[excluded_from_scan $inst]} {
+      continue
+    }
+    lappend flops $inst
+  }
+  return $flops
+}
+
+# cell area as it will be once every flop is a scan flop, macros left out
+proc scan_cell_area {} {
+  global scan_flop
+  set db [ord::get_db]
+  set area 0.0
+  set swapped [scan_candidates]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  foreach inst $swapped {
+    set name [[$inst getMaster] getName]
+    set twin [$db findMaster "$scan_flop([flop_base_name $name])[flop_vt_suffix $name]"]
+    set area [expr {$area + [master_area $twin] - [master_area [$inst getMaster]]}]
+  }
+  return $area
+}
+
+proc macro_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return $area
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name not found"
+  }
+  return [$bterm getNet]
+}
+
+# SDFH has the pins of DFFHQN plus SE and SI, so each flop is rebuilt
+# under its own name and its nets are moved across.
+proc swap_scan_flops {} {
+  global scan_flop
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [port_net scan_en]
+  set count 0
+  foreach inst [scan_candidates] {
+    set name [$inst getName]
+    set old_master [[$inst getMaster] getName]
+    set base [flop_base_name $old_master]
+    set new_master [$db findMaster "$scan_flop($base)[flop_vt_suffix $old_master]"]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    set group [$inst getGroup]
+    set module [$inst getModule]
+    odb::dbInst_destroy $inst
+    set new_inst [odb::dbInst_create $block $new_master $name]
+    if {$module ne "NULL" && $module ne ""} {
+      $module addInst $new_inst
+    }
+    if {$group ne "NULL"} {
+      $group addInst $new_inst
+    }
+    dict for {pin net} $nets {
+      if {$pin eq "Q"} {
+        set inverted [odb::dbNet_create $block "${name}_qn"]
+        [$new_inst findITerm QN] connect $inverted
+        set inverter [odb::dbInst_create $block [$db findMaster "INVx2[flop_vt_suffix $old_master]"] "${name}_qinv"]
+        [$inverter findITerm A] connect $inverted
+        [$inverter findITerm Y] connect $net
+      } else {
+        [$new_inst findITerm $pin] connect $net
+      }
+    }
+    [$new_inst findITerm SE] connect $scan_enable
+    incr count
+  }
+  return $count
+}
+
+proc scan_flops_of_clock {clock_name} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# chains run in a serpentine through bands of rows so that the links stay
+# short; each clock's flops are split into its chains by band order
+proc stitch_scan_chains {chains band_height} {
+  set block [ord::get_db_block]
+  set by_clock {}
+  foreach {chain clock} $chains {
+    dict lappend by_clock $clock $chain
+  }
+  set lengths {}
+  dict for {clock chain_ids} $by_clock {
+    set ordered {}
+    foreach inst [scan_flops_of_clock $clock] {
+      lassign [$inst getLocation] x y
+      set band [expr {int($y / ($band_height * [$block getDbUnitsPerMicron]))}]
+      set key [expr {$band % 2 ? -$x : $x}]
+      lappend ordered [list $band $key $inst]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    set total [llength $ordered]
+    set parts [llength $chain_ids]
+    set index 0
+    foreach chain $chain_ids {
+      set size [expr {($total - $index) / $parts}]
+      incr parts -1
+      set members [lrange $ordered $index [expr {$index + $size - 1}]]
+      incr index $size
+      set previous [port_net "scan_in\[$chain\]"]
+      foreach member $members {
+        set inst [lindex $member 2]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+      connect_scan_out $chain $previous
+      dict set lengths $chain [llength $members]
+    }
+  }
+  return $lengths
+}
+
+# the RTL ties scan_out low, so the port leaves its tie net first; a tie
+# left with no load goes too
+proc connect_scan_out {chain net} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+proc track_positions {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [$grid getGridY]
+  }
+  return [$grid getGridX]
+}
+
+# tracks of a layer inside [low, high] that keep clear of its supply wires
+proc free_tracks {layer_name low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$horizontal} {
+          lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+        } else {
+          lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        }
+      }
+    }
+  }
+  set tracks {}
+  foreach track [track_positions $layer_name] {
+    if {$track < $low * $dbu || $track > $high * $dbu} {
+      continue
+    }
+    set free 1
+    foreach range $blocked {
+      if {$track > [lindex $range 0] && $track < [lindex $range 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend tracks $track
+    }
+  }
+  return $tracks
+}
+
+# pins spread evenly over a stretch of one edge, in the order given:
+# south to north on the west and east edges, west to east on the others
+proc spread_pins {names edge layer_name low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [expr {[$layer getWidth] / double($dbu)}]
+  set depth [expr {4 * $width}]
+  set tracks [free_tracks $layer_name $low $high]
+  set count [llength $names]
+  if {$count > [llength $tracks]} {
+    error "$count pins on $edge do not fit $layer_name between $low and $high ([llength $tracks] tracks)"
+  }
+  set index 0
+  foreach name $names {
+    set track [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
+    set along [expr {$track / double($dbu)}]
+    switch $edge {
+      west  { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+      east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+      south { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
+      north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+    }
+    if {$edge eq "west" || $edge eq "east"} {
+      set size [list $depth $width]
+    } else {
+      set size [list $width $depth]
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc read_pin_order {file_name} {
+  set file [open $file_name]
+  set names {}
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $file
+  return $names
+}
+
+# supply pins only where the top's M8 straps land on the M5 straps
+proc add_stack_pins {layer_name} {
+  global stack_pitch stack_offset stack_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set top [[$block getCoreArea] yMax]
+  set half [expr {round($stack_height * $dbu / 2)}]
+  set count 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer || [$box isVia]} {
+          continue
+        }
+        for {set y [expr {round($stack_offset($net_name) * $dbu)}]} {$y + $half <= $top} {incr y [expr {round($stack_pitch * $dbu)}]} {
+          if {$y - $half < [$box yMin] || $y + $half > [$box yMax]} {
+            continue
+          }
+          set pin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $pin $layer [$box xMin] [expr {$y - $half}] [$box xMax] [expr {$y + $half}]
+          $pin setPlacementStatus FIRM
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+proc report_stage {stage} {
+  global out
+  file mkdir $out/reports
+  set block [ord::get_db_block]
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      incr cells
+    }
+  }
+  report_design_area
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $out/reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $out/reports/${stage}_hold.rpt
+  set figures [list cells $cells \
+    utilization [format %.1f [expr {100 * [rsz::utilization]}]] \
+    wns [format %.1f [sta::worst_slack -max]] \
+    tns [format %.1f [sta::total_negative_slack -max]] \
+    hold_wns [format %.1f [sta::worst_slack -min]]]
+  set summary [open $out/reports/${stage}_summary.txt w]
+  foreach {name value} $figures {
+    puts $summary "$name $value"
+  }
+  close $summary
+  puts "summary $stage: $figures"
+}
+
+proc check_pins_placed {} {
+  set block [ord::get_db_block]
+  set unplaced {}
+  foreach name [ports_matching *] {
+    if {[llength [[$block findBTerm $name] getBPins]] == 0} {
+      lappend unplaced $name
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "pins: [llength $unplaced] ports not placed, [lrange $unplaced 0 9]"
+  }
+}
+
+# top pins on the free track nearest to where a partition pin faces them;
+# the tracks taken keep the order of the targets along the edge
+proc place_pins_facing {targets edge layer_name low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [expr {[$layer getWidth] / double($dbu)}]
+  set depth [expr {4 * $width}]
+  set tracks [free_tracks $layer_name $low $high]
+  set targets [lsort -real -index 1 $targets]
+  set next 0
+  set count [llength $targets]
+  set index 0
+  foreach target $targets {
+    lassign $target name along
+    set want [expr {round($along * $dbu)}]
+    # leave enough tracks for the pins still to come
+    set last [expr {[llength $tracks] - ($count - $index)}]
+    set chosen $next
+    while {$chosen < $last && [lindex $tracks [expr {$chosen + 1}]] <= $want} {
+      incr chosen
+    }
+    if {$chosen < $last && abs([lindex $tracks [expr {$chosen + 1}]] - $want) < abs([lindex $tracks $chosen] - $want)} {
+      incr chosen
+    }
+    if {$chosen > $last} {
+      error "pins on $edge: no track left for $name"
+    }
+    set position [expr {[lindex $tracks $chosen] / double($dbu)}]
+    switch $edge {
+      west  { set location [list [expr {[$die xMin] / double($dbu)}] $position] }
+      east  { set location [list [expr {[$die xMax] / double($dbu)}] $position] }
+      south { set location [list $position [expr {[$die yMin] / double($dbu)}]] }
+      north { set location [list $position [expr {[$die yMax] / double($dbu)}]] }
+    }
+    if {$edge eq "west" || $edge eq "east"} {
+      set size [list $depth $width]
+    } else {
+      set size [list $width $depth]
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+    set next [expr {$chosen + 1}]
+    incr index
+  }
+}
+
+# centre of an instance pin along an edge's direction, in microns
+proc iterm_position {inst_name pin_name axis} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "$inst_name has no pin $pin_name"
+  }
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$axis eq "x"} {
+    return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# each top flop joins the chain of the nearest partition chain of its clock,
+# ahead of that partition; a chain enters each partition at scan_in[k] and
+# leaves it at scan_out[k]
+proc stitch_top_chains {chains partition_chains} {
+  set block [ord::get_db_block]
+  set joining [dict create]
+  foreach clock [lsort -unique [dict values $partition_chains]] {
+    foreach inst [scan_flops_of_clock $clock] {
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach {chain parts} $chains {
+        foreach part $parts {
+          lassign [split $part :] owner index
+          if {[dict get $partition_chains $index] ne $clock} {
+            continue
+          }
+          set box [[$block findInst $owner] getBBox]
+          set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+          set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+          set distance [expr {$dx + $dy}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best "$chain/$part"
+            set best_distance $distance
+          }
+        }
+      }
+      dict lappend joining $best [list $x $inst]
+    }
+  }
+
+  set lengths {}
+  foreach {chain parts} $chains {
+    set previous [port_net "scan_in\[$chain\]"]
+    set from [bterm_location "scan_in\[$chain\]"]
+    set count 0
+    foreach part $parts {
+      set flops {}
+      if {[dict exists $joining "$chain/$part"]} {
+        set flops [nearest_first $from [lmap member [dict get $joining "$chain/$part"] {lindex $member 1}]]
+      }
+      foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+          [$inst findITerm QN] connect $previous
+        }
+        incr count
+      }
+      lassign [split $part :] owner index
+      set partition [$block findInst $owner]
+      set input [$partition findITerm "scan_in\[$index\]"]
+      set tie [$input getNet]
+      $input disconnect
+      if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+        odb::dbNet_destroy $tie
+      }
+      $input connect $previous
+      set output [$partition findITerm "scan_out\[$index\]"]
+      set from [list [[$output getBBox] xMin] [[$output getBBox] yMin]]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "${owner}_scan_out_$index"]
+        $output connect $previous
+      }
+      incr count
+    }
+    connect_scan_out $chain $previous
+    dict set lengths $chain $count
+  }
+  return $lengths
+}
+
+# combinational cells between a port and the registers or partitions behind it
+proc fanin_cells {port_name} {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [$inst getMaster] eq "" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL" || [lsearch -exact $cells $inst] >= 0} {
+        continue
+      }
+      lappend cells $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc bterm_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# instances in the order of a walk that always steps to the nearest one left
+proc nearest_first {from instances} {
+  set left {}
+  foreach inst $instances {
+    lappend left [concat [$inst getLocation] [list $inst]]
+  }
+  set ordered {}
+  lassign $from x y
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y inst
+    lappend ordered $inst
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}

@@ -1,0 +1,66 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+
+# find each macro of the row by its instance name
+set row {}
+set macro_width_total 0.0
+foreach {pattern orientation} $macro_row {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*${pattern}*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro row: $pattern matches [llength $found] macros"
+  }
+  set inst [lindex $found 0]
+  lappend row [list $inst $orientation]
+  set macro_width_total [expr {$macro_width_total + [[$inst getMaster] getWidth] / double($dbu)}]
+}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+if {$macro_count != [llength $row]} {
+  error "macro row holds [llength $row] of $macro_count macros"
+}
+
+# logic zones west and east of the row and wherever a pin edge faces a
+# neighbour; where two back edges meet the macros stand side by side
+proc pins_face {orientation} {
+  return [expr {$orientation eq "MY" ? "east" : "west"}]
+}
+set zone_before {}
+set previous ""
+foreach item $row {
+  set orientation [lindex $item 1]
+  if {$previous eq "" || [pins_face $orientation] eq "west" || [pins_face $previous] eq "east"} {
+    lappend zone_before 1
+  } else {
+    lappend zone_before 0
+  }
+  set previous $orientation
+}
+set zone_count [expr {[tcl::mathop::+ {*}$zone_before] + 1}]
+set zone_width [snap_down [expr {($core_width - $macro_width_total) / $zone_count}] $site_width]
+if {$zone_width - 2 * $macro_halo < $min_row_length} {
+  error "macro row: zones of $zone_width um leave rows under $min_row_length um"
+}
+puts "macro row: $zone_count logic zones of $zone_width um"
+
+set x 0.0
+foreach item $row zone $zone_before {
+  lassign $item inst orientation
+  if {$zone} {
+    set x [expr {$x + $zone_width}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x 0.0] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-40s %-20s %s x %.3f" [$inst getName] [[$inst getMaster] getName] $orientation $x]
+  set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+}

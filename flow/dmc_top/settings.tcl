@@ -1,0 +1,55 @@
+# floorplan
+set macro_masters {}
+set partition_abstracts "$pnr_dir/dmc_port/dmc_port.lef $pnr_dir/dmc_channel/dmc_channel.lef"
+set partition_models "$pnr_dir/dmc_port/dmc_port.lib $pnr_dir/dmc_channel/dmc_channel.lib"
+set partition_order {u_port u_ch0 u_ch1 u_ch2 u_ch3}
+set west_margin 5.184
+set east_margin 3.024
+set north_margin 2.16
+set spine_height 14.4
+set partition_gap 10.368
+set partition_halo 0.6
+
+# stations and top logic by region, as instance name prefixes; a cell
+# joins the first region that names it
+set top_regions {
+  west   {u_reset.u_core_sync. u_reset.u_cold_sync. u_reset.u_ring_sync.}
+  gap0   {g_link[0]. g_link[1].}
+  gap1   {g_link[2].}
+  spine  {g_link[3]. u_reset. u_ring.}
+}
+set west_gating {host*_ready}
+
+# scan chains through the partitions; the top's own flops join the chain
+# of the nearest partition of their clock
+set top_chains {
+  0 {u_port:0}
+  1 {u_port:1}
+  2 {u_ch0:0 u_ch0:1}
+  3 {u_ch1:0 u_ch1:1}
+  4 {u_ch2:0 u_ch2:1}
+  5 {u_ch3:0 u_ch3:1}
+  6 {u_port:2 u_ch0:2 u_ch1:2 u_ch2:2 u_ch3:2}
+}
+set partition_chains {0 core_clk 1 core_clk 2 ring_clk}
+
+# routing
+set signal_layers M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power
+set top_strap_width 0.12
+set top_strap_spacing 0.072
+set top_strap_pitch 5.4
+set m8_width 0.544
+set m9_width 1.6
+set m9_pitch 10.0
+set bump_pitch 40.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.55
+set station_prefix {g_link[}
+set station_driver INVx4_ASAP7_75t_L
+set max_wire_length 130

@@ -1,0 +1,22 @@
+CHECK_FLOORPLAN_LEVELS ?= dmc_channel dmc_port dmc_top
+FLOORPLAN_FAULT_CASE := tests/cases/floorplan_bad/dmc_channel.def
+FLOORPLAN_FAULTS := "FAIL macro .* orientation" "FAIL macro .* row" "FAIL macro .* pin edge" "FAIL macro halos" \
+  "FAIL pins PHY" "FAIL routing layers pins" "FAIL scan coverage" "FAIL scan chain 0:"
+
+.PHONY: check-floorplan check-floorplan-fault
+
+check-floorplan: $(foreach level,$(CHECK_FLOORPLAN_LEVELS),$(PNR_DIR)/$(level)/place.def)
+	@status=0; for level in $(CHECK_FLOORPLAN_LEVELS); do \
+	  python3 scripts/check_floorplan.py --level $$level --def $(PNR_DIR)/$$level/place.def --pnr-dir $(PNR_DIR) \
+	    > $(PNR_DIR)/$$level/check_floorplan.txt; result=$$?; \
+	  grep FAIL $(PNR_DIR)/$$level/check_floorplan.txt; tail -1 $(PNR_DIR)/$$level/check_floorplan.txt; \
+	  [ $$result -eq 0 ] || status=1; done; exit $$status
+
+# the deliberately wrong layout must fail with each of its faults named
+check-floorplan-fault:
+	@mkdir -p $(BUILD)/checks
+	@python3 scripts/check_floorplan.py --level dmc_channel --def $(FLOORPLAN_FAULT_CASE) --pnr-dir $(PNR_DIR) \
+	  > $(BUILD)/checks/floorplan_fault.txt; result=$$?; missed=0; \
+	  for fault in $(FLOORPLAN_FAULTS); do grep -q "$$fault" $(BUILD)/checks/floorplan_fault.txt || { echo "not detected: $$fault"; missed=1; }; done; \
+	  if [ $$result -eq 1 ] && [ $$missed -eq 0 ]; then echo "check-floorplan: $(FLOORPLAN_FAULT_CASE) fails on every fault it holds"; \
+	  else cat $(BUILD)/checks/floorplan_fault.txt; echo "check-floorplan: a fault went undetected"; exit 1; fi
