@@ -1,0 +1,25 @@
+run,level,stage,cells,outline_um,utilization_pct,wns_ps,tns_ps,hold_wns_ps,overflow_tracks,drc,record
+partitions-place-1,dmc_channel,place,22842,108.432 x 99.360,47.7,101.4,0.0,-5.7,30,not routed,partitions-place-1.rst
+partitions-place-1,dmc_port,place,33949,162.432 x 99.360,44.3,135.8,0.0,-10.0,1516,not routed,partitions-place-1.rst
+top-place-1,dmc_top,place,29878,644.112 x 115.920,83.3,-1282.6,-315048.0,-6.5,,not routed,top-place.rst
+top-place-2,dmc_top,place,14205,644.112 x 115.920,81.4,-533.2,-14042.2,-6.5,,not routed,top-place.rst
+top-place-3,dmc_top,place,14046,644.112 x 115.920,81.6,-404.3,-3734.6,-6.5,,not routed,top-place.rst
+top-place-4,dmc_top,global route,7558,644.112 x 115.920,80.5,174.6,0.0,-6.5,16250,not routed,top-place.rst
+top-place-5,dmc_top,global route,7329,644.112 x 115.920,80.6,-264.3,-819.5,-10.2,23846,not routed,top-place.rst
+top-place-6,dmc_top,global route,6947,644.112 x 115.920,80.6,-228.8,-652.6,-9.9,7160,not routed,top-place.rst
+top-route-1,dmc_top,global route,6906,644.112 x 115.920,80.6,-448.1,-2294.1,-10.1,9827,not routed,top-route.rst
+top-route-2,dmc_top,global route,7021,644.112 x 115.920,80.6,-373.1,-1431.2,-11.4,42868,not routed,top-route.rst
+top-route-3,dmc_top,global route,7001,644.112 x 115.920,80.6,-517.8,-59380.0,-10.7,93828,not routed,top-route.rst
+top-route-4,dmc_top,global route,6921,645.840 x 115.920,80.6,-423.6,-1764.6,-10.9,4118,not routed,top-route.rst
+partitions-place-2,dmc_channel,place,24612,112.752 x 101.520,47.2,158.5,0.0,-6.5,23,not routed,partitions-place-2.rst
+partitions-place-2,dmc_port,place,33725,158.544 x 101.520,44.4,155.8,0.0,-9.1,856,not routed,partitions-place-2.rst
+top-route-5,dmc_top,global route,9782,645.840 x 115.920,80.9,-677.4,-91167.8,-11.4,117331,not routed,top-link-repair.rst
+top-route-6,dmc_top,global route,14834,645.840 x 115.920,81.5,-696.4,-166284.4,-11.4,320949,not routed,top-link-repair.rst
+top-route-7,dmc_top,global route,6808,645.840 x 115.920,80.6,-703.2,-1853.0,-11.2,97750,not routed,top-link-repair.rst
+top-route-8,dmc_top,global route,6333,645.840 x 115.920,80.5,-605.0,-2337.3,-11.3,65310,not routed,top-link-repair.rst
+top-route-9,dmc_top,global route,6016,645.840 x 115.920,80.5,-470.4,-1316.2,-11.3,60477,not routed,top-link-repair.rst
+top-route-10,dmc_top,global route,5037,645.840 x 115.920,80.4,-503.5,-1652.1,-11.2,54,not routed,top-link-repair.rst
+top-route-11,dmc_top,global route,16055,645.840 x 115.920,81.8,-1143.1,-51267.2,-9.5,37407,not routed,top-link-repair.rst
+top-route-12,dmc_top,global route,5134,671.328 x 115.920,80.6,-450.5,-1539.3,-11.3,93,not routed,top-link-repair.rst
+top-route-13,dmc_top,global route,5110,659.232 x 118.080,80.8,-490.1,-1793.6,-11.4,4,not routed,top-link-repair.rst
+top-route-14,dmc_top,global route,5110,659.232 x 118.080,80.8,141.1,0.0,13.1,71,not routed,top-link-repair.rst
