@@ -16,7 +16,8 @@ run_stage = mkdir -p $(PNR_DIR)/$(1) && $(call stage_env,$(1)) $(PNR) $(3) \
   > $(PNR_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
 
 .PHONY: place floorplan abstracts pictures $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
-  $(addprefix picture-,$(LEVELS)) route-dmc_top
+  $(addprefix picture-,$(LEVELS)) route-dmc_top cts route final views $(addprefix cts-,$(PARTITIONS)) \
+  $(addprefix route-,$(PARTITIONS)) $(addprefix final-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
 
 place: $(addprefix place-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -28,19 +29,64 @@ $(foreach level,$(LEVELS),$(eval place-$(level): $(PNR_DIR)/$(level)/place.odb))
 $(foreach level,$(LEVELS),$(eval picture-$(level): $(PNR_DIR)/$(level)/place.png))
 
 # partitions
+abstract_stage = $(if $(wildcard $(PNR_DIR)/$(1)/route.odb),route,place)
+
 define partition_rules
 $(PNR_DIR)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_COMMON) flow/common/partition_floorplan.tcl \
   flow/common/partition_pdn.tcl $(wildcard flow/$(1)/*)
 	$$(call run_stage,$(1),floorplan,flow/common/partition_floorplan.tcl)
 
 $(PNR_DIR)/$(1)/place.odb $(PNR_DIR)/$(1)/place.def &: $(PNR_DIR)/$(1)/floorplan.odb $(FLOW_COMMON) \
-  flow/common/partition_place.tcl flow/$(1)/settings.tcl
+  flow/common/partition_place.tcl flow/common/place_checks.tcl flow/$(1)/settings.tcl
 	$$(call run_stage,$(1),place,flow/common/partition_place.tcl)
+	python3 scripts/check_stage_log.py $(PNR_DIR)/$(1)/place.log
 
-$(PNR_DIR)/$(1)/$(1).lef $(PNR_DIR)/$(1)/$(1).lib &: $(PNR_DIR)/$(1)/place.odb $(FLOW_COMMON) flow/common/abstract.tcl
-	$$(call run_stage,$(1),abstract,flow/common/abstract.tcl)
+# the abstract comes from the routed layout once there is one
+$(PNR_DIR)/$(1)/$(1).lef $(PNR_DIR)/$(1)/$(1).lib &: $(PNR_DIR)/$(1)/$(call abstract_stage,$(1)).odb $(FLOW_COMMON) \
+  flow/common/abstract.tcl
+	export ABSTRACT_STAGE=$(call abstract_stage,$(1)) && $$(call run_stage,$(1),abstract,flow/common/abstract.tcl)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
+
+# clock tree, routing, stream and timing views of the partitions
+# Repair times setup at the slow corner and hold at the slow and fast ones.
+# Each view has a session of its own, because a session with several
+# corners gives every view the slow clock-to-output.
+REPAIR_CORNERS := slow fast
+REPORT_CORNERS := slow typical fast
+VIEW_CORNERS := slow typical fast
+FLOW_LAYOUT := flow/common/setup_corners.tcl flow/common/settings.tcl flow/common/procs.tcl
+run_corner_stage = mkdir -p $(PNR_DIR)/$(1) && CORNERS="$(4)" $(call stage_env,$(1)) $(PNR) $(3) \
+  > $(PNR_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
+
+cts: $(addprefix cts-,$(PARTITIONS))
+route: $(addprefix route-,$(PARTITIONS))
+final: $(addprefix final-,$(PARTITIONS))
+views: $(addprefix views-,$(PARTITIONS))
+
+define partition_layout_rules
+cts-$(1): $(PNR_DIR)/$(1)/cts.odb
+route-$(1): $(PNR_DIR)/$(1)/route.odb
+final-$(1): $(PNR_DIR)/$(1)/final.gds
+views-$(1): $(PNR_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(1)/$(1)_$(corner).lib)
+
+$(PNR_DIR)/$(1)/cts.odb: $(PNR_DIR)/$(1)/place.odb $(FLOW_LAYOUT) flow/common/partition_cts.tcl flow/common/place_checks.tcl \
+  flow/$(1)/settings.tcl
+	$$(call run_corner_stage,$(1),cts,flow/common/partition_cts.tcl,$(REPAIR_CORNERS))
+	python3 scripts/check_stage_log.py $(PNR_DIR)/$(1)/cts.log
+
+$(PNR_DIR)/$(1)/route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/cts.odb $(FLOW_LAYOUT) \
+  flow/common/partition_route.tcl flow/$(1)/settings.tcl
+	$$(call run_corner_stage,$(1),route,flow/common/partition_route.tcl,$(REPAIR_CORNERS))
+
+$(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/route.odb $(PNR_DIR)/$(1)/final.def $(FLOW_LAYOUT) \
+  flow/common/partition_finish.tcl flow/common/stream_gds.py
+	$$(call run_corner_stage,$(1),finish,flow/common/partition_finish.tcl,$(REPORT_CORNERS))
+
+$(PNR_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/route.odb $(FLOW_LAYOUT) flow/common/abstract_corner.tcl
+	$$(call run_corner_stage,$(1),view_$$*,flow/common/abstract_corner.tcl,$$*)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_layout_rules,$(level))))
 
 # top, on the partitions' abstracts
 TOP_ABSTRACTS := $(foreach level,$(PARTITIONS),$(PNR_DIR)/$(level)/$(level).lef $(PNR_DIR)/$(level)/$(level).lib)

@@ -3,7 +3,7 @@ FLOORPLAN_FAULT_CASE := tests/cases/floorplan_bad/dmc_channel.def
 FLOORPLAN_FAULTS := "FAIL macro .* orientation" "FAIL macro .* row" "FAIL macro .* pin edge" "FAIL macro halos" \
   "FAIL pins PHY" "FAIL routing layers pins" "FAIL scan coverage" "FAIL scan chain 0:"
 
-.PHONY: check-floorplan check-floorplan-fault
+.PHONY: check-floorplan check-floorplan-fault check-stage-log-fault
 
 check-floorplan: $(foreach level,$(CHECK_FLOORPLAN_LEVELS),$(PNR_DIR)/$(level)/place.def)
 	@status=0; for level in $(CHECK_FLOORPLAN_LEVELS); do \
@@ -20,3 +20,14 @@ check-floorplan-fault:
 	  for fault in $(FLOORPLAN_FAULTS); do grep -q "$$fault" $(BUILD)/checks/floorplan_fault.txt || { echo "not detected: $$fault"; missed=1; }; done; \
 	  if [ $$result -eq 1 ] && [ $$missed -eq 0 ]; then echo "check-floorplan: $(FLOORPLAN_FAULT_CASE) fails on every fault it holds"; \
 	  else cat $(BUILD)/checks/floorplan_fault.txt; echo "check-floorplan: a fault went undetected"; exit 1; fi
+
+# a stage log with every kind of fault must fail, each one named
+STAGE_LOG_FAULT_CASE := tests/cases/stage_log_bad/place.log
+STAGE_LOG_FAULTS := "constraint matches nothing" "illegal macro" "unconstrained endpoint" "unconnected supply" "check did not run"
+
+check-stage-log-fault:
+	@mkdir -p $(BUILD)/checks
+	@python3 scripts/check_stage_log.py $(STAGE_LOG_FAULT_CASE) > $(BUILD)/checks/stage_log_fault.txt; result=$$?; missed=0; \
+	  for fault in $(STAGE_LOG_FAULTS); do grep -q "$$fault" $(BUILD)/checks/stage_log_fault.txt || { echo "not detected: $$fault"; missed=1; }; done; \
+	  if [ $$result -eq 1 ] && [ $$missed -eq 0 ]; then echo "check-stage-log: $(STAGE_LOG_FAULT_CASE) fails on every fault it holds"; \
+	  else cat $(BUILD)/checks/stage_log_fault.txt; echo "check-stage-log: a fault went undetected"; exit 1; fi

@@ -30,6 +30,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+source $flow_dir/common/place_checks.tcl
 
 estimate_parasitics -placement
 report_stage place
