@@ -50,6 +50,7 @@ step equivalence make equiv
 step early make early
 step floorplan-check make check-floorplan CHECK_FLOORPLAN_LEVELS=dmc_channel
 step floorplan-check-fault make check-floorplan-fault
+step stage-log-check-fault make check-stage-log-fault
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
