@@ -129,3 +129,12 @@ reason = "ring node state toward the core side, through dmc_sync"
 scheme = "qualified"
 from = ["u_config.ring_enable*", "u_config.ring_ch_shift*"]
 reason = "ring-side registers, copied to the core side only on a commit that the synchronized toggle reports"
+
+# the top's bench, which tests this partition where it stands, also holds the channels' register files
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
