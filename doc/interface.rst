@@ -651,6 +651,10 @@ Core reset alone
   four-cycle cadence.
 - The ring-side registers, ring words in flight and ``ring_out_ready`` are
   not affected.
+- A line named by a write that the host presented before the reset holds
+  undefined data until it is written again, because the write may have
+  been cut between its beats or never reached the DRAM. Every other line
+  keeps its contents.
 
 After the release each channel reloads its core side from its ring-side
 registers and, if ``CTRL.init`` reads 1, recovers the DRAM, which kept its
@@ -769,6 +773,9 @@ A refresh falls due every tREFI from the end of the start-up or recovery.
   channel then issues no ACT, PRE or column command for its queue, issues
   PREA and refreshes until four remain owed. Under uniform load all four
   channels can do this at the same time.
+- The PREA before a refresh closes the rows of queued requests. Those
+  requests need their ACT again, in arrival order, as if they had never
+  been opened.
 
 Power-down
 ~~~~~~~~~~
