@@ -62,7 +62,8 @@
       "+test=ring_reset +seed=6",
       "+test=reconfig +seed=7",
       "+test=mixed +seed=8",
-      "+test=scan +seed=9"
+      "+test=scan +seed=9",
+      "+test=startup +seed=10"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port"
