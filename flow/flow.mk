@@ -67,7 +67,7 @@ views: $(addprefix views-,$(PARTITIONS))
 define partition_layout_rules
 cts-$(1): $(PNR_DIR)/$(1)/cts.odb
 route-$(1): $(PNR_DIR)/$(1)/route.odb
-final-$(1): $(PNR_DIR)/$(1)/final.gds
+final-$(1): $(PNR_DIR)/$(1)/final.gds $(PNR_DIR)/$(1)/final.png
 views-$(1): $(PNR_DIR)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(1)/$(1)_$(corner).lib)
 
 $(PNR_DIR)/$(1)/cts.odb: $(PNR_DIR)/$(1)/place.odb $(FLOW_LAYOUT) flow/common/partition_cts.tcl flow/common/place_checks.tcl \
@@ -76,11 +76,11 @@ $(PNR_DIR)/$(1)/cts.odb: $(PNR_DIR)/$(1)/place.odb $(FLOW_LAYOUT) flow/common/pa
 	python3 scripts/check_stage_log.py $(PNR_DIR)/$(1)/cts.log
 
 $(PNR_DIR)/$(1)/route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/cts.odb $(FLOW_LAYOUT) \
-  flow/common/partition_route.tcl flow/$(1)/settings.tcl
+  flow/common/partition_route.tcl flow/common/place_checks.tcl flow/$(1)/settings.tcl
 	$$(call run_corner_stage,$(1),route,flow/common/partition_route.tcl,$(REPAIR_CORNERS))
 
 $(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/route.odb $(PNR_DIR)/$(1)/final.def $(FLOW_LAYOUT) \
-  flow/common/partition_finish.tcl flow/common/stream_gds.py
+  flow/common/partition_finish.tcl flow/common/stream_gds.py flow/$(1)/settings.tcl
 	$$(call run_corner_stage,$(1),finish,flow/common/partition_finish.tcl,$(REPORT_CORNERS))
 
 $(PNR_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/route.odb $(FLOW_LAYOUT) flow/common/abstract_corner.tcl
@@ -105,6 +105,10 @@ $(PNR_DIR)/dmc_top/route.odb: $(PNR_DIR)/dmc_top/place.odb $(FLOW_COMMON) flow/d
 
 route-dmc_top: $(PNR_DIR)/dmc_top/route.odb
 
-# pictures from the placed DEF
+# pictures from the placed and the routed DEF
 $(PNR_DIR)/%/place.png: $(PNR_DIR)/%/place.odb flow/common/picture.tcl
 	LEVEL=$* OUT=$(PNR_DIR)/$* PNR_DIR=$(PNR_DIR) FLOW_DIR=flow $(VIEWER) flow/common/picture.tcl > $(PNR_DIR)/$*/picture.log 2>&1
+
+$(PNR_DIR)/%/final.png: $(PNR_DIR)/%/final.def flow/common/picture.tcl
+	STAGE=final LEVEL=$* OUT=$(PNR_DIR)/$* PNR_DIR=$(PNR_DIR) FLOW_DIR=flow $(VIEWER) flow/common/picture.tcl \
+	  > $(PNR_DIR)/$*/picture_final.log 2>&1

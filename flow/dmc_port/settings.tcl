@@ -24,3 +24,37 @@ set scan_chains {
 set link_output_ports {xb* ring_out_*}
 set link_output_load 45.0
 set place_density 0.60
+
+# clock tree
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_max_skew 30
+set cts_max_sink_slew 60
+set macro_clock_pin_names {}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set case_held_ports {scan_en}
+set case_held_slew_margin 30
+
+# repair after the tree, in ps
+# Setup keeps 20 ps for the routed wires. Hold keeps 10 ps on top of the
+# 8 ps of hold uncertainty, because sign-off reads hold inside a block a few
+# ps worse than the tree's estimate.
+set setup_margin 20
+set hold_margin 10
+set hold_buffer_percent 40
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+
+# routing
+set route_adjustment 0.25
+set route_setup_margin 10
+set routed_hold_margin 8
+set droute_iterations 64
+set pin_column_layer M5
+set pin_column_blockage 0.1
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# stream
+set stream_allow_empty {fakeregfile_.*}
