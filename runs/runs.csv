@@ -23,3 +23,13 @@ top-route-11,dmc_top,global route,16055,645.840 x 115.920,81.8,-1143.1,-51267.2,
 top-route-12,dmc_top,global route,5134,671.328 x 115.920,80.6,-450.5,-1539.3,-11.3,93,not routed,top-link-repair.rst
 top-route-13,dmc_top,global route,5110,659.232 x 118.080,80.8,-490.1,-1793.6,-11.4,4,not routed,top-link-repair.rst
 top-route-14,dmc_top,global route,5110,659.232 x 118.080,80.8,141.1,0.0,13.1,71,not routed,top-link-repair.rst
+partitions-route-1,dmc_channel,cts,26886,112.752 x 101.520,49.2,83.7,0.0,9.4,,not routed,partitions-route-1.rst
+partitions-route-1,dmc_channel,global route,27628,112.752 x 101.520,49.8,106.2,0.0,10.0,0,not routed,partitions-route-1.rst
+partitions-route-1,dmc_channel,route,28216,112.752 x 101.520,50.1,120.6,0.0,11.2,0,0,partitions-route-1.rst
+partitions-route-1,dmc_port,cts,45979,158.544 x 101.520,50.0,65.6,0.0,8.4,,not routed,partitions-route-1.rst
+partitions-route-1,dmc_port,global route,47993,158.544 x 101.520,50.7,84.7,0.0,10.0,0,not routed,partitions-route-1.rst
+partitions-route-1,dmc_port,route,48841,158.544 x 101.520,51.0,85.6,0.0,10.2,0,0,partitions-route-1.rst
+signoff-port-1,dmc_port,sign-off,48994,158.544 x 101.520,51.0,78.8,0.0,8.6,,0,signoff-port-1.rst
+signoff-channel-1,dmc_channel,sign-off,28166,112.752 x 101.520,49.8,141.9,0.0,11.0,,0,signoff-channel-1.rst
+signoff-channel-2,dmc_channel,sign-off,28216,112.752 x 101.520,50.1,128.3,0.0,10.9,,0,signoff-channel-2.rst
+signoff-port-2,dmc_port,sign-off,48841,158.544 x 101.520,51.0,100.2,0.0,9.6,,0,signoff-port-2.rst
