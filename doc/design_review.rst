@@ -134,7 +134,10 @@ covered when only part of that has been run, and open otherwise.
        are the stack points on an M8 pitch of at most 10 um. The split is
        2.0% at the top and 0.5% in each partition.
      - ``signoff ir`` at each level, and the sum of the top's and a
-       partition's figures. Not run yet.
+       partition's figures. The port partition reads 0.20% and the channel
+       2.25% (signoff-port-2, signoff-channel-2): the channel's register
+       files draw their current through thin M5 straps, so its grid needs
+       more metal over the macro row. The top and the sum are not run yet.
      - open
    * - DR-10
      - medium
@@ -202,9 +205,10 @@ covered when only part of that has been run, and open otherwise.
        add 20% to 40%, which lands at 60% to 68%.
      - Partitions are sized from the synthesized area with scan plus the
        growth, and the outline is fixed at RTL freeze from measured areas.
-     - Utilization check on the routed partitions. The partitions are
-       placed at 47.7% and 44.3% (``runs/partitions-place-1.rst``) but not
-       yet routed.
+     - Utilization on the routed partitions: the channel routes at 50.1%
+       and the port at 51.0% (signoff-channel-2, signoff-port-2), against
+       53% and 50%. The project's own utilization script is not written
+       yet, so the port's point over its target is not held by a check.
      - open
    * - DR-16
      - medium
