@@ -107,3 +107,12 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/syn/dmc_channel/netlist.v
 		"budget_wall_s: $(EQUIV_WALL)" \
 		"report_json: report.json" > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# gate-level and four-state benches of tb/gate: top, rtl or gate, sources,
+# files of plusargs, log. Netlists carry no delays, so the cells' specify
+# blocks are turned off. Sources with no time scale take the benches' one.
+SIM_BENCH_THREADS ?= 2
+SIM_OPTIONS_rtl := --timescale 1ns/1ps
+SIM_OPTIONS_gate := --timescale 1ns/1ps -nospecify
+sim_bench = $(SIM) --top $(1) --threads $(SIM_BENCH_THREADS) --build-threads $(SIM_BENCH_THREADS) $(SIM_OPTIONS_$(2)) \
+	-I tb/gate $(3) $(addprefix -f ,$(4)) > $(5) 2>&1
