@@ -1,0 +1,144 @@
+// every port of dmc_top, for an instance connected with .*
+logic         core_clk;
+logic         ring_clk;
+logic         core_rst_n;
+logic         ring_rst_n;
+logic         scan_en;
+logic [6:0]   scan_in;
+wire  [6:0]   scan_out;
+
+wire          host0_ready;
+wire          host0_req_credit;
+logic         host0_req_valid;
+logic [63:0]  host0_req;
+logic         host0_wdata_valid;
+logic [127:0] host0_wdata;
+wire          host0_rsp_valid;
+wire  [7:0]   host0_rsp_tag;
+wire  [1:0]   host0_rsp_beat;
+wire  [127:0] host0_rsp_data;
+
+wire          host1_ready;
+wire          host1_req_credit;
+logic         host1_req_valid;
+logic [63:0]  host1_req;
+logic         host1_wdata_valid;
+logic [127:0] host1_wdata;
+wire          host1_rsp_valid;
+wire  [7:0]   host1_rsp_tag;
+wire  [1:0]   host1_rsp_beat;
+wire  [127:0] host1_rsp_data;
+
+wire          host2_ready;
+wire          host2_req_credit;
+logic         host2_req_valid;
+logic [63:0]  host2_req;
+logic         host2_wdata_valid;
+logic [127:0] host2_wdata;
+wire          host2_rsp_valid;
+wire  [7:0]   host2_rsp_tag;
+wire  [1:0]   host2_rsp_beat;
+wire  [127:0] host2_rsp_data;
+
+wire          host3_ready;
+wire          host3_req_credit;
+logic         host3_req_valid;
+logic [63:0]  host3_req;
+logic         host3_wdata_valid;
+logic [127:0] host3_wdata;
+wire          host3_rsp_valid;
+wire  [7:0]   host3_rsp_tag;
+wire  [1:0]   host3_rsp_beat;
+wire  [127:0] host3_rsp_data;
+
+wire  [1:0]   ch0_phy_phase;
+wire          ch0_phy_cke;
+wire          ch0_phy_cs_n;
+wire          ch0_phy_ras_n;
+wire          ch0_phy_cas_n;
+wire          ch0_phy_we_n;
+wire  [1:0]   ch0_phy_ba;
+wire  [13:0]  ch0_phy_addr;
+wire  [127:0] ch0_phy_wrdata;
+wire          ch0_phy_wrdata_en;
+wire          ch0_phy_rddata_en;
+logic [127:0] ch0_phy_rddata;
+logic         ch0_phy_rddata_valid;
+
+wire  [1:0]   ch1_phy_phase;
+wire          ch1_phy_cke;
+wire          ch1_phy_cs_n;
+wire          ch1_phy_ras_n;
+wire          ch1_phy_cas_n;
+wire          ch1_phy_we_n;
+wire  [1:0]   ch1_phy_ba;
+wire  [13:0]  ch1_phy_addr;
+wire  [127:0] ch1_phy_wrdata;
+wire          ch1_phy_wrdata_en;
+wire          ch1_phy_rddata_en;
+logic [127:0] ch1_phy_rddata;
+logic         ch1_phy_rddata_valid;
+
+wire  [1:0]   ch2_phy_phase;
+wire          ch2_phy_cke;
+wire          ch2_phy_cs_n;
+wire          ch2_phy_ras_n;
+wire          ch2_phy_cas_n;
+wire          ch2_phy_we_n;
+wire  [1:0]   ch2_phy_ba;
+wire  [13:0]  ch2_phy_addr;
+wire  [127:0] ch2_phy_wrdata;
+wire          ch2_phy_wrdata_en;
+wire          ch2_phy_rddata_en;
+logic [127:0] ch2_phy_rddata;
+logic         ch2_phy_rddata_valid;
+
+wire  [1:0]   ch3_phy_phase;
+wire          ch3_phy_cke;
+wire          ch3_phy_cs_n;
+wire          ch3_phy_ras_n;
+wire          ch3_phy_cas_n;
+wire          ch3_phy_we_n;
+wire  [1:0]   ch3_phy_ba;
+wire  [13:0]  ch3_phy_addr;
+wire  [127:0] ch3_phy_wrdata;
+wire          ch3_phy_wrdata_en;
+wire          ch3_phy_rddata_en;
+logic [127:0] ch3_phy_rddata;
+logic         ch3_phy_rddata_valid;
+
+logic         ring_in_valid;
+logic [47:0]  ring_in_data;
+wire          ring_out_valid;
+wire  [47:0]  ring_out_data;
+wire          ring_out_ready;
+
+// data inputs held at 0
+task automatic quiet_inputs();
+  host0_req_valid = 1'b0;
+  host0_req = '0;
+  host0_wdata_valid = 1'b0;
+  host0_wdata = '0;
+  host1_req_valid = 1'b0;
+  host1_req = '0;
+  host1_wdata_valid = 1'b0;
+  host1_wdata = '0;
+  host2_req_valid = 1'b0;
+  host2_req = '0;
+  host2_wdata_valid = 1'b0;
+  host2_wdata = '0;
+  host3_req_valid = 1'b0;
+  host3_req = '0;
+  host3_wdata_valid = 1'b0;
+  host3_wdata = '0;
+  ch0_phy_rddata = '0;
+  ch0_phy_rddata_valid = 1'b0;
+  ch1_phy_rddata = '0;
+  ch1_phy_rddata_valid = 1'b0;
+  ch2_phy_rddata = '0;
+  ch2_phy_rddata_valid = 1'b0;
+  ch3_phy_rddata = '0;
+  ch3_phy_rddata_valid = 1'b0;
+  ring_in_valid = 1'b0;
+  ring_in_data = '0;
+endtask
