@@ -31,3 +31,28 @@ check-stage-log-fault:
 	  for fault in $(STAGE_LOG_FAULTS); do grep -q "$$fault" $(BUILD)/checks/stage_log_fault.txt || { echo "not detected: $$fault"; missed=1; }; done; \
 	  if [ $$result -eq 1 ] && [ $$missed -eq 0 ]; then echo "check-stage-log: $(STAGE_LOG_FAULT_CASE) fails on every fault it holds"; \
 	  else cat $(BUILD)/checks/stage_log_fault.txt; echo "check-stage-log: a fault went undetected"; exit 1; fi
+
+# targets that sign-off does not judge, on the routed partitions, the top's layout and the sign-off reports
+TARGETS_OUT ?= $(BUILD)/checks
+TARGETS_SIGNOFF_DIR ?= $(BUILD)/signoff
+TARGETS_REPORTS ?= $(foreach level,dmc_top dmc_port dmc_channel,$(level)=$(TARGETS_SIGNOFF_DIR)/$(level))
+TARGETS_FAULT_CASE := tests/cases/targets_bad
+TARGETS_FAULTS := "utilization dmc_channel" "utilization dmc_port" "channels" "slvt dmc_top" "slvt dmc_port" \
+  "slvt dmc_channel" "slvt strip" "cells" "macros" "ir VDD" "ir VSS"
+
+.PHONY: check-targets check-targets-fault
+
+check-targets:
+	@mkdir -p $(TARGETS_OUT)
+	@python3 scripts/check_targets.py --pnr-dir $(PNR_DIR) $(foreach report,$(TARGETS_REPORTS),--report $(report)) \
+	  > $(TARGETS_OUT)/targets.txt; result=$$?; cat $(TARGETS_OUT)/targets.txt; exit $$result
+
+# every check must fail on the bad case, each by its name, and none may pass
+check-targets-fault:
+	@mkdir -p $(TARGETS_OUT)
+	@python3 scripts/check_targets.py --pnr-dir $(TARGETS_FAULT_CASE)/pnr --signoff-dir $(TARGETS_FAULT_CASE)/signoff \
+	  > $(TARGETS_OUT)/targets_fault.txt; result=$$?; missed=0; \
+	  for fault in $(TARGETS_FAULTS); do grep -q "^FAIL $$fault:" $(TARGETS_OUT)/targets_fault.txt || { echo "not detected: $$fault"; missed=1; }; done; \
+	  if grep -q "^PASS" $(TARGETS_OUT)/targets_fault.txt; then echo "passed on the bad case: $$(grep '^PASS' $(TARGETS_OUT)/targets_fault.txt | cut -d: -f1)"; missed=1; fi; \
+	  if [ $$result -eq 1 ] && [ $$missed -eq 0 ]; then echo "check-targets: $(TARGETS_FAULT_CASE) fails every check by name"; \
+	  else cat $(TARGETS_OUT)/targets_fault.txt; echo "check-targets: a fault went undetected"; exit 1; fi
