@@ -1,0 +1,378 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set development [expr {[info exists ::env(FLAT_DEVELOPMENT)] && $::env(FLAT_DEVELOPMENT) eq "1"}]
+set_thread_count 1
+file mkdir $out
+
+set report [open $out/report.txt w]
+proc record {args} {
+  puts $::report [join $args " "]
+  flush $::report
+}
+
+proc finish {status} {
+  record end $status
+  close $::report
+  exit [expr {$status eq "complete" ? 0 : 1}]
+}
+
+record run $mode $corner [expr {$development ? "development" : "release"}]
+record "# slacks in ps, late (setup) and early (hold) paths, worst of all path groups unless named"
+record "# inside: paths that start or end at a cell of the instance"
+record "# boundary: paths through any pin of the instance; link: through the pins of one port group"
+record "# within: paths that start and end at cells of the instance"
+record "# budget: latest data arrival at the instance's input pins minus the mean late clock arrival over"
+record "#   the instance's own edge-triggered registers of that clock (early arrival and mean early"
+record "#   clock arrival for the lower limit), as a port delay with -reference_pin counts; the register"
+record "#   files are left out of the mean"
+record "# clock: late arrival at the instance's clock pin and the mean late and early arrival at its registers"
+if {$development} {
+  record "# development run: the top has no extracted parasitics, so its nets carry pin loads only"
+}
+
+# inputs
+set instances {u_ch0 dmc_channel u_ch1 dmc_channel u_ch2 dmc_channel u_ch3 dmc_channel u_port dmc_port}
+set usable 1
+proc require {role path} {
+  if {$path eq "" || ![file isfile $path]} {
+    record input $role missing [expr {$path eq "" ? "(none given)" : $path}]
+    set ::usable 0
+    return 0
+  }
+  record input $role found $path
+  return 1
+}
+
+foreach level {dmc_channel dmc_port dmc_top} {
+  set netlist($level) $::env(FLAT_NETLIST_$level)
+  require netlist_$level $netlist($level)
+}
+foreach {instance level} $instances {
+  set parasitics($instance) $::env(FLAT_SPEF_$instance)
+  if {[require spef_$instance $parasitics($instance)] && [file isfile $netlist($level)]
+      && [file mtime $parasitics($instance)] < [file mtime $netlist($level)]} {
+    record input spef_$instance stale "$parasitics($instance) is older than $netlist($level)"
+    set usable 0
+  }
+}
+if {$development} {
+  record input spef_dmc_top skipped development
+} else {
+  set top_parasitics $::env(FLAT_SPEF_dmc_top)
+  if {[require spef_dmc_top $top_parasitics] && [file isfile $netlist(dmc_top)]
+      && [file mtime $top_parasitics] < [file mtime $netlist(dmc_top)]} {
+    record input spef_dmc_top stale "$top_parasitics is older than $netlist(dmc_top)"
+    set usable 0
+  }
+}
+require sdc $::env(FLAT_SDC)
+
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {LVT SLVT} {
+  lappend libraries $library_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    lappend libraries $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  lappend libraries $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+# the register files have a typical view only
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+  lappend libraries $library_dir/$macro.lib
+}
+foreach library $libraries {
+  require liberty $library
+}
+
+if {!$usable} {
+  finish abandoned
+}
+
+# design
+foreach library $libraries {
+  read_liberty $library
+}
+foreach level {dmc_channel dmc_port dmc_top} {
+  read_verilog $netlist($level)
+}
+link_design -hier dmc_top
+
+# parasitics
+puts "flat-timing stage parasitics"
+foreach {instance level} $instances {
+  read_spef -path $instance $parasitics($instance)
+}
+if {!$development} {
+  read_spef $top_parasitics
+}
+puts "flat-timing stage constraints"
+
+# constraints
+# The partitions carry their clock trees, so the constraint helper counts the
+# top's port delays from the register nearest the mean arrival of the strip.
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# partition exceptions
+# The top's constraints know nothing of what lies inside the partitions, so
+# the two items of the partitions' own constraints that reach beyond their
+# ports are restated here for each copy. The register files carry twice the
+# cell derate. The ring to core crossings, which pass the commit synchronizer
+# of each partition, get the partitions' bound of one core_clk period and no
+# hold check, at the copy's own core_clk endpoints only.
+set register_file_cells [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $register_file_cells
+set_timing_derate -late -cell_delay 1.10 $register_file_cells
+set crossing_bound 1176
+set core_ends [all_registers -clock core_clk -data_pins]
+foreach {instance level} $instances {
+  set ends {}
+  foreach pin $core_ends {
+    if {[string match $instance/* [get_full_name $pin]]} {
+      lappend ends $pin
+    }
+  }
+  record crossing_ends $instance [llength $ends]
+  set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to $ends $crossing_bound
+  set_false_path -hold -from [get_clocks ring_clk] -to $ends
+}
+puts "flat-timing stage analysis"
+
+foreach clock {core_clk ring_clk} {
+  set words [at_mean_arrival $clock]
+  set reference [expr {[llength $words] > 2 ? [get_full_name [lindex $words 3]] : "(clock edge)"}]
+  record reference $clock $reference
+}
+
+# checks by corner
+set sides [dict get {SS {setup max hold min} FF {hold min}} $corner]
+
+proc worst {delay args} {
+  set slack ""
+  foreach end [find_timing_paths -path_delay $delay {*}$args] {
+    set value [get_property $end slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  if {$slack eq ""} {
+    return none
+  }
+  return [format %.1f $slack]
+}
+
+proc lesser {a b} {
+  if {$a eq "none"} { return $b }
+  if {$b eq "none"} { return $a }
+  return [expr {$a < $b ? $a : $b}]
+}
+
+set link_groups {
+  xb {xb_*}
+  phy {phy_*}
+  ring {ring_*}
+  reset {core_rst cold_rst ring_hold}
+  scan {scan_in* scan_out*}
+}
+
+foreach {side delay} $sides {
+  record slack $side overall [worst $delay]
+  foreach clock {core_clk ring_clk} {
+    record slack $side clock $clock [worst $delay -path_group $clock]
+  }
+  record slack $side group asynchronous [worst $delay -path_group asynchronous]
+
+  foreach {instance level} $instances {
+    set cells [get_cells $instance/*]
+    set from [worst $delay -from $cells]
+    set to [worst $delay -to $cells]
+    record slack $side inside $instance [lesser $from $to]
+    record slack $side within $instance [worst $delay -from $cells -to $cells]
+    record slack $side boundary $instance [worst $delay -through [get_pins $instance/*]]
+    if {$level eq "dmc_channel"} {
+      foreach {group patterns} $link_groups {
+        set pins [get_pins -quiet [lmap pattern $patterns {string cat $instance/ $pattern}]]
+        record slack $side link $instance $group [worst $delay -through $pins]
+      }
+    }
+    report_checks -path_delay $delay -through [get_pins $instance/*] -fields {slew cap fanout} -digits 1 \
+      > $out/${side}_boundary_$instance.rpt
+  }
+
+  report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+    > $out/$side.rpt
+}
+
+# clock arrival at each partition's registers
+set register_files {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
+  dict set register_files [get_full_name $cell] 1
+}
+foreach clock {core_clk ring_clk} {
+  foreach {instance level} $instances {
+    set late_sum($instance,$clock) 0.0
+    set early_sum($instance,$clock) 0.0
+    set count($instance,$clock) 0
+  }
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![regexp {^(u_ch\d|u_port)/(.*)/[^/]+$} $name -> instance cell]} continue
+    if {[dict exists $register_files $instance/$cell]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} continue
+    set late_sum($instance,$clock) [expr {$late_sum($instance,$clock) + $late}]
+    set early_sum($instance,$clock) [expr {$early_sum($instance,$clock) + $early}]
+    incr count($instance,$clock)
+  }
+  foreach {instance level} $instances {
+    if {$count($instance,$clock) == 0} {
+      record clock $instance $clock pin none late none early none registers 0
+      continue
+    }
+    set late_mean($instance,$clock) [expr {$late_sum($instance,$clock) / $count($instance,$clock)}]
+    set early_mean($instance,$clock) [expr {$early_sum($instance,$clock) / $count($instance,$clock)}]
+    set clock_pin [get_pins $instance/$clock]
+    record clock $instance $clock pin [format %.1f [get_property $clock_pin arrival_max_rise]] \
+      late [format %.1f $late_mean($instance,$clock)] early [format %.1f $early_mean($instance,$clock)] \
+      registers $count($instance,$clock)
+  }
+}
+
+# input budgets of the channel
+# Each limit is the channel's own port budget for its clock. node_id is tied
+# at the top, so its pins carry no arrival and are only listed.
+set budgets {
+  xb core_clk 700 {xb_*}
+  phy core_clk 450 {phy_*}
+  reset core_clk 700 {core_rst cold_rst ring_hold}
+  ring ring_clk 5000 {ring_in_* ring_rst}
+}
+foreach {instance level} $instances {
+  if {$level ne "dmc_channel"} continue
+  foreach {group clock limit patterns} $budgets {
+    set pins [get_pins -quiet -filter "direction == input" [lmap pattern $patterns {string cat $instance/ $pattern}]]
+    if {![info exists late_mean($instance,$clock)] || ![llength $pins]} {
+      record budget $instance $group late none limit $limit
+      record budget $instance $group early none limit 0
+      continue
+    }
+    set latest ""
+    set earliest ""
+    set timed 0
+    foreach pin $pins {
+      set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+      set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+      if {![string is double -strict $late] || abs($late) > 1e6 || abs($early) > 1e6} {
+        record untimed $instance [get_full_name $pin]
+        continue
+      }
+      incr timed
+      if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
+      if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early [get_full_name $pin]] }
+    }
+    if {!$timed} {
+      record budget $instance $group late none limit $limit
+      record budget $instance $group early none limit 0
+      continue
+    }
+    if {$corner eq "SS"} {
+      set used [expr {[lindex $latest 0] - $late_mean($instance,$clock)}]
+      record budget $instance $group late [format %.1f $used] limit $limit pins $timed at [lindex $latest 1]
+    }
+    set used [expr {[lindex $earliest 0] - $early_mean($instance,$clock)}]
+    record budget $instance $group early [format %.1f $used] limit 0 \
+      pins $timed at [lindex $earliest 1]
+  }
+  foreach pin [get_pins -quiet $instance/node_id*] {
+    record constant [get_full_name $pin]
+  }
+}
+
+# unconstrained endpoints
+# A top input port that drives nothing is no endpoint. In func the chain heads
+# fed only from the scan inputs lie behind the false path of the top's scan
+# ports and are listed as such.
+check_setup -verbose -unconstrained_endpoints > $out/unconstrained.txt
+set unconstrained 0
+set listed [open $out/unconstrained.txt]
+foreach line [split [read $listed] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set port [get_ports -quiet $name]
+  if {[llength $port] && [get_property $port direction] eq "input"} {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {![llength $loads]} {
+      record unused_input $name
+      continue
+    }
+  }
+  set pin [get_pins -quiet $name]
+  if {$mode eq "func" && [llength $pin]} {
+    set starts [lmap start [get_fanin -to $pin -startpoints_only] { get_full_name $start }]
+    set outside [lsearch -all -inline -not -glob $starts {scan_in\[*\]}]
+    if {[llength $starts] && ![llength $outside]} {
+      record false_path $name from [join $starts ,]
+      continue
+    }
+  }
+  record unconstrained $name
+  incr unconstrained
+}
+close $listed
+record unconstrained_count $unconstrained
+
+# parasitic annotation
+# A driver whose net has no load needs no parasitics and is counted apart.
+report_parasitic_annotation -report_unannotated > $out/annotation.txt
+set listed [open $out/annotation.txt]
+foreach owner {u_ch0 u_ch1 u_ch2 u_ch3 u_port top} {
+  foreach kind {missing partial unloaded} {
+    set annotation($owner,$kind) 0
+  }
+}
+set kind ""
+foreach line [split [read $listed] "\n"] {
+  if {[string match "Found*partially*" $line]} {
+    set kind partial
+    continue
+  } elseif {[string match "Found*" $line]} {
+    set kind missing
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $kind eq ""} continue
+  set owner top
+  regexp {^(u_ch\d|u_port)/} $name -> owner
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  set loads {}
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      set loads [get_ports -quiet -of_objects $net -filter "direction == output"]
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_full_name $other] ne $name} {
+          lappend loads $other
+        }
+      }
+    }
+  }
+  if {[llength $pin] && ![llength $loads]} {
+    incr annotation($owner,unloaded)
+  } else {
+    incr annotation($owner,$kind)
+  }
+}
+close $listed
+foreach owner {u_ch0 u_ch1 u_ch2 u_ch3 u_port top} {
+  record annotation $owner missing $annotation($owner,missing) partial $annotation($owner,partial) \
+    unloaded $annotation($owner,unloaded)
+}
+
+finish complete
