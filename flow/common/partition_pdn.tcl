@@ -11,7 +11,11 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $partition_strap_width -spacing $partition_strap_spacing \
   -pitch $partition_strap_pitch -offset $partition_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+if {[info exists rail_via_columns]} {
+  add_pdn_connect -grid core -layers {M2 M5} -max_columns $rail_via_columns
+} else {
+  add_pdn_connect -grid core -layers {M2 M5}
+}
 
 # macro M4 pins to the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}

@@ -53,12 +53,24 @@ if {$zone_width - 2 * $macro_halo < $min_row_length} {
 }
 puts "macro row: $zone_count logic zones of $zone_width um"
 
+# Each macro's middle lies between a VSS and a VDD strap. The static drop
+# is worst at a register file's middle, whose current reaches the straps
+# along its M4 pins, and there it was halfway between two VDD straps
+# (signoff-channel-3). A macro behind a neighbour moves east only, which
+# leaves a gap of under one pitch between their back edges.
+set strap_pair_middle [expr {$partition_strap_offset + ($partition_strap_width + $partition_strap_spacing) / 2}]
+
 set x 0.0
 foreach item $row zone $zone_before {
   lassign $item inst orientation
+  set half [expr {[[$inst getMaster] getWidth] / double($dbu) / 2}]
   if {$zone} {
     set x [expr {$x + $zone_width}]
+    set steps [expr {round(($x + $half - $strap_pair_middle) / $partition_strap_pitch)}]
+  } else {
+    set steps [expr {ceil(($x + $half - $strap_pair_middle) / $partition_strap_pitch - 1e-6)}]
   }
+  set x [expr {round(($strap_pair_middle + $steps * $partition_strap_pitch - $half) / $site_width) * $site_width}]
   place_macro -macro_name [$inst getName] -location [list $x 0.0] -orientation $orientation
   $inst setPlacementStatus FIRM
   puts [format "macro %-40s %-20s %s x %.3f" [$inst getName] [[$inst getMaster] getName] $orientation $x]

@@ -16,6 +16,18 @@ set macro_row {
 set macro_halo 1.0
 set min_row_length 14.0
 
+# grid
+# The register files draw their current along their M4 pins to the V4 cuts
+# where M5 straps cross them. The shared 0.12 um straps at 5.4 um gave a pin
+# one crossing of two cuts, and 2.25% of static drop (signoff-channel-2);
+# straps of 0.312 um at 2.7 um still left 0.65% (signoff-channel-3). Straps
+# of 0.408 um give seven cuts a crossing, and macros.tcl sets each register
+# file's middle between a VSS and a VDD strap. The stacks to the rails keep
+# to two columns, which leaves M3 about as free as with the thin straps.
+set partition_strap_width 0.408
+set partition_strap_pitch 2.7
+set rail_via_columns 2
+
 # routing
 set signal_layers M2-M5
 
@@ -61,7 +73,10 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 # routing
 set route_adjustment 0.25
 set route_setup_margin 10
-set routed_hold_margin 8
+# On the routed layout 8 ps of hold margin took 582 hold cells, and the
+# second detailed route had not closed after 25 minutes. The 5 ps left are
+# for what flat timing reads worse than the channel alone.
+set routed_hold_margin 5
 set droute_iterations 64
 set pin_column_layer M5
 set pin_column_blockage 0.1
