@@ -22,6 +22,21 @@ global_placement -timing_driven -density $place_density
 set chain_lengths [stitch_scan_chains $scan_chains $scan_band_height]
 puts "scan chains: $chain_lengths"
 
+# Later repair rebuilt a cone onto core_rst and left it without its buffer
+# (signoff-channel-3), so a net between an input and its buffer alone is
+# kept. Chain ends that the stitching put on a port net stay open to hold
+# repair, and outputs stay open to slew repair on the way to their pins.
+foreach port [all_inputs -no_clocks] {
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set load [[lindex [$net getITerms] 0] getInst]
+  if {[string match "BUF*" [[$load getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # repair and legalize
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 $tie_low/L

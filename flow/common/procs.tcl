@@ -224,7 +224,18 @@ proc connect_scan_out {chain net} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $net
+  # the port gets a buffer of its own beside its pin, as the other outputs do
+  global output_port_buffer
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $output_port_buffer] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max(min([$box yMin], [$core yMax] - 2000), [$core yMin])}]
+  $buffer setPlacementStatus PLACED
 }
 
 proc track_positions {layer_name} {
@@ -619,4 +630,22 @@ proc nearest_first {from instances} {
     set left [lreplace $left $best $best]
   }
   return $ordered
+}
+
+# hold repair on nets that are otherwise kept from repair
+proc repair_hold_with_kept {margin buffer_percent delay_cells} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept $net
+      $net setDoNotTouch 0
+    }
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set_dont_use $delay_cells
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+  puts "hold repair: [llength $kept] kept nets open to hold buffers"
 }
