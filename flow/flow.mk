@@ -1,6 +1,6 @@
 PNR ?= openroad -no_init -no_splash -exit
 VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR_DIR := $(BUILD)/pnr
 PARTITIONS := dmc_channel dmc_port
 LEVELS := $(PARTITIONS) dmc_top
@@ -16,7 +16,7 @@ run_stage = mkdir -p $(PNR_DIR)/$(1) && $(call stage_env,$(1)) $(PNR) $(3) \
   > $(PNR_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
 
 .PHONY: place floorplan abstracts pictures $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
-  $(addprefix picture-,$(LEVELS)) route-dmc_top cts route final views $(addprefix cts-,$(PARTITIONS)) \
+  $(addprefix picture-,$(LEVELS)) cts-dmc_top route-dmc_top final-dmc_top cts route final views $(addprefix cts-,$(PARTITIONS)) \
   $(addprefix route-,$(PARTITIONS)) $(addprefix final-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
 
 place: $(addprefix place-,$(LEVELS))
@@ -100,10 +100,24 @@ $(PNR_DIR)/dmc_top/place.odb $(PNR_DIR)/dmc_top/place.def &: $(PNR_DIR)/dmc_top/
   flow/dmc_top/settings.tcl flow/dmc_top/place.tcl
 	$(call run_stage,dmc_top,place,flow/dmc_top/place.tcl)
 
-$(PNR_DIR)/dmc_top/route.odb: $(PNR_DIR)/dmc_top/place.odb $(FLOW_COMMON) flow/dmc_top/route.tcl
-	$(call run_stage,dmc_top,route,flow/dmc_top/route.tcl)
+# The top's clock tree and routing read each partition's view of each corner.
+TOP_VIEWS := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(level)/$(level)_$(corner).lib))
+TOP_LAYOUT := $(FLOW_LAYOUT) flow/dmc_top/corners.tcl flow/dmc_top/settings.tcl
 
+$(PNR_DIR)/dmc_top/cts.odb: $(PNR_DIR)/dmc_top/place.odb $(TOP_VIEWS) $(TOP_LAYOUT) flow/dmc_top/cts.tcl
+	$(call run_corner_stage,dmc_top,cts,flow/dmc_top/cts.tcl,$(REPAIR_CORNERS))
+
+$(PNR_DIR)/dmc_top/route.odb $(PNR_DIR)/dmc_top/final.def $(PNR_DIR)/dmc_top/final.v &: $(PNR_DIR)/dmc_top/cts.odb \
+  $(TOP_LAYOUT) flow/dmc_top/route.tcl
+	$(call run_corner_stage,dmc_top,route,flow/dmc_top/route.tcl,$(REPAIR_CORNERS))
+
+$(PNR_DIR)/dmc_top/final.gds: $(PNR_DIR)/dmc_top/route.odb $(PNR_DIR)/dmc_top/final.def $(TOP_LAYOUT) \
+  flow/dmc_top/finish.tcl flow/common/stream_gds.py $(foreach level,$(PARTITIONS),$(PNR_DIR)/$(level)/final.gds)
+	$(call run_corner_stage,dmc_top,finish,flow/dmc_top/finish.tcl,$(REPORT_CORNERS))
+
+cts-dmc_top: $(PNR_DIR)/dmc_top/cts.odb
 route-dmc_top: $(PNR_DIR)/dmc_top/route.odb
+final-dmc_top: $(PNR_DIR)/dmc_top/final.gds $(PNR_DIR)/dmc_top/final.png
 
 # pictures from the placed and the routed DEF
 $(PNR_DIR)/%/place.png: $(PNR_DIR)/%/place.odb flow/common/picture.tcl

@@ -320,3 +320,10 @@ names = [
   "host3_req[63]",
 ]
 reason = "bits 31 to 25 and 63 to 41 of every host request are reserved and ignored, as the interface specifies"
+
+# feed points on the bump pads: the M9 straps under each pad, VDD and VSS in a
+# checkerboard at a 40 um pitch, as flow/dmc_top/pdn.tcl writes them to
+# build/pnr/dmc_top/power_sources.toml for this outline
+[power]
+sources.VDD = [["M9", 37.000, 31.940], ["M9", 37.000, 33.940], ["M9", 37.000, 35.940], ["M9", 37.000, 37.940], ["M9", 37.000, 39.940], ["M9", 37.000, 41.940], ["M9", 37.000, 43.940], ["M9", 37.000, 45.940], ["M9", 37.000, 47.940], ["M9", 27.000, 31.940], ["M9", 27.000, 33.940], ["M9", 27.000, 35.940], ["M9", 27.000, 37.940], ["M9", 27.000, 39.940], ["M9", 27.000, 41.940], ["M9", 27.000, 43.940], ["M9", 27.000, 45.940], ["M9", 27.000, 47.940], ["M9", 77.000, 71.940], ["M9", 77.000, 73.940], ["M9", 77.000, 75.940], ["M9", 77.000, 77.940], ["M9", 77.000, 79.940], ["M9", 77.000, 81.940], ["M9", 77.000, 83.940], ["M9", 77.000, 85.940], ["M9", 77.000, 87.940], ["M9", 67.000, 71.940], ["M9", 67.000, 73.940], ["M9", 67.000, 75.940], ["M9", 67.000, 77.940], ["M9", 67.000, 79.940], ["M9", 67.000, 81.940], ["M9", 67.000, 83.940], ["M9", 67.000, 85.940], ["M9", 67.000, 87.940], ["M9", 117.000, 31.940], ["M9", 117.000, 33.940], ["M9", 117.000, 35.940], ["M9", 117.000, 37.940], ["M9", 117.000, 39.940], ["M9", 117.000, 41.940], ["M9", 117.000, 43.940], ["M9", 117.000, 45.940], ["M9", 117.000, 47.940], ["M9", 107.000, 31.940], ["M9", 107.000, 33.940], ["M9", 107.000, 35.940], ["M9", 107.000, 37.940], ["M9", 107.000, 39.940], ["M9", 107.000, 41.940], ["M9", 107.000, 43.940], ["M9", 107.000, 45.940], ["M9", 107.000, 47.940], ["M9", 157.000, 71.940], ["M9", 157.000, 73.940], ["M9", 157.000, 75.940], ["M9", 157.000, 77.940], ["M9", 157.000, 79.940], ["M9", 157.000, 81.940], ["M9", 157.000, 83.940], ["M9", 157.000, 85.940], ["M9", 157.000, 87.940], ["M9", 147.000, 71.940], ["M9", 147.000, 73.940], ["M9", 147.000, 75.940], ["M9", 147.000, 77.940], ["M9", 147.000, 79.940], ["M9", 147.000, 81.940], ["M9", 147.000, 83.940], ["M9", 147.000, 85.940], ["M9", 147.000, 87.940], ["M9", 197.000, 31.940], ["M9", 197.000, 33.940], ["M9", 197.000, 35.940], ["M9", 197.000, 37.940], ["M9", 197.000, 39.940], ["M9", 197.000, 41.940], ["M9", 197.000, 43.940], ["M9", 197.000, 45.940], ["M9", 197.000, 47.940], ["M9", 187.000, 31.940], ["M9", 187.000, 33.940], ["M9", 187.000, 35.940], ["M9", 187.000, 37.940], ["M9", 187.000, 39.940], ["M9", 187.000, 41.940], ["M9", 187.000, 43.940], ["M9", 187.000, 45.940], ["M9", 187.000, 47.940], ["M9", 237.000, 71.940], ["M9", 237.000, 73.940], ["M9", 237.000, 75.940], ["M9", 237.000, 77.940], ["M9", 237.000, 79.940], ["M9", 237.000, 81.940], ["M9", 237.000, 83.940], ["M9", 237.000, 85.940], ["M9", 237.000, 87.940], ["M9", 227.000, 71.940], ["M9", 227.000, 73.940], ["M9", 227.000, 75.940], ["M9", 227.000, 77.940], ["M9", 227.000, 79.940], ["M9", 227.000, 81.940], ["M9", 227.000, 83.940], ["M9", 227.000, 85.940], ["M9", 227.000, 87.940], ["M9", 277.000, 31.940], ["M9", 277.000, 33.940], ["M9", 277.000, 35.940], ["M9", 277.000, 37.940], ["M9", 277.000, 39.940], ["M9", 277.000, 41.940], ["M9", 277.000, 43.940], ["M9", 277.000, 45.940], ["M9", 277.000, 47.940], ["M9", 267.000, 31.940], ["M9", 267.000, 33.940], ["M9", 267.000, 35.940], ["M9", 267.000, 37.940], ["M9", 267.000, 39.940], ["M9", 267.000, 41.940], ["M9", 267.000, 43.940], ["M9", 267.000, 45.940], ["M9", 267.000, 47.940], ["M9", 317.000, 71.940], ["M9", 317.000, 73.940], ["M9", 317.000, 75.940], ["M9", 317.000, 77.940], ["M9", 317.000, 79.940], ["M9", 317.000, 81.940], ["M9", 317.000, 83.940], ["M9", 317.000, 85.940], ["M9", 317.000, 87.940], ["M9", 307.000, 71.940], ["M9", 307.000, 73.940], ["M9", 307.000, 75.940], ["M9", 307.000, 77.940], ["M9", 307.000, 79.940], ["M9", 307.000, 81.940], ["M9", 307.000, 83.940], ["M9", 307.000, 85.940], ["M9", 307.000, 87.940], ["M9", 357.000, 31.940], ["M9", 357.000, 33.940], ["M9", 357.000, 35.940], ["M9", 357.000, 37.940], ["M9", 357.000, 39.940], ["M9", 357.000, 41.940], ["M9", 357.000, 43.940], ["M9", 357.000, 45.940], ["M9", 357.000, 47.940], ["M9", 347.000, 31.940], ["M9", 347.000, 33.940], ["M9", 347.000, 35.940], ["M9", 347.000, 37.940], ["M9", 347.000, 39.940], ["M9", 347.000, 41.940], ["M9", 347.000, 43.940], ["M9", 347.000, 45.940], ["M9", 347.000, 47.940], ["M9", 397.000, 71.940], ["M9", 397.000, 73.940], ["M9", 397.000, 75.940], ["M9", 397.000, 77.940], ["M9", 397.000, 79.940], ["M9", 397.000, 81.940], ["M9", 397.000, 83.940], ["M9", 397.000, 85.940], ["M9", 397.000, 87.940], ["M9", 387.000, 71.940], ["M9", 387.000, 73.940], ["M9", 387.000, 75.940], ["M9", 387.000, 77.940], ["M9", 387.000, 79.940], ["M9", 387.000, 81.940], ["M9", 387.000, 83.940], ["M9", 387.000, 85.940], ["M9", 387.000, 87.940], ["M9", 437.000, 31.940], ["M9", 437.000, 33.940], ["M9", 437.000, 35.940], ["M9", 437.000, 37.940], ["M9", 437.000, 39.940], ["M9", 437.000, 41.940], ["M9", 437.000, 43.940], ["M9", 437.000, 45.940], ["M9", 437.000, 47.940], ["M9", 427.000, 31.940], ["M9", 427.000, 33.940], ["M9", 427.000, 35.940], ["M9", 427.000, 37.940], ["M9", 427.000, 39.940], ["M9", 427.000, 41.940], ["M9", 427.000, 43.940], ["M9", 427.000, 45.940], ["M9", 427.000, 47.940], ["M9", 477.000, 71.940], ["M9", 477.000, 73.940], ["M9", 477.000, 75.940], ["M9", 477.000, 77.940], ["M9", 477.000, 79.940], ["M9", 477.000, 81.940], ["M9", 477.000, 83.940], ["M9", 477.000, 85.940], ["M9", 477.000, 87.940], ["M9", 467.000, 71.940], ["M9", 467.000, 73.940], ["M9", 467.000, 75.940], ["M9", 467.000, 77.940], ["M9", 467.000, 79.940], ["M9", 467.000, 81.940], ["M9", 467.000, 83.940], ["M9", 467.000, 85.940], ["M9", 467.000, 87.940], ["M9", 517.000, 31.940], ["M9", 517.000, 33.940], ["M9", 517.000, 35.940], ["M9", 517.000, 37.940], ["M9", 517.000, 39.940], ["M9", 517.000, 41.940], ["M9", 517.000, 43.940], ["M9", 517.000, 45.940], ["M9", 517.000, 47.940], ["M9", 507.000, 31.940], ["M9", 507.000, 33.940], ["M9", 507.000, 35.940], ["M9", 507.000, 37.940], ["M9", 507.000, 39.940], ["M9", 507.000, 41.940], ["M9", 507.000, 43.940], ["M9", 507.000, 45.940], ["M9", 507.000, 47.940], ["M9", 557.000, 71.940], ["M9", 557.000, 73.940], ["M9", 557.000, 75.940], ["M9", 557.000, 77.940], ["M9", 557.000, 79.940], ["M9", 557.000, 81.940], ["M9", 557.000, 83.940], ["M9", 557.000, 85.940], ["M9", 557.000, 87.940], ["M9", 547.000, 71.940], ["M9", 547.000, 73.940], ["M9", 547.000, 75.940], ["M9", 547.000, 77.940], ["M9", 547.000, 79.940], ["M9", 547.000, 81.940], ["M9", 547.000, 83.940], ["M9", 547.000, 85.940], ["M9", 547.000, 87.940], ["M9", 597.000, 31.940], ["M9", 597.000, 33.940], ["M9", 597.000, 35.940], ["M9", 597.000, 37.940], ["M9", 597.000, 39.940], ["M9", 597.000, 41.940], ["M9", 597.000, 43.940], ["M9", 597.000, 45.940], ["M9", 597.000, 47.940], ["M9", 587.000, 31.940], ["M9", 587.000, 33.940], ["M9", 587.000, 35.940], ["M9", 587.000, 37.940], ["M9", 587.000, 39.940], ["M9", 587.000, 41.940], ["M9", 587.000, 43.940], ["M9", 587.000, 45.940], ["M9", 587.000, 47.940], ["M9", 637.000, 71.940], ["M9", 637.000, 73.940], ["M9", 637.000, 75.940], ["M9", 637.000, 77.940], ["M9", 637.000, 79.940], ["M9", 637.000, 81.940], ["M9", 637.000, 83.940], ["M9", 637.000, 85.940], ["M9", 637.000, 87.940], ["M9", 627.000, 71.940], ["M9", 627.000, 73.940], ["M9", 627.000, 75.940], ["M9", 627.000, 77.940], ["M9", 627.000, 79.940], ["M9", 627.000, 81.940], ["M9", 627.000, 83.940], ["M9", 627.000, 85.940], ["M9", 627.000, 87.940]]
+sources.VSS = [["M9", 32.000, 71.940], ["M9", 32.000, 73.940], ["M9", 32.000, 75.940], ["M9", 32.000, 77.940], ["M9", 32.000, 79.940], ["M9", 32.000, 81.940], ["M9", 32.000, 83.940], ["M9", 32.000, 85.940], ["M9", 32.000, 87.940], ["M9", 72.000, 31.940], ["M9", 72.000, 33.940], ["M9", 72.000, 35.940], ["M9", 72.000, 37.940], ["M9", 72.000, 39.940], ["M9", 72.000, 41.940], ["M9", 72.000, 43.940], ["M9", 72.000, 45.940], ["M9", 72.000, 47.940], ["M9", 112.000, 71.940], ["M9", 112.000, 73.940], ["M9", 112.000, 75.940], ["M9", 112.000, 77.940], ["M9", 112.000, 79.940], ["M9", 112.000, 81.940], ["M9", 112.000, 83.940], ["M9", 112.000, 85.940], ["M9", 112.000, 87.940], ["M9", 152.000, 31.940], ["M9", 152.000, 33.940], ["M9", 152.000, 35.940], ["M9", 152.000, 37.940], ["M9", 152.000, 39.940], ["M9", 152.000, 41.940], ["M9", 152.000, 43.940], ["M9", 152.000, 45.940], ["M9", 152.000, 47.940], ["M9", 192.000, 71.940], ["M9", 192.000, 73.940], ["M9", 192.000, 75.940], ["M9", 192.000, 77.940], ["M9", 192.000, 79.940], ["M9", 192.000, 81.940], ["M9", 192.000, 83.940], ["M9", 192.000, 85.940], ["M9", 192.000, 87.940], ["M9", 232.000, 31.940], ["M9", 232.000, 33.940], ["M9", 232.000, 35.940], ["M9", 232.000, 37.940], ["M9", 232.000, 39.940], ["M9", 232.000, 41.940], ["M9", 232.000, 43.940], ["M9", 232.000, 45.940], ["M9", 232.000, 47.940], ["M9", 272.000, 71.940], ["M9", 272.000, 73.940], ["M9", 272.000, 75.940], ["M9", 272.000, 77.940], ["M9", 272.000, 79.940], ["M9", 272.000, 81.940], ["M9", 272.000, 83.940], ["M9", 272.000, 85.940], ["M9", 272.000, 87.940], ["M9", 312.000, 31.940], ["M9", 312.000, 33.940], ["M9", 312.000, 35.940], ["M9", 312.000, 37.940], ["M9", 312.000, 39.940], ["M9", 312.000, 41.940], ["M9", 312.000, 43.940], ["M9", 312.000, 45.940], ["M9", 312.000, 47.940], ["M9", 352.000, 71.940], ["M9", 352.000, 73.940], ["M9", 352.000, 75.940], ["M9", 352.000, 77.940], ["M9", 352.000, 79.940], ["M9", 352.000, 81.940], ["M9", 352.000, 83.940], ["M9", 352.000, 85.940], ["M9", 352.000, 87.940], ["M9", 392.000, 31.940], ["M9", 392.000, 33.940], ["M9", 392.000, 35.940], ["M9", 392.000, 37.940], ["M9", 392.000, 39.940], ["M9", 392.000, 41.940], ["M9", 392.000, 43.940], ["M9", 392.000, 45.940], ["M9", 392.000, 47.940], ["M9", 432.000, 71.940], ["M9", 432.000, 73.940], ["M9", 432.000, 75.940], ["M9", 432.000, 77.940], ["M9", 432.000, 79.940], ["M9", 432.000, 81.940], ["M9", 432.000, 83.940], ["M9", 432.000, 85.940], ["M9", 432.000, 87.940], ["M9", 472.000, 31.940], ["M9", 472.000, 33.940], ["M9", 472.000, 35.940], ["M9", 472.000, 37.940], ["M9", 472.000, 39.940], ["M9", 472.000, 41.940], ["M9", 472.000, 43.940], ["M9", 472.000, 45.940], ["M9", 472.000, 47.940], ["M9", 512.000, 71.940], ["M9", 512.000, 73.940], ["M9", 512.000, 75.940], ["M9", 512.000, 77.940], ["M9", 512.000, 79.940], ["M9", 512.000, 81.940], ["M9", 512.000, 83.940], ["M9", 512.000, 85.940], ["M9", 512.000, 87.940], ["M9", 552.000, 31.940], ["M9", 552.000, 33.940], ["M9", 552.000, 35.940], ["M9", 552.000, 37.940], ["M9", 552.000, 39.940], ["M9", 552.000, 41.940], ["M9", 552.000, 43.940], ["M9", 552.000, 45.940], ["M9", 552.000, 47.940], ["M9", 592.000, 71.940], ["M9", 592.000, 73.940], ["M9", 592.000, 75.940], ["M9", 592.000, 77.940], ["M9", 592.000, 79.940], ["M9", 592.000, 81.940], ["M9", 592.000, 83.940], ["M9", 592.000, 85.940], ["M9", 592.000, 87.940], ["M9", 632.000, 31.940], ["M9", 632.000, 33.940], ["M9", 632.000, 35.940], ["M9", 632.000, 37.940], ["M9", 632.000, 39.940], ["M9", 632.000, 41.940], ["M9", 632.000, 43.940], ["M9", 632.000, 45.940], ["M9", 632.000, 47.940]]

@@ -10,7 +10,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file, whose layer map is used")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then the cells")
-    parser.add_argument("--gds", action="append", default=[], help="GDS files of the cells")
+    parser.add_argument("--gds", action="append", default=[], help="GDS files of the cells and partitions")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -31,8 +31,12 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
+    # A partition's stream holds the cells it uses as well, so a cell read
+    # twice replaces its first copy instead of adding its shapes again.
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, merge)
 
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     empty = []

@@ -40,9 +40,9 @@ foreach name $partition_order {
   set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + $partition_gap}]
 }
 
-# The north margin over the partitions carries only the PHY wiring, so its
-# rows stop there. Left open, it took the buffer trees from repair, whose
-# wires then turned down across the partitions on M7.
+# The north margin over the port carries no wiring of its own, so its rows
+# stop there. Over the channels the rows stay, for the hold buffers of the
+# PHY inputs beside their pins.
 set north_low [expr {round(($spine_height + $core_height) * $dbu)}]
 set site_step [expr {round($site_width * $dbu)}]
 foreach row [$block getRows] {
@@ -52,7 +52,7 @@ foreach row [$block getRows] {
   }
   set segments {}
   set start $row_x
-  foreach name $partition_order {
+  foreach name $north_rows_cut {
     set box [[$block findInst $name] getBBox]
     lappend segments [list $start [$box xMin]]
     set start [$box xMax]

@@ -64,6 +64,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "link nets kept from repair: $kept"
 
+# The regions only steer global placement. The legalizer keeps every cell
+# that is in no group out of them, and repair's buffers then went to the
+# far gaps, up to 366 um from their nets.
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # repair and legalize
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 $tie_low/L

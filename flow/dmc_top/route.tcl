@@ -1,13 +1,19 @@
-source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/dmc_top/corners.tcl
 source $flow_dir/common/procs.tcl
 
-read_db $out/place.odb
+read_db $out/cts.odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $signal_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-global_route -congestion_report_file $out/reports/route_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $out/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
 
 # wires that cross a north-south cut, against the free tracks along it
 proc cut_use {layer_name x y_low y_high} {
@@ -74,9 +80,15 @@ set spine_top [expr {$spine_height}]
 set spine_overflow 0
 set spine_gcells 0
 set all_overflow 0
-set report [open $out/reports/route_congestion.rpt]
+# global_route stops on overflow, and writes no report when it has none
+set lines {}
+if {[file exists $out/reports/route_congestion.rpt]} {
+  set report [open $out/reports/route_congestion.rpt]
+  set lines [split [read $report] "\n"]
+  close $report
+}
 set excess 0
-foreach line [split [read $report] "\n"] {
+foreach line $lines {
   if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
     set excess [expr {max($usage - $capacity, 0)}]
     incr all_overflow $excess
@@ -86,7 +98,6 @@ foreach line [split [read $report] "\n"] {
     incr spine_gcells
   }
 }
-close $report
 
 set figures [list m6_wires_over_u_ch0 $crossing m6_free_tracks_over_u_ch0 $free \
   m6_use_over_u_ch0_pct [format %.1f [expr {100.0 * $crossing / max($free, 1)}]]]
@@ -101,4 +112,58 @@ foreach {name value} $figures {
 close $summary
 puts "summary route: $figures"
 
+# repair on the global routes
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_buffer_removal
+# The link nets kept from repair take hold buffers beside their stations.
+repair_hold_with_kept $hold_margin $hold_buffer_percent $hold_delay_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach corner $corners {
+  report_clock_skew -scenes $corner
+  report_clock_latency -scenes $corner
+}
+report_stage global_route_repair
+
+# antennas
+# The kit's LEF has no antenna rules, so the check finds nothing to repair.
+check_antennas -report_file $out/reports/antenna_global.rpt
+
+# detailed route
+detailed_route -output_drc $out/reports/route_drc_first.rpt -droute_end_iter $droute_iterations -verbose 1
+
+# slew and hold on the extracted routes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef $out/route.spef
+report_stage detailed_route
+global_route -start_incremental
+unset_case_analysis [get_ports $case_held_ports]
+repair_design -max_wire_length $max_wire_length
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+repair_hold_with_kept $routed_hold_margin $hold_buffer_percent $hold_delay_cells
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+check_antennas -report_file $out/reports/antenna.rpt
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Database and DEF go out before any extraction, which would drop the
+# router's patches.
 write_db $out/route.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef $out/route.spef
+report_stage route
+report_tns
+report_wns

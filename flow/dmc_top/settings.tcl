@@ -6,9 +6,10 @@ set partition_order {u_port u_ch0 u_ch1 u_ch2 u_ch3}
 set west_margin 5.184
 set east_margin 3.024
 set north_margin 2.16
-set spine_height 14.4
+set spine_height 16.2
 set partition_gap 10.368
 set partition_halo 0.6
+set north_rows_cut {u_port}
 
 # stations and top logic by region, as instance name prefixes; a cell
 # joins the first region that names it
@@ -53,3 +54,39 @@ set place_density 0.55
 set station_prefix {g_link[}
 set station_driver INVx4_ASAP7_75t_L
 set max_wire_length 130
+
+# partition timing views, one library a corner
+set partition_views {dmc_port dmc_channel}
+
+# clock tree
+# The trunks run east and west over the partitions, so the tree's wires
+# are estimated on M6.
+set clock_wire_layer M6
+# Routed on M2 and M3, the stations' branches came out 150 ps later than
+# estimated at global route, and hold missed by 51 ps at FF.
+set clock_layers M4-M7
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 16
+set cts_cluster_diameter 40
+set cts_max_skew 30
+set cts_max_sink_slew 60
+set case_held_ports {scan_en}
+set case_held_slew_margin 30
+
+# repair after the tree, in ps
+# The top is timed against the partitions' views in sign-off as here, so
+# its hold margin is smaller than the partitions'. At 10 ps, repair spent
+# 5,475 hold cells on the response links at global route.
+set setup_margin 20
+set hold_margin 5
+set hold_buffer_percent 40
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+
+# detailed routing
+set route_adjustment 0.25
+set route_setup_margin 10
+set routed_hold_margin 5
+set droute_iterations 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set stream_allow_empty {fakeregfile_.*}
