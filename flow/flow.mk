@@ -29,7 +29,7 @@ $(foreach level,$(LEVELS),$(eval place-$(level): $(PNR_DIR)/$(level)/place.odb))
 $(foreach level,$(LEVELS),$(eval picture-$(level): $(PNR_DIR)/$(level)/place.png))
 
 # partitions
-abstract_stage = $(if $(wildcard $(PNR_DIR)/$(1)/route.odb),route,place)
+abstract_stage = $(if $(wildcard $(PNR_DIR)/$(1)/final.odb),final,place)
 
 define partition_rules
 $(PNR_DIR)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_COMMON) flow/common/partition_floorplan.tcl \
@@ -75,15 +75,20 @@ $(PNR_DIR)/$(1)/cts.odb: $(PNR_DIR)/$(1)/place.odb $(FLOW_LAYOUT) flow/common/pa
 	$$(call run_corner_stage,$(1),cts,flow/common/partition_cts.tcl,$(REPAIR_CORNERS))
 	python3 scripts/check_stage_log.py $(PNR_DIR)/$(1)/cts.log
 
-$(PNR_DIR)/$(1)/route.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/cts.odb $(FLOW_LAYOUT) \
+$(PNR_DIR)/$(1)/route.odb $(PNR_DIR)/$(1)/route.def $(PNR_DIR)/$(1)/route.v &: $(PNR_DIR)/$(1)/cts.odb $(FLOW_LAYOUT) \
   flow/common/partition_route.tcl flow/common/place_checks.tcl flow/$(1)/settings.tcl
 	$$(call run_corner_stage,$(1),route,flow/common/partition_route.tcl,$(REPAIR_CORNERS))
 
-$(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/route.odb $(PNR_DIR)/$(1)/final.def $(FLOW_LAYOUT) \
+# changes on the routed layout, each rerouted in place
+$(PNR_DIR)/$(1)/final.odb $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v &: $(PNR_DIR)/$(1)/route.odb $(FLOW_LAYOUT) \
+  flow/common/partition_eco.tcl flow/$(1)/settings.tcl
+	$$(call run_corner_stage,$(1),eco,flow/common/partition_eco.tcl,$(REPAIR_CORNERS))
+
+$(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/final.odb $(PNR_DIR)/$(1)/final.def $(FLOW_LAYOUT) \
   flow/common/partition_finish.tcl flow/common/stream_gds.py flow/$(1)/settings.tcl
 	$$(call run_corner_stage,$(1),finish,flow/common/partition_finish.tcl,$(REPORT_CORNERS))
 
-$(PNR_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/route.odb $(FLOW_LAYOUT) flow/common/abstract_corner.tcl
+$(PNR_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/final.odb $(FLOW_LAYOUT) flow/common/abstract_corner.tcl
 	$$(call run_corner_stage,$(1),view_$$*,flow/common/abstract_corner.tcl,$$*)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_layout_rules,$(level))))
@@ -107,11 +112,15 @@ TOP_LAYOUT := $(FLOW_LAYOUT) flow/dmc_top/corners.tcl flow/dmc_top/settings.tcl
 $(PNR_DIR)/dmc_top/cts.odb: $(PNR_DIR)/dmc_top/place.odb $(TOP_VIEWS) $(TOP_LAYOUT) flow/dmc_top/cts.tcl
 	$(call run_corner_stage,dmc_top,cts,flow/dmc_top/cts.tcl,$(REPAIR_CORNERS))
 
-$(PNR_DIR)/dmc_top/route.odb $(PNR_DIR)/dmc_top/final.def $(PNR_DIR)/dmc_top/final.v &: $(PNR_DIR)/dmc_top/cts.odb \
+$(PNR_DIR)/dmc_top/route.odb $(PNR_DIR)/dmc_top/route.def $(PNR_DIR)/dmc_top/route.v &: $(PNR_DIR)/dmc_top/cts.odb \
   $(TOP_LAYOUT) flow/dmc_top/route.tcl
 	$(call run_corner_stage,dmc_top,route,flow/dmc_top/route.tcl,$(REPAIR_CORNERS))
 
-$(PNR_DIR)/dmc_top/final.gds: $(PNR_DIR)/dmc_top/route.odb $(PNR_DIR)/dmc_top/final.def $(TOP_LAYOUT) \
+$(PNR_DIR)/dmc_top/final.odb $(PNR_DIR)/dmc_top/final.def $(PNR_DIR)/dmc_top/final.v &: $(PNR_DIR)/dmc_top/route.odb \
+  $(TOP_LAYOUT) flow/common/partition_eco.tcl
+	$(call run_corner_stage,dmc_top,eco,flow/common/partition_eco.tcl,$(REPAIR_CORNERS))
+
+$(PNR_DIR)/dmc_top/final.gds: $(PNR_DIR)/dmc_top/final.odb $(PNR_DIR)/dmc_top/final.def $(TOP_LAYOUT) \
   flow/dmc_top/finish.tcl flow/common/stream_gds.py $(foreach level,$(PARTITIONS),$(PNR_DIR)/$(level)/final.gds)
 	$(call run_corner_stage,dmc_top,finish,flow/dmc_top/finish.tcl,$(REPORT_CORNERS))
 

@@ -14,12 +14,12 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $filtered
-if {$::env(ABSTRACT_STAGE) eq "route"} {
+if {$::env(ABSTRACT_STAGE) eq "final"} {
   set ::clock_tree_built 1
 }
 read_sdc $out/abstract.sdc
 source $platform/setRC.tcl
-if {$::env(ABSTRACT_STAGE) eq "route"} {
+if {$::env(ABSTRACT_STAGE) eq "final"} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/abstract.spef

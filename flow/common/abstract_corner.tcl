@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/setup_corners.tcl
 source $flow_dir/common/procs.tcl
 
-read_db $out/route.odb
+read_db $out/final.odb
 
 # The views are timed without the input driving cell, which the model would
 # otherwise count into every arc and so hide hold at the top.

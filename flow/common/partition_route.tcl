@@ -104,8 +104,8 @@ source $flow_dir/common/place_checks.tcl
 # Database and DEF go out before any extraction, which would drop the
 # router's patches.
 write_db $out/route.odb
-write_def $out/final.def
-write_verilog $out/final.v
+write_def $out/route.def
+write_verilog $out/route.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
