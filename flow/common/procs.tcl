@@ -436,15 +436,17 @@ proc check_pins_placed {} {
 }
 
 # top pins on the free track nearest to where a partition pin faces them;
-# the tracks taken keep the order of the targets along the edge
-proc place_pins_facing {targets edge layer_name low high} {
+# the tracks taken keep the order of the targets along the edge, at least
+# step tracks apart
+proc place_pins_facing {targets edge layer_name low high {step 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set width [expr {[$layer getWidth] / double($dbu)}]
   set depth [expr {4 * $width}]
-  set tracks [free_tracks $layer_name $low $high]
+  # the track grid can hold several patterns, whose positions come unsorted
+  set tracks [lsort -integer -unique [free_tracks $layer_name $low $high]]
   set targets [lsort -real -index 1 $targets]
   set next 0
   set count [llength $targets]
@@ -453,7 +455,7 @@ proc place_pins_facing {targets edge layer_name low high} {
     lassign $target name along
     set want [expr {round($along * $dbu)}]
     # leave enough tracks for the pins still to come
-    set last [expr {[llength $tracks] - ($count - $index)}]
+    set last [expr {[llength $tracks] - 1 - $step * ($count - $index - 1)}]
     set chosen $next
     while {$chosen < $last && [lindex $tracks [expr {$chosen + 1}]] <= $want} {
       incr chosen
@@ -477,7 +479,7 @@ proc place_pins_facing {targets edge layer_name low high} {
       set size [list $width $depth]
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
-    set next [expr {$chosen + 1}]
+    set next [expr {$chosen + $step}]
     incr index
   }
 }

@@ -17,7 +17,7 @@ foreach vt {L SL} {
 puts [exec {*}$stream_command 2>@1]
 
 # timing on extracted wires at every corner
-read_db $out/route.odb
+read_db $out/final.odb
 drt::check_drc -output_file $out/reports/final_drc.rpt
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

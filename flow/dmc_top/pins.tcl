@@ -22,6 +22,8 @@ foreach channel {0 1 2 3} {
     lappend targets [list ch${channel}_$name [iterm_position u_ch$channel $name x]]
   }
 }
-place_pins_facing $targets north $pin_layer_vertical 0.5 [expr {$strip_width - 0.5}]
+# Pins on neighbouring tracks are pushed apart by the pin placer, which
+# swapped neighbours of the order, so these keep a free track between them.
+place_pins_facing $targets north $pin_layer_vertical 0.5 [expr {$strip_width - 0.5}] 2
 
 check_pins_placed

@@ -105,12 +105,12 @@ foreach {layer_name wires tracks} $spine_use {
   lappend figures spine_[string tolower $layer_name]_wires $wires spine_[string tolower $layer_name]_free_tracks $tracks
 }
 lappend figures overflow_total $all_overflow overflow_spine $spine_overflow overflow_spine_gcells $spine_gcells
-set summary [open $out/reports/route_summary.txt w]
+set summary [open $out/reports/link_cuts.txt w]
 foreach {name value} $figures {
   puts $summary "$name $value"
 }
 close $summary
-puts "summary route: $figures"
+puts "link cuts: $figures"
 
 # repair on the global routes
 global_route -start_incremental
@@ -144,7 +144,21 @@ unset_case_analysis [get_ports $case_held_ports]
 repair_design -max_wire_length $max_wire_length
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+# The reset's run to u_ch3 lost 50 ps from the global route to the
+# extracted wires, so setup is repaired here too.
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
 repair_hold_with_kept $routed_hold_margin $hold_buffer_percent $hold_delay_cells
+
+# In func the scan ports are false paths, so their hold into the first and
+# out of the last flop of each chain is repaired in shift. Flat timing read
+# -94 ps from scan_in[0] before.
+set ::SIGNOFF_MODE shift
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+repair_hold_with_kept $routed_hold_margin $hold_buffer_percent $hold_delay_cells
+unset ::SIGNOFF_MODE
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
@@ -158,8 +172,8 @@ check_placement -verbose
 # Database and DEF go out before any extraction, which would drop the
 # router's patches.
 write_db $out/route.odb
-write_def $out/final.def
-write_verilog $out/final.v
+write_def $out/route.def
+write_verilog $out/route.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef

@@ -85,7 +85,8 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 
 # detailed routing
 set route_adjustment 0.25
-set route_setup_margin 10
+# The longest runs read up to 50 ps worse once routed than at global route.
+set route_setup_margin 40
 set routed_hold_margin 5
 set droute_iterations 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
