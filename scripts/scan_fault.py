@@ -11,17 +11,22 @@ def main():
     with open(sys.argv[1]) as file:
         text = file.read()
 
-    # chain 0 loses its first flop, so it is one shorter and of the other polarity
-    first = re.findall(r"\n (SDFH\w+) (\\\S+|\w+)\s+\(([^;]*?)\.SI\(scan_in\[0\]\)\);", text)
+    # chain 0 loses its first flop, so it is one shorter and of the other
+    # polarity; the port may have a buffer of its own before that flop
+    head = "scan_in[0]"
+    port_buffer = re.search(r"\.A\(scan_in\[0\]\),\s*\.Y\(([^)]+)\)", text)
+    if port_buffer:
+        head = port_buffer.group(1).strip()
+    first = re.findall(r"\n (SDFH\w+) (\\\S+|\w+)\s+\(([^;]*?)\.SI\(" + re.escape(head) + r"\)\);", text)
     if len(first) != 1:
-        sys.exit(f"scan fault: {len(first)} flops on scan_in[0], expected 1")
+        sys.exit(f"scan fault: {len(first)} flops on {head}, expected 1")
     qn = re.search(r"\.QN\(([^)]+)\)", first[0][2])
     if qn is None:
         sys.exit("scan fault: the first flop of chain 0 has no QN net")
     pattern = r"\.SI\(" + re.escape(qn.group(1)) + r"\)"
     if len(re.findall(pattern, text)) != 1:
         sys.exit(f"scan fault: net {qn.group(1)} reaches no single SI at the top")
-    text = re.sub(pattern, ".SI(scan_in[0])", text)
+    text = re.sub(pattern, ".SI(" + head + ")", text)
 
     # channel 1 takes its chip select from the ras_n register, which the scan
     # gate does not hold, as a lost gate would leave it
