@@ -634,6 +634,21 @@ proc nearest_first {from instances} {
   return $ordered
 }
 
+# a repair step on nets that are otherwise kept from repair
+proc with_kept_open {script} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept $net
+      $net setDoNotTouch 0
+    }
+  }
+  uplevel 1 $script
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
+}
+
 # hold repair on nets that are otherwise kept from repair
 proc repair_hold_with_kept {margin buffer_percent delay_cells} {
   set kept {}

@@ -150,15 +150,22 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
 repair_hold_with_kept $routed_hold_margin $hold_buffer_percent $hold_delay_cells
 
 # In func the scan ports are false paths, so their hold into the first and
-# out of the last flop of each chain is repaired in shift. Flat timing read
-# -94 ps from scan_in[0] before.
+# out of the last flop of each chain is repaired in shift. Reading the SDC
+# again keeps the false paths of func, so they are taken off first: sign-off
+# read -72 ps from scan_in[0] without that.
 set ::SIGNOFF_MODE shift
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_hold_with_kept $routed_hold_margin $hold_buffer_percent $hold_delay_cells
 unset ::SIGNOFF_MODE
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Hold cells on the kept links drove their stations over the slew limit
+# (0.47 ns at SS), so slew is repaired once more with those nets open.
+with_kept_open {repair_design -max_wire_length $max_wire_length}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
