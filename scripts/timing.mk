@@ -28,8 +28,9 @@ flat_session = mkdir -p $(1)/$(2) && FLAT_MODE=$(word 1,$(subst _, ,$(2))) FLAT_
   FLAT_SPEF_u_ch3=$(FLAT_SPEF_u_ch3) FLAT_SPEF_u_port=$(FLAT_SPEF_u_port) \
   $(PNR) scripts/flat_timing.tcl > $(1)/$(2)/flat_timing.log 2>&1; echo $$? > $(1)/$(2)/status
 
-# The four sessions run side by side, one thread each.
-flat_runs = rm -rf $(addprefix $(1)/,$(FLAT_RUNS)) && \
+# The four sessions run side by side, one thread each, once the old
+# results are gone: in one list with them, rm took the new logs.
+flat_runs = rm -rf $(addprefix $(1)/,$(FLAT_RUNS)); \
   $(foreach run,$(FLAT_RUNS),( $(call flat_session,$(1),$(run),$(2),$(FLAT_SPEF_u_ch2)) ) &) wait
 
 .PHONY: flat-timing flat-timing-development flat-timing-fault

@@ -117,20 +117,23 @@ foreach port [all_outputs] {
   if {$driver eq "" || [string match "BUF*" [$driver getName]]} {
     continue
   }
+  # the port keeps its net and its name, and the logic moves to a new one
   set index [llength $changed]
   set buffer [odb::dbInst_create $block $output_buffer_master "eco_output_buffer_$index"]
-  set outer [odb::dbNet_create $block "eco_output_net_$index"]
+  set inner [odb::dbNet_create $block "eco_output_net_$index"]
   $net setDoNotTouch 0
-  $bterm disconnect
-  $bterm connect $outer
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $outer
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set core [$block getCoreArea]
   $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}] \
     [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
   $buffer setPlacementStatus PLACED
-  lappend changed $net $outer
+  lappend changed $net $inner
   puts "eco: buffer on [$bterm getName]"
 }
 global_connect
