@@ -186,140 +186,19 @@ reason = "the reset pins are not switched while the chains shift"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port/scan_in*", "u_ch*/scan_in*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after the floorplan; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "in func scan_en holds every scan input unselected, so what scan_in carries reaches no register; the partitions' chains start at their scan_in pins"
 
 [[fault]]
 patch = "tests/faults/request_delay.patch"
 fails = "bench"
-
-# reserved request bits, which the interface defines as ignored
-[[allow]]
-what = "unread_input"
-names = [
-  "host0_req[25]",
-  "host0_req[26]",
-  "host0_req[27]",
-  "host0_req[28]",
-  "host0_req[29]",
-  "host0_req[30]",
-  "host0_req[31]",
-  "host0_req[41]",
-  "host0_req[42]",
-  "host0_req[43]",
-  "host0_req[44]",
-  "host0_req[45]",
-  "host0_req[46]",
-  "host0_req[47]",
-  "host0_req[48]",
-  "host0_req[49]",
-  "host0_req[50]",
-  "host0_req[51]",
-  "host0_req[52]",
-  "host0_req[53]",
-  "host0_req[54]",
-  "host0_req[55]",
-  "host0_req[56]",
-  "host0_req[57]",
-  "host0_req[58]",
-  "host0_req[59]",
-  "host0_req[60]",
-  "host0_req[61]",
-  "host0_req[62]",
-  "host0_req[63]",
-  "host1_req[25]",
-  "host1_req[26]",
-  "host1_req[27]",
-  "host1_req[28]",
-  "host1_req[29]",
-  "host1_req[30]",
-  "host1_req[31]",
-  "host1_req[41]",
-  "host1_req[42]",
-  "host1_req[43]",
-  "host1_req[44]",
-  "host1_req[45]",
-  "host1_req[46]",
-  "host1_req[47]",
-  "host1_req[48]",
-  "host1_req[49]",
-  "host1_req[50]",
-  "host1_req[51]",
-  "host1_req[52]",
-  "host1_req[53]",
-  "host1_req[54]",
-  "host1_req[55]",
-  "host1_req[56]",
-  "host1_req[57]",
-  "host1_req[58]",
-  "host1_req[59]",
-  "host1_req[60]",
-  "host1_req[61]",
-  "host1_req[62]",
-  "host1_req[63]",
-  "host2_req[25]",
-  "host2_req[26]",
-  "host2_req[27]",
-  "host2_req[28]",
-  "host2_req[29]",
-  "host2_req[30]",
-  "host2_req[31]",
-  "host2_req[41]",
-  "host2_req[42]",
-  "host2_req[43]",
-  "host2_req[44]",
-  "host2_req[45]",
-  "host2_req[46]",
-  "host2_req[47]",
-  "host2_req[48]",
-  "host2_req[49]",
-  "host2_req[50]",
-  "host2_req[51]",
-  "host2_req[52]",
-  "host2_req[53]",
-  "host2_req[54]",
-  "host2_req[55]",
-  "host2_req[56]",
-  "host2_req[57]",
-  "host2_req[58]",
-  "host2_req[59]",
-  "host2_req[60]",
-  "host2_req[61]",
-  "host2_req[62]",
-  "host2_req[63]",
-  "host3_req[25]",
-  "host3_req[26]",
-  "host3_req[27]",
-  "host3_req[28]",
-  "host3_req[29]",
-  "host3_req[30]",
-  "host3_req[31]",
-  "host3_req[41]",
-  "host3_req[42]",
-  "host3_req[43]",
-  "host3_req[44]",
-  "host3_req[45]",
-  "host3_req[46]",
-  "host3_req[47]",
-  "host3_req[48]",
-  "host3_req[49]",
-  "host3_req[50]",
-  "host3_req[51]",
-  "host3_req[52]",
-  "host3_req[53]",
-  "host3_req[54]",
-  "host3_req[55]",
-  "host3_req[56]",
-  "host3_req[57]",
-  "host3_req[58]",
-  "host3_req[59]",
-  "host3_req[60]",
-  "host3_req[61]",
-  "host3_req[62]",
-  "host3_req[63]",
-]
-reason = "bits 31 to 25 and 63 to 41 of every host request are reserved and ignored, as the interface specifies"
 
 # feed points on the bump pads: the M9 straps under each pad, VDD and VSS in a
 # checkerboard at a 40 um pitch, as flow/dmc_top/pdn.tcl writes them to

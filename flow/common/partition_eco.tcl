@@ -28,7 +28,12 @@ set block [ord::get_db_block]
 set changed {}
 set strong(BUF) [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set strong(INV) [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
+# Sign-off's extraction read one such net 5 ps worse than this one, so the
+# drivers of nets within 10% of the 200 ps limit are made stronger too.
+set_max_transition 180 [current_design]
 with_output_to_variable slews {report_check_types -max_slew -violators}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 foreach line [split $slews "\n"] {
   if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
