@@ -12,10 +12,12 @@ def main():
         text = file.read()
 
     # chain 0 loses its first flop, so it is one shorter and of the other
-    # polarity; the port may have a buffer of its own before that flop
+    # polarity; buffers and hold cells may stand between the port and that flop
     head = "scan_in[0]"
-    port_buffer = re.search(r"\.A\(scan_in\[0\]\),\s*\.Y\(([^)]+)\)", text)
-    if port_buffer:
+    for _ in range(16):
+        port_buffer = re.search(r"\n (?:BUF|HB)\w+ \S+\s+\(\.A\(" + re.escape(head) + r"\),\s*\.Y\(([^)]+)\)", text)
+        if port_buffer is None:
+            break
         head = port_buffer.group(1).strip()
     first = re.findall(r"\n (SDFH\w+) (\\\S+|\w+)\s+\(([^;]*?)\.SI\(" + re.escape(head) + r"\)\);", text)
     if len(first) != 1:
