@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -32,11 +33,24 @@ def main():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
     # A partition's stream holds the cells it uses as well, so a cell read
-    # twice replaces its first copy instead of adding its shapes again.
+    # twice replaces its first copy instead of adding its shapes again. Via
+    # cells of one name differ between partitions, and the last one read
+    # redrew the others, so each stream's vias take its top cell's name.
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for path in args.gds:
-        layout.read(path, merge)
+        part = db.Layout()
+        part.read(path)
+        tops = [cell.name for cell in part.top_cells()]
+        prefix = tops[0] if len(tops) == 1 else ""
+        if prefix:
+            for cell in part.each_cell():
+                if cell.name.startswith("VIA"):
+                    cell.name = f"{prefix}_{cell.name}"
+        renamed = args.out + ".part.gds"
+        part.write(renamed)
+        layout.read(renamed, merge)
+        os.remove(renamed)
 
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     empty = []
