@@ -33,3 +33,9 @@ signoff-port-1,dmc_port,sign-off,48994,158.544 x 101.520,51.0,78.8,0.0,8.6,,0,si
 signoff-channel-1,dmc_channel,sign-off,28166,112.752 x 101.520,49.8,141.9,0.0,11.0,,0,signoff-channel-1.rst
 signoff-channel-2,dmc_channel,sign-off,28216,112.752 x 101.520,50.1,128.3,0.0,10.9,,0,signoff-channel-2.rst
 signoff-port-2,dmc_port,sign-off,48841,158.544 x 101.520,51.0,100.2,0.0,9.6,,0,signoff-port-2.rst
+partitions-route-2,dmc_channel,route,28082,112.752 x 101.520,49.9,107.6,0.0,10.2,0,0,partitions-route-2.rst
+partitions-route-2,dmc_port,route,49303,163.728 x 101.520,49.5,99.1,0.0,10.3,0,0,partitions-route-2.rst
+signoff-channel-3,dmc_channel,sign-off,,112.752 x 101.520,,,,,,0,signoff-channel-3.rst
+signoff-channel-5,dmc_channel,sign-off,28077,112.752 x 101.520,49.9,108.6,0.0,10.1,,0,signoff-channel-5.rst
+top-layout-1,dmc_top,route,22647,664.416 x 119.880,,3.8,0.0,10.1,0,0,top-layout-1.rst
+signoff-port-4,dmc_port,sign-off,49303,163.728 x 101.520,49.5,99.1,0.0,9.4,,0,signoff-port-4.rst
