@@ -1,12 +1,13 @@
 Integration notes
 =================
 
-Pomelo-DMC is delivered as one hard block, ``dmc_top``, a strip of 645.84 um
-by 115.92 um that lies under the stacked Wide I/O DRAM with its long north
-edge toward the DRAM's microbump field. The outline is the one of the
-placed strip (``runs/top-route.rst``, run top-route-4, and `Specification
-<spec.rst>`__, "Floorplan"), and it is fixed at RTL freeze from measured
-areas. The block has one supply pair, ``VDD`` and ``VSS``, and uses M1 to M7
+Pomelo-DMC is delivered as one hard block, ``dmc_top``, a strip of 664.416
+um by 119.88 um that lies under the stacked Wide I/O DRAM with its long
+north edge toward the DRAM's microbump field. The outline is the one of
+the routed strip (``runs/top-layout-1.rst`` and `Specification
+<spec.rst>`__, "Floorplan"), fixed at RTL freeze from the measured areas.
+``make handoff`` collects its views: GDS, netlist, SPEF and SDC of every
+level, and LEF and Liberty for each corner of both partitions. The block has one supply pair, ``VDD`` and ``VSS``, and uses M1 to M7
 for signals and M8 and M9 for power.
 
 Edges
@@ -227,58 +228,11 @@ are generated and are not committed.
 Status
 ------
 
-The RTL and the testbench are complete. All eleven testbench runs pass in
-sign-off's bench check (``tb/README.rst``). Every level has been
-synthesized (``runs/synthesis.rst``) and placed
-(``runs/partitions-place-1.rst``, ``runs/top-place.rst``), and the top has
-been routed globally (``runs/top-route.rst``). The placements were made on
-the netlists from before ``QUEUE_DEPTH`` was set to 52 and the link was
-narrowed to 309 bits, and before ``ring_hold`` was added. Clock trees,
-detailed routing and sign-off have not been done yet, so the timing, power
-and utilization targets below are still open.
+The RTL is frozen and every level is routed, streamed and through a whole
+sign-off run (``runs/signoff-channel-5.rst``, ``runs/signoff-port-4.rst``,
+``runs/signoff-top-1.rst``). The twelve testbench runs pass in sign-off's
+bench check (``tb/README.rst``).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Measured
-     - Run
-   * - request latency
-     - at most 6 cycles
-     - 5 cycles
-     - ``test=latency``
-   * - response latency
-     - at most 8 cycles
-     - 6 cycles
-     - ``test=latency``
-   * - throughput
-     - one line in 4 core cycles
-     - 4.00 core cycles per line
-     - ``test=workload``
-   * - ``core_clk`` setup slack at SS
-     - 0 ps or more at 1.176 ns
-     - not yet measured (at placement on ideal clocks, 101.4 ps in the
-       channel, 135.8 ps in the port partition and −423.6 ps at the top, all
-       of it on scan ports)
-     - partitions-place-1, top-route-4
-   * - hold slack at SS and FF
-     - 0 ps or more
-     - not yet measured
-     -
-   * - static IR drop
-     - 2.0% top, 0.5% partition
-     - not yet measured
-     -
-   * - utilization
-     - 53% channel, 50% port, as routed
-     - not yet measured (47.7% and 44.3% at placement)
-     - partitions-place-1
-   * - SLVT share
-     - at most 32% of cells
-     - 1.5% of the strip's cells at synthesis
-     - first synthesis
-   * - outline
-     - about 5.5:1
-     - 645.84 um by 115.92 um, 5.57:1
-     - top-route-4
+The measured figure for each target, with the run that gave it, is kept
+in one place, the table of the README (``README.rst``, "Targets and
+results").

@@ -823,9 +823,8 @@ North is the PHY and microbump field, south the GPU and west the fabric.
 The partitions stand in one row, the port partition at the west end and
 the channels west to east each under its PHY field. The top owns a spine
 along the south edge, narrow margins on the other edges and the gaps
-between partitions. The figures below are those of the placed strip
-(``runs/partitions-place-1.rst``, and ``runs/top-route.rst`` for the top,
-run top-route-4).
+between partitions. The figures below are those of the routed strip
+(``runs/top-layout-1.rst``).
 
 .. list-table:: Strip, west to east (x from the south-west corner)
    :header-rows: 1
@@ -840,44 +839,44 @@ run top-route-4).
      - port buffers of host ports, ring, clocks, resets and scan, and the
        reset synchronizers
    * - ``u_port``
-     - 5.184 to 167.616
-     - 162.432
+     - 5.184 to 168.912
+     - 163.728
      - host ports on its west side, links to channels 0 to 2 on its east
        side and channel 3's link on its south side
    * - gap
-     - 167.616 to 177.984
+     - 168.912 to 179.280
      - 10.368
      - station of channel 0
    * - ``u_ch0``
-     - 177.984 to 286.416
-     - 108.432
+     - 179.280 to 292.032
+     - 112.752
      -
    * - gap
-     - 286.416 to 296.784
+     - 292.032 to 302.400
      - 10.368
      - station of channel 1, ring hop
    * - ``u_ch1``
-     - 296.784 to 405.216
-     - 108.432
+     - 302.400 to 415.152
+     - 112.752
      -
    * - gap
-     - 405.216 to 415.584
+     - 415.152 to 425.520
      - 10.368
      - station of channel 2, ring hop
    * - ``u_ch2``
-     - 415.584 to 524.016
-     - 108.432
+     - 425.520 to 538.272
+     - 112.752
      -
    * - gap
-     - 524.016 to 534.384
+     - 538.272 to 548.640
      - 10.368
      - ring hop, and channel 3's link entering ``u_ch3``
    * - ``u_ch3``
-     - 534.384 to 642.816
-     - 108.432
+     - 548.640 to 661.392
+     - 112.752
      -
    * - east margin
-     - 642.816 to 645.840
+     - 661.392 to 664.416
      - 3.024
      - start of the ring return
 
@@ -888,18 +887,19 @@ run top-route-4).
      - Height (um)
      - Holds
    * - south spine
-     - 14.40
+     - 16.20
      - channel 3's link and its station, the ring return, the reset
        pipeline, the clock trunks
    * - partitions
-     - 99.36 (368 rows)
+     - 101.52 (376 rows)
      - ``u_port`` and ``u_ch0`` to ``u_ch3``
    * - north margin
      - 2.16
-     - PHY pins, with cell rows only over the margins and gaps
+     - PHY pins, and cell rows for the PHY inputs' hold cells over the
+       channels and over the margins and gaps
 
-The outline is 645.84 um by 115.92 um, a ratio of 5.57:1, and the channel
-pitch is 118.8 um. The partition height is a multiple of 2.16 um, so that
+The outline is 664.416 um by 119.88 um, a ratio of 5.54:1, and the channel
+pitch is 123.12 um. The partition height is a multiple of 2.16 um, so that
 cell rows (0.27 um) and M4 tracks repeat together, and widths are a
 multiple of 0.432 um, eight sites and nine M5 tracks.
 
@@ -909,57 +909,48 @@ Partition sizing
 Utilization is the area of standard cells and macros over the core area of
 the partition. The targets are 53% for the channel partition and 50% for
 the port partition. Each partition width is set from its synthesized area
-with all flops counted as scan flops, plus 25% for what placement and
-repair add later, at the common height of the partitions::
+with all flops counted as scan flops, plus the growth that placement, the
+clock tree, hold repair and routing add later, at the common height of the
+partitions::
 
-   width = (A_cells_with_scan x 1.25 + A_macros) / (utilization x height)
+   width = (A_cells_with_scan x (1 + growth) + A_macros) / (utilization x height)
 
-The 25% covers hold buffers (about five on each of the channel's 394
-macro inputs, about 2,000 buffers), the clock tree and timing repair. The
-394 inputs are the data, address and enable pins of the five macros. The
-write masks are tied and the clocks belong to the tree. The growth is an
-estimate until the first routed partitions measure it, and the outline is
-fixed at RTL freeze from measured areas. The utilization check on the
-routed partitions holds the result to the targets.
+The growth is 25% for the channel and 29% for the port. The port's value is
+the one measured on its first routed layout, where the hold cells of the
+scan links took most of it (``runs/partitions-route-2.rst``).
 
-.. list-table:: Partition sizes (``runs/partitions-place-1.rst``)
+.. list-table:: Partition sizes at RTL freeze
    :header-rows: 1
 
    * - Figure
      - Channel
      - Port
    * - synthesized cells
-     - 20,311 (``QUEUE_DEPTH`` 48)
-     - 27,874
+     - 22,008 (``QUEUE_DEPTH`` 52)
+     - 27,727
    * - cell area with scan (um²)
-     - 3,555
-     - 6,446
+     - 3,831
+     - 6,438
    * - macros (um²)
      - 1,264
      - 0
-   * - core area with 25% growth (um²)
-     - 10,774
-     - 16,139
    * - outline (um)
-     - 108.432 x 99.360
-     - 162.432 x 99.360
-   * - utilization at placement
-     - 47.7%
-     - 44.3%
+     - 112.752 x 101.520
+     - 163.728 x 101.520
+   * - placed cells, utilization at placement
+     - 24,721, 47.7%
+     - 33,841, 43.1%
+   * - routed cells, utilization (sign-off)
+     - 28,077, 49.9%
+     - 49,303, 49.5%
 
 The plan had partitions 86.4 um tall, a channel 106 um and a port
 partition 78 um wide, and a strip of about 550 um by 102 um. The channel
 came close to its estimate. The port partition did not, because its
-storage (`Port partition`_) takes 6,446 um² with scan against the 2,696 um²
-planned. At 86.4 um it would have been about 187 um wide and the strip
-near 7:1. Both partitions were therefore made 99.36 um tall, which brings
+storage (`Port partition`_) takes 6,438 um² with scan against the 2,696 um²
+planned. At 86.4 um it would have been about 190 um wide and the strip
+near 7:1. Both partitions were therefore made 101.52 um tall, which brings
 the strip back to about 5.5:1.
-
-The channel was placed at ``QUEUE_DEPTH`` 48. At 52 its synthesized area is
-4,635 um² against 4,392 um² (``runs/synthesis.rst``), 243 um² more, and its
-width is derived again by the same method before it is placed at that
-depth. The utilization at placement leaves the clock tree and the hold
-buffers still to come, so the as-routed figures are not yet measured.
 
 Channel interior
 ~~~~~~~~~~~~~~~~
@@ -970,11 +961,12 @@ return buffer pair. The payload macro is in R0 with its pins facing west
 toward the queue. In each pair the western macro is in MY and the eastern
 in R0, so that their pin edges face one logic zone between them, which
 holds the shared address, enable and data registers of the pair. Where two
-back edges meet, the macros stand side by side. The row therefore has three
-logic zones, west of the payload macro and inside each pair, each 22.19 um
-wide, so that no cell row beside a macro is shorter than 14 um. Each macro
-has a keep-out of 1 um. The macros take about 42 um of the 108.432 um width
-and 33.6 um of the height.
+back edges meet, the macros stand 2.44 um apart, because each is placed
+with its middle between a VSS and a VDD strap of the partition grid. The
+row therefore has four logic zones, west of the payload macro, inside each
+pair and east of the row, each 17.712 um wide before the macros move onto
+the grid, so that no cell row beside a macro is shorter than 14 um. Each macro has a keep-out of 1 um. The macros take
+about 42 um of the 112.752 um width and 33.6 um of the height.
 
 The PHY registers fill a band under the north edge. The link registers
 stand along the west edge. The queue and the scheduler sit between the west
@@ -993,15 +985,16 @@ M6 over ``u_ch2`` to reach the west edge of ``u_ch3`` (top-route-4). The
 gap west of ``u_ch3`` is kept at the same width so that the four channel
 contexts are alike.
 
-The spine is 14.40 um tall. It carries channel 3's link (309 wires) and
+The spine is 16.20 um tall. It carries channel 3's link (309 wires) and
 station, the ring return (49), the reset pipeline, the scan joins and the
-two clock trunks. The global route of top-route-4 cuts it under the middle
-of ``u_ch1`` with 417 wires on 825 tracks (M2 158 of 320, M4 154 of 300, M6
-105 of 205), about half full.
+two clock trunks. The global route of top-layout-1 cuts it under the middle
+of ``u_ch1`` with 434 wires on 931 tracks (M2 167 of 360, M4 159 of 338, M6
+108 of 233), under half full.
 
-The north margin is 2.16 um tall and has cell rows only over the margins
-and gaps. Over the partitions its only users are the PHY pins, which face
-their partition pins across it (top-route-1). The west margin of 5.184 um
+The north margin is 2.16 um tall. Its rows over the port were cut
+(top-route-1), and those over the channels hold the hold cells of the PHY
+inputs beside their pins, which face their partition pins across it
+(``runs/top-layout-1.rst``). The west margin of 5.184 um
 holds about 1,460 port buffers, the reset synchronizers and the ready
 gating. The east margin of 3.024 um lets the 49 wires of the ring return
 turn south from the east edge of ``u_ch3`` into the spine.
@@ -1094,10 +1087,14 @@ Power grid
    * - top rows (margins, gaps, spine)
      - M1, M2, M5
      - rails on M1 and M2, M5 straps stacked up to M8
-   * - partitions
+   * - port partition
      - M1, M2, M5
-     - rails on M1 and M2 and M5 straps, with supply pins on M5 at the
-       points where the top's stacks land
+     - rails on M1 and M2 and M5 straps of 0.12 um at 5.4 um, with supply
+       pins on M5 at the points where the top's stacks land
+   * - channel partition
+     - M1, M2, M5
+     - the same with M5 straps of 0.408 um at 2.7 um, whose stacks to the
+       rails keep to two columns of cuts
 
 The supply is fed on M9 over the pad footprint of each bump, on a regular
 bump pitch that stands for the chip grid above. A rail in the top's rows
@@ -1105,6 +1102,13 @@ must meet an M5 strap and a stack, because the M1 and M2 rails and the M8
 straps all run east to west. The partitions' supply pins are M5 shapes at
 the stack points, so the drop inside a partition includes the M5 between
 stacks, at most 5 um from the nearest stack.
+
+A register file's current reaches the grid along its own M4 pins to the
+V4 cuts where M5 straps cross them, and sign-off's solver feeds each macro
+at its middle. With the port's straps a pin had one crossing of two cuts,
+and the channel dropped 2.25%. The channel's straps give each pin three
+crossings of seven cuts, and each register file is placed with its middle
+between a VSS and a VDD strap (``runs/partitions-route-2.rst``).
 
 The static drop limit is 2.5% per rail. The drop in a partition adds to the
 drop of the top above it, so the limit is shared as 2.0% at the top and
