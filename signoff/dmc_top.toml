@@ -185,8 +185,8 @@ modes = ["shift"]
 reason = "the reset pins are not switched while the chains shift"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_port/scan_in*", "u_ch*/scan_in*"]
+hold = { scan_en = 0, "u_port/scan_in*" = 0, "u_ch0/scan_in*" = 0, "u_ch1/scan_in*" = 0, "u_ch2/scan_in*" = 0, "u_ch3/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after the floorplan; the RTL ties scan_out low"
 
