@@ -110,19 +110,19 @@ covered when only part of that has been run, and open otherwise.
      - A south spine of about 14 um owned by the top carries channel 3's
        link and station, the ring return, the reset pipeline and the clock
        trunks.
-     - First top-level global route, top-route-4 (``runs/top-route.rst``):
-       846 of 1,361 M6 tracks over ``u_ch0`` (62%), and the spine half full.
-       Overflow of 4,118 tracks remains, 855 of them in the spine, and
-       detailed routing has not been run.
-     - open
+     - The routed top (``runs/top-layout-1.rst``): the links take 608 of
+       the 1,395 free M6 tracks over ``u_ch0`` (43.6%) at global route, no
+       gcell edge is short of free tracks, and detailed routing ends with
+       no violation.
+     - covered
    * - DR-8
      - high
      - The top's own rows had M1 rails and M8 and M9 straps only. M1 and M8
        both run east to west, so most rails in a gap met no via and floated.
      - The top's rows get M1 and M2 rails and M5 straps stacked up to M8.
-     - Unconnected-supply check of the flow in CI, and the grid check at the
-       top. The grid is built in the top's layout but has not been checked.
-     - open
+     - Unconnected-supply check of the flow in CI, and sign-off's grid
+       check on the routed top, which passes (``runs/signoff-top-1.rst``).
+     - covered
    * - DR-9
      - high
      - The IR split of 1.5% at the top and 1.0% in a partition gave the
@@ -134,11 +134,14 @@ covered when only part of that has been run, and open otherwise.
        are the stack points on an M8 pitch of at most 10 um. The split is
        2.0% at the top and 0.5% in each partition.
      - ``signoff ir`` at each level, and the sum of the top's and a
-       partition's figures. The port partition reads 0.20% and the channel
-       2.25% (signoff-port-2, signoff-channel-2): the channel's register
-       files draw their current through thin M5 straps, so its grid needs
-       more metal over the macro row. The top and the sum are not run yet.
-     - open
+       partition's figures (``make check-targets``). The channel read
+       2.25% with thin M5 straps and reads 0.372% on VDD and 0.311% on VSS
+       with 0.408 um straps at 2.7 um and its register files centred
+       between them (signoff-channel-5). The port reads 0.155% and 0.195%
+       (signoff-port-4). The top reads 0.759% and 0.947%, and the sums per rail
+       are 1.131% and 1.257% against 2.5% (signoff-top-2, ``make
+       check-targets``).
+     - covered
    * - DR-10
      - medium
      - Same-line ordering needed the column, which was held only in the
@@ -205,28 +208,30 @@ covered when only part of that has been run, and open otherwise.
        add 20% to 40%, which lands at 60% to 68%.
      - Partitions are sized from the synthesized area with scan plus the
        growth, and the outline is fixed at RTL freeze from measured areas.
-     - Utilization on the routed partitions: the channel routes at 50.1%
-       and the port at 51.0% (signoff-channel-2, signoff-port-2), against
-       53% and 50%. The project's own utilization script is not written
-       yet, so the port's point over its target is not held by a check.
-     - open
+     - ``make check-targets`` on the routed partitions: the channel
+       routes at 49.9% and the port at 49.5% (``partitions-route-2``),
+       against 53% and 50%. The port's outline is now sized for the 27%
+       growth that was measured.
+     - covered
    * - DR-16
      - medium
      - All channels are in R0 with their ring output on the east edge, so the
        ring output pins of ``u_ch3`` sat on the edge of the strip with no
        room to route the return.
      - An east margin of about 3 um, and the ring return in the spine.
-     - First top-level global route, and the routed top with no open on the
-       ring. The placed strip has an east margin of 3.024 um. The top is not
-       yet routed in detail.
-     - open
+     - The routed top has no open or router violation, the ring return
+       included (``runs/top-layout-1.rst``), with an east margin of 3.024
+       um.
+     - covered
    * - DR-17
      - medium
      - Scan shift toggled the PHY outputs into a live DRAM stack.
      - While ``scan_en`` is high, ``phy_cs_n`` is held high and ``phy_cke``
        low.
      - ``test=scan`` raises ``scan_en`` in mid-traffic and checks both
-       outputs on both clock edges while it is high.
+       outputs on both clock edges while it is high. ``make scan-shift``
+       shifts every chain of the routed netlists and checks both outputs
+       of every channel throughout (``tb/gate/README.rst``).
      - covered
    * - R2-1
      - high
@@ -339,8 +344,13 @@ These were noted in the review without a failing case.
      - The pick (``u_pick``) is not among the channel's latest paths
        (``runs/synthesis.rst``).
    * - The skew at port registers may drift between corners along the strip.
-     - Flat timing across both levels at SS and FF.
-     - Not run yet.
+     - Flat timing across both levels at SS and FF (``make flat-timing``).
+     - Every slack holds across the levels in both modes (func setup
+       +11.5 ps at SS, hold +27.8 ps at SS and +10.1 ps at FF). The top's
+       registers are clocked within 20 ps of the partitions' registers at
+       SS and at FF (``runs/top-layout-1.rst``). The channel's input budget
+       does not hold in every copy, because the top's hold cells on the
+       PHY inputs sit between pin and channel (``signoff/pending``).
    * - The storage of the port partition, about 18,000 bits in flops in the
        plan, may not fit its planned width (see the specification,
        "Partition sizing").

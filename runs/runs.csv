@@ -39,3 +39,4 @@ signoff-channel-3,dmc_channel,sign-off,,112.752 x 101.520,,,,,,0,signoff-channel
 signoff-channel-5,dmc_channel,sign-off,28077,112.752 x 101.520,49.9,108.6,0.0,10.1,,0,signoff-channel-5.rst
 top-layout-1,dmc_top,route,22647,664.416 x 119.880,,3.8,0.0,10.1,0,0,top-layout-1.rst
 signoff-port-4,dmc_port,sign-off,49303,163.728 x 101.520,49.5,99.1,0.0,9.4,,0,signoff-port-4.rst
+signoff-top-2,dmc_top,sign-off,22642,664.416 x 119.880,81.2,5.5,0.0,10.3,,48372+1330 markers,signoff-top-2.rst
