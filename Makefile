@@ -62,7 +62,7 @@ handoff: final views final-dmc_top
 	cp $(PNR_DIR)/dmc_top/final.v $(HANDOFF)/dmc_top/dmc_top.v
 	cp $(PNR_DIR)/dmc_top/final.spef $(HANDOFF)/dmc_top/dmc_top.spef
 	cp constraints/dmc_top.sdc $(HANDOFF)/dmc_top/dmc_top.sdc
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 
 clean:
 	rm -rf $(BUILD)/*
