@@ -97,9 +97,10 @@ covered when only part of that has been run, and open otherwise.
        overwrite, a one-cycle read and a stated read-during-write outcome,
        used in every simulation.
      - Every run uses the project's models on the RTL, and ``test=random``
-       writes lines twice in a row. The runs on the netlists have not been
-       made.
-     - partly covered
+       writes lines twice in a row. Sign-off's gatesim check runs the bench
+       with the same models on the synthesized and final netlists of every
+       level (signoff-channel-5, signoff-port-4, signoff-top-2).
+     - covered
    * - DR-7
      - high
      - M6 over ``u_ch0`` could not carry the links to channels 1 to 3:
