@@ -36,8 +36,12 @@ Resets inside the strip
      - ``core_rst_early`` through two plain registers
      - Head of the core reset pipeline.
    * - ``core_rst`` of a channel
-     - ``core_rst_sync`` through two more registered stages (stations)
+     - ``core_rst_sync`` through two registered stages of the channel's
+       own (``g_link[c].u_reset_mid`` halfway along the spine and
+       ``g_link[c].u_reset_last`` beside the channel's reset pins)
      - Synchronous reset of the channel, registered once more inside.
+       Every channel sees the same depth, so all four leave reset in
+       one cycle.
    * - ``core_rst`` of ``u_port``
      - a register fed by the OR of ``core_rst_sync`` and both stages
      - Starts one cycle after ``core_rst_sync``, before any channel's, and
@@ -56,8 +60,8 @@ Resets inside the strip
      - Stops every ring node from copying its ring-side registers to the
        core side, see `Ring hold`_.
    * - ``cold_rst``
-     - ``ring_hold`` ANDed with ``core_rst_sync``, through the same stages
-       as ``core_rst``
+     - ``ring_hold`` ANDed with ``core_rst_sync``, through the same
+       stages of each channel as ``core_rst``
      - Both resets at once. Restarts ``phy_phase`` and drives ``cke`` low.
    * - ``ring_rst_early``, ``ring_rst``
      - ``ring_rst_n`` on ``ring_clk``, as for the core reset

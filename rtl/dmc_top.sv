@@ -110,8 +110,12 @@ module dmc_top (
 
   logic                   host_block;
   logic                   port_core_rst;
-  logic                   channel_core_rst;
-  logic                   channel_cold_rst;
+  logic                   channel_core_head;
+  logic                   channel_cold_head;
+  logic [3:0]             channel_core_rst;
+  logic [3:0]             channel_cold_rst;
+  logic [3:0]             reset_core_mid;
+  logic [3:0]             reset_cold_mid;
   logic                   ring_hold;
   logic                   ring_rst_early;
   logic                   port_ring_rst;
@@ -160,8 +164,8 @@ module dmc_top (
     .ring_rst_n       (ring_rst_n),
     .host_block       (host_block),
     .port_core_rst    (port_core_rst),
-    .channel_core_rst (channel_core_rst),
-    .channel_cold_rst (channel_cold_rst),
+    .channel_core_head (channel_core_head),
+    .channel_cold_head (channel_cold_head),
     .ring_hold        (ring_hold),
     .ring_rst_early   (ring_rst_early),
     .port_ring_rst    (port_ring_rst),
@@ -192,7 +196,22 @@ module dmc_top (
   );
 
   // one station each way on every link
+  // Each channel's resets take two stages of their own, the first halfway
+  // along the spine and the last beside the channel, so that one register
+  // does not drive the reset across the strip.
   for (genvar c = 0; c < 4; c++) begin : g_link
+    top_station #(.WIDTH(2)) u_reset_mid (
+      .clk (core_clk),
+      .d   ({channel_core_head, channel_cold_head}),
+      .q   ({reset_core_mid[c], reset_cold_mid[c]})
+    );
+
+    top_station #(.WIDTH(2)) u_reset_last (
+      .clk (core_clk),
+      .d   ({reset_core_mid[c], reset_cold_mid[c]}),
+      .q   ({channel_core_rst[c], channel_cold_rst[c]})
+    );
+
     top_station #(.WIDTH(165)) u_to_channel (
       .clk (core_clk),
       .d   ({port_req_valid[c], port_req[c], port_wdata_valid[c], port_wdata[c], port_rsp_credit[c]}),
@@ -323,8 +342,8 @@ module dmc_top (
   dmc_channel u_ch0 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst         (channel_core_rst),
-    .cold_rst         (channel_cold_rst),
+    .core_rst         (channel_core_rst[0]),
+    .cold_rst         (channel_cold_rst[0]),
     .ring_rst         (channel_ring_rst),
     .ring_hold        (ring_hold),
     .node_id          (3'd1),
@@ -366,8 +385,8 @@ module dmc_top (
   dmc_channel u_ch1 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst         (channel_core_rst),
-    .cold_rst         (channel_cold_rst),
+    .core_rst         (channel_core_rst[1]),
+    .cold_rst         (channel_cold_rst[1]),
     .ring_rst         (channel_ring_rst),
     .ring_hold        (ring_hold),
     .node_id          (3'd2),
@@ -409,8 +428,8 @@ module dmc_top (
   dmc_channel u_ch2 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst         (channel_core_rst),
-    .cold_rst         (channel_cold_rst),
+    .core_rst         (channel_core_rst[2]),
+    .cold_rst         (channel_cold_rst[2]),
     .ring_rst         (channel_ring_rst),
     .ring_hold        (ring_hold),
     .node_id          (3'd3),
@@ -452,8 +471,8 @@ module dmc_top (
   dmc_channel u_ch3 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst         (channel_core_rst),
-    .cold_rst         (channel_cold_rst),
+    .core_rst         (channel_core_rst[3]),
+    .cold_rst         (channel_cold_rst[3]),
     .ring_rst         (channel_ring_rst),
     .ring_hold        (ring_hold),
     .node_id          (3'd4),

@@ -5,8 +5,8 @@ module top_reset (
   input  logic ring_rst_n,
   output logic host_block,
   output logic port_core_rst,
-  output logic channel_core_rst,
-  output logic channel_cold_rst,
+  output logic channel_core_head,
+  output logic channel_cold_head,
   output logic ring_hold,
   output logic ring_rst_early,
   output logic port_ring_rst,
@@ -21,7 +21,6 @@ module top_reset (
   logic       cold_rst_early;
   logic       cold_rst_delay;
   logic       cold_ring_sync;
-  logic [1:0] cold_rst_stage;
   logic       ring_rst_delay;
   logic       ring_rst_sync;
   logic [1:0] ring_rst_stage;
@@ -39,7 +38,8 @@ module top_reset (
     core_rst_stage <= {core_rst_stage[0], core_rst_sync};
   end
 
-  assign channel_core_rst = core_rst_stage[1];
+  // every channel takes core_rst_sync through two stages of its own
+  assign channel_core_head = core_rst_sync;
 
   // the port reset spans both stages, so it starts first and ends last
   always_ff @(posedge core_clk) begin
@@ -62,10 +62,9 @@ module top_reset (
   always_ff @(posedge core_clk) begin
     cold_rst_delay <= cold_rst_early;
     cold_ring_sync <= cold_rst_delay;
-    cold_rst_stage <= {cold_rst_stage[0], cold_ring_sync && core_rst_sync};
   end
 
-  assign channel_cold_rst = cold_rst_stage[1];
+  assign channel_cold_head = cold_ring_sync && core_rst_sync;
 
   // ring reset seen on core_clk, ahead of the ring-side reset
   assign ring_hold = cold_ring_sync;
