@@ -1,0 +1,6 @@
+create_clock -name core_clk -period 10000.000 [get_ports {core_clk}]
+create_clock -name ring_clk -period 10000.000 [get_ports {ring_clk}]
+set_input_delay 5000.000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {scan_in[0]}]
+set_output_delay 5000.000 -clock [get_clocks {ring_clk}] -max -add_delay [get_ports {scan_out[0]}]
+set_input_delay 5000.000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {scan_in[1]}]
+set_output_delay 5000.000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {scan_out[1]}]
