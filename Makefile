@@ -43,26 +43,5 @@ signoff: final views final-dmc_top
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# hand-off views of every level
-HANDOFF := $(BUILD)/handoff
-
-handoff: final views final-dmc_top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for level in $(PARTITIONS); do \
-		mkdir -p $(HANDOFF)/$$level && \
-		cp $(PNR_DIR)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-		cp $(PNR_DIR)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef && \
-		for corner in $(VIEW_CORNERS); do cp $(PNR_DIR)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; done && \
-		cp $(PNR_DIR)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-		cp $(PNR_DIR)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef && \
-		cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc || exit 1; \
-	done
-	mkdir -p $(HANDOFF)/dmc_top
-	cp $(PNR_DIR)/dmc_top/final.gds $(HANDOFF)/dmc_top/dmc_top.gds
-	cp $(PNR_DIR)/dmc_top/final.v $(HANDOFF)/dmc_top/dmc_top.v
-	cp $(PNR_DIR)/dmc_top/final.spef $(HANDOFF)/dmc_top/dmc_top.spef
-	cp constraints/dmc_top.sdc $(HANDOFF)/dmc_top/dmc_top.sdc
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
-
 clean:
 	rm -rf $(BUILD)/*

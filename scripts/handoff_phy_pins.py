@@ -207,7 +207,7 @@ def main():
         report.check("read", False, str(error))
 
     with open(args.table, "w", newline="") as handle:
-        handle.write(f"# PHY pins west to east, written by scripts/handoff_phy_pins.py from {args.strip}\n")
+        handle.write("# PHY pins west to east, written by scripts/handoff_phy_pins.py from the routed DEF of the strip\n")
         writer = csv.DictWriter(handle, ["channel", "position", "port", "pin", "layer", "x_um", "offset_um", "y_um"])
         writer.writeheader()
         writer.writerows(rows)
