@@ -1,59 +1,182 @@
 Integration notes
 =================
 
-Pomelo-DMC is delivered as one hard block, ``dmc_top``, a strip of 664.416
-um by 119.88 um that lies under the stacked Wide I/O DRAM with its long
-north edge toward the DRAM's microbump field. The outline is the one of
-the routed strip (``runs/top-layout-1.rst`` and `Specification
-<spec.rst>`__, "Floorplan"), fixed at RTL freeze from the measured areas.
-``make handoff`` collects its views: GDS, netlist, SPEF and SDC of every
-level, and LEF and Liberty for each corner of both partitions. The block has one supply pair, ``VDD`` and ``VSS``, and uses M1 to M7
-for signals and M8 and M9 for power.
+Pomelo-DMC is delivered as one hard block, ``dmc_top``, a strip that lies
+under the stacked Wide I/O DRAM with its long north edge toward the DRAM's
+microbump field, its south edge toward the GPU and its west edge toward
+the system fabric. The strip holds the port partition ``u_port`` at the
+west end and the four channel partitions ``u_ch0`` to ``u_ch3`` west to
+east, each under its own PHY field. It has one supply pair, ``VDD`` and
+``VSS``, routes signals on M1 to M7 and carries its power grid on M8 and
+M9. Times are in ps and capacitances in fF, as in the kit's libraries.
 
-Edges
------
+The design is not signed off. The open items are listed in the `Release
+notes <release_notes.rst>`__ and in the README.
+
+Placeholders of the form **[pending: make signoff]** stand for figures of
+the 1.0 layout that the coming ``make signoff`` run will give. Every other
+figure names the run that measured it, and those runs are recorded in
+``runs/``.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - outline of the 1.0 strip
+     - **[pending: make signoff]**
+     - the routed top of ``make signoff``
+   * - outline of the last recorded strip
+     - 664.416 um by 119.88 um, 5.54 to 1
+     - ``top-layout-1``
+   * - partition height, common to all five
+     - 101.52 um in ``top-layout-1``, a multiple of 2.16 um
+     - ``top-layout-1``
+   * - signal and clock layers
+     - M1 to M7, clock trunks on M4 to M7
+     -
+   * - supply layers
+     - M8 horizontal, M9 vertical
+     -
+
+The LEF abstract (``dmc_top/dmc_top.lef`` of the hand-off) blocks every
+layer that the layout uses over the whole outline, M1 to M9 included.
+The signal pins lie at the edges and the supply pins are the M8 and M9
+straps themselves, so the chip reaches every pin inside the blocked area
+only on the pin's own shape. No chip wire may cross the strip on M1 to M9.
+The position of each partition and the widths of the gaps and margins are
+given in the `Specification <spec.rst>`__ ("Floorplan").
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Signals
      - Notes
    * - west
-     - ``host0_*`` to ``host3_*``, ``ring_in_*``, ``ring_out_*``,
-       ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - Where the system fabric meets the strip. About 1,460 pins.
+     - M4
+     - ``host0_*`` to ``host3_*``, ``ring_in_*``, ``ring_out_*``
+     - Host and ring pins face the port partition's pins across the west
+       margin.
+   * - west, along the spine
+     - M4
+     - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,
+       ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - Within the south spine, below the partitions.
    * - north
+     - M5
      - ``ch0_phy_*`` to ``ch3_phy_*``
-     - Each channel's 282 pins over that channel's span, channel 0 at the
-       west.
-   * - south
-     - none
-     - Faces the GPU.
-   * - east
+     - The 282 pins of channel N lie over ``u_chN``, with a free track
+       between neighbours.
+   * - south, east
+     -
      - none
      -
 
-Each port on the west edge has a buffer in the west margin next to its pin.
-The PHY pins face their partition pins across the north margin, which has
-no cell rows over the channels. The top-level constraints assume a
-``BUFx4`` driving each input and a 5 fF load on each output. The reserved
-bits of ``hostN_req`` have pins but are not read.
+Every top port has a buffer near its pin, so a pin's load is one cell
+input and its wire. The constraints assume a ``BUFx4`` driving each input
+and a 5 fF load on each output, a transition limit of 200 ps and a fanout
+limit of 32. The reserved bits of ``hostN_req`` have
+pins and are buffered, and the logic ignores them.
 
 PHY pin order
--------------
+~~~~~~~~~~~~~
 
-The order of the PHY pins is given in ``flow/dmc_channel/phy_pins.txt``,
-one channel port per line, west to east. The command and control group
-comes first (``phy_phase``, ``phy_cke``, ``phy_cs_n``, ``phy_ras_n``,
-``phy_cas_n``, ``phy_we_n``, ``phy_ba``, ``phy_addr``, ``phy_wrdata_en``,
-``phy_rddata_en``, ``phy_rddata_valid``). Write and read data follow,
-interleaved by bytes from bit 0 upward: eight bits of ``phy_wrdata``, then
-the same eight bits of ``phy_rddata``. The pins are spread evenly over the
-north edge of the channel partition. At the top, channel N uses the same
-order with the prefix ``chN_phy_`` and the same offsets within its span,
-so the four channels repeat at the channel pitch of 118.8 um.
+The order of the PHY pins is kept in one file,
+``flow/dmc_channel/phy_pins.txt``, one channel port per line from west to
+east. The command and control group comes first (``phy_phase``,
+``phy_cke``, ``phy_cs_n``, ``phy_ras_n``, ``phy_cas_n``, ``phy_we_n``,
+``phy_ba``, ``phy_addr``, ``phy_wrdata_en``, ``phy_rddata_en`` and
+``phy_rddata_valid``). Write and read data follow, interleaved by bytes
+from bit 0 upward, eight bits of ``phy_wrdata`` and then the same eight
+bits of ``phy_rddata``. At the top, channel N uses the same order with
+the prefix ``chN_phy_``, and each pin faces its partition pin across the
+north margin within a few tracks.
+
+``make handoff`` reads the pins of the routed top from its DEF and writes
+``tables/phy_pins.csv``, with the layer, the position along the north
+edge (``x_um``) and the offset from the west edge of the channel's
+partition (``offset_um``) of every pin. The same step checks each
+channel's order against the order file, and the channel partition's pins
+as well, and prints how far each channel's pins lie from those of channel
+0 and from the partition's pins. It fails on a missing or extra pin, a pin
+off the north edge, two pins at one position or any pin out of order, and
+names a swapped pair as such. ``make handoff-phy-fault`` runs it on a strip DEF
+in which two pins of channel 2 are swapped, and requires that failure.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch of one net
+   * - M9
+     - vertical straps, ``VDD`` and ``VSS`` alternating 5 um apart
+     - 1.6 um
+     - 10 um
+   * - M8
+     - horizontal straps through the partitions' stack points
+     - 0.544 um
+     - 10 um
+   * - M5
+     - straps in the top's rows, stacked onto M8
+     - 0.12 um
+     - 5.4 um
+
+The supply pins of the LEF are every M8 and M9 strap of each net, and the
+ends of the rails and straps at the die edge. The grid
+assumes supply bumps on a 40 um pitch in both directions, ``VDD`` and
+``VSS`` in a checkerboard, with a 16 um pad over each bump. The current
+enters on the M9 straps under each pad, at points 2 um apart along the
+pad. The bump map of the chip replaces this pattern, and a drop analysis
+must then be repeated with the chip's own feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - feed points on the 1.0 outline
+     - **[pending: make signoff]**
+     - the top's floorplan in ``make signoff``
+   * - feed points, last recorded strip
+     - 288 on ``VDD`` and 144 on ``VSS``, under 16 by 2 bumps
+     - ``top-layout-1``
+   * - power of the strip at SS with the workload's activity
+     - 153.3 mW
+     - ``signoff-top-2``
+   * - supply current at 0.63 V, from that power
+     - 243 mA
+     - ``signoff-top-2``
+   * - power and current of the 1.0 strip
+     - **[pending: make signoff]**
+     - ``signoff-top`` of ``make signoff``
+   * - static drop at the top, ``VDD`` and ``VSS``
+     - 0.759% and 0.947% (limit 2.0%)
+     - ``signoff-top-2``
+   * - static drop, top plus the worse partition
+     - 1.131% and 1.257% (limit 2.5%)
+     - ``check-targets`` on ``top-layout-1``
+
+The workload is the testbench's sustained row-hit read stream
+(``test=workload``), which moves one 64-byte line every 4 core cycles. The drop limit of 2.5% a
+rail is shared as 2.0% at the top and 0.5% in each partition (12.6 mV and
+3.2 mV at 0.63 V). The power and the drop are estimates, because each
+register file is taken at a fixed 2.2 mW (128x64) or 1.4 mW (64x64), 34.4 mW
+for the 20 macros, as the specification states.
 
 Clocks
 ------
@@ -61,32 +184,144 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Frequency
+   * - Pin
+     - Period in ``func``
+     - Period in ``shift``
      - Source
-     - Relation
    * - ``core_clk``
-     - 850 MHz in ``func``, 100 MHz in ``shift``
+     - 1.176 ns (850 MHz)
+     - 10 ns
      - the chip's clock generator, shared with the fabric's registers at
-       the host ports
-     - Host ports and PHY ports are timed on it.
+       the host ports and with the PHY
    * - ``ring_clk``
-     - 100 MHz in both modes
-     - the configuration clock
-     - Asynchronous to ``core_clk``.
+     - 10 ns
+     - 10 ns
+     - the configuration clock, asynchronous to ``core_clk``
 
-The strip does not send a DRAM clock to the PHY. The PHY divides
-``core_clk`` by four itself and aligns the DRAM clock so that a DRAM clock
-begins at each edge after which ``chN_phy_phase`` reads 0. The host ports
-are budgeted at 640 ps outside the strip, the PHY ports at 420 ps and the
-ring ports at 5 ns, each in and out.
+Both clocks enter on the west edge and run as trunks along the south
+spine, and each partition has a tree of its own from a clock pin on its
+south edge. The top's tree balances the stations and the top's registers
+against each partition's insertion delay. The strip sends no DRAM clock.
+The PHY divides ``core_clk`` by four itself and aligns the DRAM clock so
+that a DRAM clock begins at each edge after which ``chN_phy_phase`` reads
+0.
+
+.. list-table:: Insertion delay of ``core_clk`` from the pin, extracted wires
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, mean (range)
+     - Partition registers
+     - Run
+   * - SS
+     - 597 ps (582 to 612)
+     - about 578 to 593 ps
+     - ``top-layout-1``
+   * - FF
+     - 360 ps (353 to 367)
+     - about 347 to 356 ps
+     - ``top-layout-1``
+   * - SS, TT and FF of 1.0
+     - **[pending: make signoff]**
+     - **[pending: make signoff]**
+     - the timing models of ``make handoff`` on the 1.0 layout
+
+Each Liberty model of the hand-off carries the insertion delay of its
+corner as clock tree tables on the clock pins. ``make handoff`` collects
+them in ``tables/clock_insertion.csv``, the earliest and the latest
+figure over the models' input slews for every level, corner and clock.
+
+Skew at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean arrival of its clock at the
+strip's registers, which is the insertion delay in the table above. The
+chip's tree must deliver ``core_clk`` to the registers that drive or
+capture the host and PHY pins at that same time. A chip register clocked
+later than the strip's mean arrival loses the difference from the chip's
+share of a setup budget. One clocked earlier needs the difference as
+minimum path delay, because every minimum external delay is 0 ps. The
+strip's port registers lie within the range of the table. Sign-off's clock check holds every register on a
+port path near that mean at each corner, and it passed in
+``signoff-top-2``, which read a tree skew of 17.9 ps at SS with 622 ps of
+latency at the top's registers.
+
+Timing at the pins
+------------------
+
+The strip is closed against ``constraints/dmc_top.sdc``, whose resolved
+form for each mode is in the hand-off. The external delays below are the
+chip's share of each path, between the clock edge at the strip's mean
+arrival and the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - External delay, max
+     - External delay, min
+     - Mode
+   * - ``hostN_*`` inputs and outputs
+     - ``core_clk``
+     - 640
+     - 0
+     - both
+   * - ``chN_phy_*`` inputs and outputs
+     - ``core_clk``
+     - 420
+     - 0
+     - both
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 5,000
+     - 0
+     - both
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - ``core_clk``
+     - half the period, 5,000 in ``shift``
+     - 0
+     - ``shift`` (false paths in ``func``)
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``ring_clk``
+     - 5,000
+     - 0
+     - ``shift`` (false paths in ``func``)
+   * - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - one period of the reset's clock, through to ``hostN_ready`` and
+       ``ring_out_ready``
+     -
+     - both
+
+The setup uncertainty is 35 ps and the hold uncertainty 8 ps, with 5%
+derates early and late on cells and wires. On the host links the chip
+must bring an input to its pin within 640 ps of the edge, and it may
+take at most 640 ps from an output pin to its capturing register, setup
+included. Every minimum external delay is 0 ps, so an input must hold
+until the edge has reached the strip's registers, and the chip's
+capturing register must meet its own hold with no help from the strip.
+The PHY links are the same with 420 ps, and are timed on ``core_clk``
+without a multicycle path. The ring links give each side half of the 10 ns period.
+The resets are asserted asynchronously and released through
+synchronizers, so the chip need only hold each one asserted for the
+cycles that `Resets`_ asks.
+
+The budgets of the partitions inside the strip are in the hand-off's
+``budgets/`` folder and are derived in the `Specification <spec.rst>`__
+("Timing budgets").
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released
-synchronously inside the strip. Their effects, alone and together, are
-given in `Interface <interface.rst>`__ ("Resets of one domain").
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers inside the strip. The core reset reaches every
+channel through two registered stages of its own, so all four channels
+leave reset in one cycle, and the port partition's reset starts before
+and ends after every channel's. How the reset signals are made is given in
+`Partitions and links <partitions.rst>`__ ("Resets inside the strip"), and
+their effect on the ports in `Interface <interface.rst>`__ ("Resets of one
+domain").
 
 .. list-table::
    :header-rows: 1
@@ -95,55 +330,69 @@ given in `Interface <interface.rst>`__ ("Resets of one domain").
      - What the chip does
      - What the strip does
    * - power-up
-     - Asserts both resets together for at least four cycles of each clock,
-       then runs the power-up procedure below.
-     - Restarts ``phy_phase``, holds ``cke`` low and waits for the start-up
-       commit.
+     - Asserts both resets together for at least four cycles of each
+       clock, then releases them and programs the ring as below.
+     - Restarts ``phy_phase`` at 0, holds ``cke`` low and deselects the
+       DRAM until the start-up commit.
    * - core reset alone
      - Asserts ``core_rst_n``. The fabric drops its credits, unsent beats
        and outstanding tags when ``hostN_ready`` falls.
-     - Lowers all ``hostN_ready`` in the cycle of assertion. After the
-       release it recovers the DRAM and raises ``hostN_ready`` again, about
-       1,100 core cycles later at the reset timing values.
+     - Lowers every ``hostN_ready`` in the cycle of assertion. After the
+       release it reloads each channel's registers and recovers the DRAM,
+       then raises ``hostN_ready``.
    * - ring reset alone
-     - Asserts ``ring_rst_n``, then writes the ring registers again before
-       the next commit or core reset, and repeats a commit that was in
-       flight.
-     - Lowers ``ring_out_ready`` in the cycle of assertion. Traffic goes on
-       with the committed values.
+     - Asserts ``ring_rst_n``, writes the ring registers again before the
+       next commit or core reset, and repeats a commit that was in flight.
+     - Lowers ``ring_out_ready`` in the cycle of assertion. Traffic goes
+       on with the committed values.
    * - after scan
      - Asserts both resets as at power-up.
-     - Starts from reset. The DRAM is initialized again.
+     - Starts from reset, and the DRAM is initialized again.
 
-A core reset that falls inside the start-up sequence leaves the DRAM
-uninitialized, although ``hostN_ready`` rises after the recovery. The chip
-then sends no request, commits ``CTRL.init`` = 0 and then ``CTRL.init`` = 1
-again to repeat the start-up, and waits for ``hostN_ready`` to rise once
-more.
+Start-up and recovery of the DRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power-up over the ring
-----------------------
+The commit that first sets ``CTRL.init`` after a reset of both domains
+starts the DRAM start-up in every channel. It holds ``cke`` low for
+``T_INIT`` DRAM clocks, raises ``cke`` and waits tXP, precharges all banks,
+sends two refreshes and then the mode-register set with ``MODE``. With the
+reset values (``T_INIT`` = 42,500 and the timing parameters of `Interface
+<interface.rst>`__) that is 42,565 DRAM clocks, 170,260 core cycles or
+about 200 us at 850 MHz.
 
-A ring word is 48 bits. The fields are given in `Interface
-<interface.rst>`__ ("Ring word"). The procedure below brings the strip up
-with the reset values of all timing parameters.
+After a core reset alone each channel waits 16 core cycles, reloads its
+registers from the ring side and, if ``CTRL.init`` reads 1, recovers the
+DRAM, which kept its contents. It deselects for the longest of tRFC,
+tRAS, WL + 4 + tWR and RL + 4, raises ``cke`` and waits tXP, precharges all
+banks and sends eight refreshes. At the reset values that is 259 DRAM
+clocks, about 1,050 core cycles or 1.2 us, before ``hostN_ready`` rises.
+
+A core reset that falls inside the start-up leaves the DRAM uninitialized,
+although ``hostN_ready`` rises after the recovery. The chip then sends no
+request, commits ``CTRL.init`` = 0 and then ``CTRL.init`` = 1 again to
+repeat the start-up, and waits for ``hostN_ready`` to rise once more.
+
+Ring programming
+----------------
+
+A ring word is 48 bits. Its fields are given in `Interface
+<interface.rst>`__ ("Ring word"). Node 0 is the port partition, nodes 1 to
+4 are channels 0 to 3 and node 7 is every channel at once. The strip is
+brought up with the reset values of the timing parameters as follows.
 
 1. Release both resets and wait until ``ring_out_ready`` is high.
-2. Write any timing parameter, ``T_INIT``, ``MODE``, ``BATCH``,
+2. Write every timing parameter, ``T_INIT``, ``MODE``, ``BATCH``,
    ``PD_IDLE``, ``BANK_SHIFT`` and ``CH_SHIFT`` that must differ from its
-   reset value. A write with node 7 reaches every channel at once. The
-   timing parameters must meet the validity rules in `Interface
-   <interface.rst>`__ ("Timing parameters"), tREFI ≥ 2 × tRFC + tRC among
-   them.
+   reset value. A write to node 7 reaches every channel. The timing
+   parameters must meet the validity rules of `Interface <interface.rst>`__
+   ("Timing parameters"), tREFI ≥ 2 × tRFC + tRC among them.
 3. Write ``CTRL`` of each channel with ``enable`` and ``init`` set, and
    ``CTRL`` of the port partition with ``enable`` set.
-4. Send a commit. The commit that first sets ``init`` after a reset of both
-   domains starts the DRAM start-up in every channel.
-5. Check that each word comes back on ``ring_out`` with ``done`` set. Send
-   no further write until the commit word has come out.
-6. Wait for ``hostN_ready``. With the reset value of ``T_INIT`` the
-   start-up takes about 200 us. Each channel then holds 52 queue entries
-   (``QUEUE_DEPTH``), and each host port has 4 request credits.
+4. Send a commit.
+5. Check that each word comes back on ``ring_out`` with ``done`` set.
+   Send no further write until the commit word has come out.
+6. Wait for ``hostN_ready``. Each channel then holds 52 queue entries and
+   each host port has 4 request credits.
 
 .. list-table:: Ring words for steps 3 and 4
    :header-rows: 1
@@ -170,69 +419,184 @@ with the reset values of all timing parameters.
      - ``0x170000000000``
      - ``0x370000000000``
 
-For example, ``0x071C0000001C`` writes tRFC = 28 into all four channels. The
-words up to and including the commit may be sent back to back. To change
-the address map or a timing parameter later, follow the order given in
-`Interface <interface.rst>`__ ("Registers"): stop the hosts and wait for
-their last responses and credits, commit ``CTRL.enable`` = 0 in every node,
-write the new values and commit ``CTRL.enable`` = 1. A disable flushes
-nothing, so it is committed only once the hosts have stopped.
+For example, ``0x071C0000001C`` writes tRFC = 28 into all four channels.
+The words up to and including the commit may be sent back to back.
+
+The address map and the timing parameters may be changed later only with
+the hosts stopped. The chip waits for the hosts' last responses and
+credits, commits ``CTRL.enable`` = 0 in every node, writes the new values
+and commits ``CTRL.enable`` = 1. A disable flushes nothing, so it is
+committed only once the hosts have stopped.
 
 Test
 ----
 
-The strip has seven scan chains. Chains 0 to 5 shift on ``core_clk`` and
-chain 6 on ``ring_clk``, both at 100 MHz with ``scan_en`` high. While
-``scan_en`` is high each channel holds ``chN_phy_cs_n`` high and
-``chN_phy_cke`` low, so the DRAM sees no command. The other outputs toggle
-during the shift, ``hostN_ready`` and ``ring_out_ready`` among them, so the
-fabric must ignore the host and ring ports while ``scan_en`` is high.
-
-Power
------
-
-The supply enters on M9 over the pad footprint of each supply bump. The
-grid of the strip assumes bumps on a regular pitch, which stands for the
-chip's grid above until the chip's bump map replaces it. The static drop
-limit is 2.5% per rail, shared as 2.0% at the top and 0.5% in each
-partition. Each 128x64 register file is taken at 2.2 mW and each 64x64 at
-1.4 mW, 34.4 mW for the 20 macros of the strip.
-
-Hand-off views
---------------
-
-The Makefile builds the views from a clean checkout into ``build/``. They
-are generated and are not committed.
+The strip has seven scan chains, stitched by placement after the
+floorplan. Chains 0 to 5 shift on ``core_clk`` and chain 6 on
+``ring_clk``, both at 100 MHz with ``scan_en`` high, which is the
+``shift`` mode of the constraints. ``func`` holds ``scan_en`` low.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Mode
+     - ``scan_en``
+     - ``core_clk``
+     - ``ring_clk``
+   * - ``func``
+     - 0
+     - 1.176 ns
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 10 ns
+     - 10 ns
+
+While ``scan_en`` is high each channel holds ``chN_phy_cs_n`` high and
+``chN_phy_cke`` low, so the DRAM sees no command during a shift. The other
+outputs toggle, ``hostN_ready`` and ``ring_out_ready`` among them, so the
+fabric must ignore the host and ring ports while ``scan_en`` is high, and
+the chip asserts both resets after scan.
+
+``make handoff`` traces every chain of the routed netlists and writes
+``tables/scan_chains.csv`` with each chain's ``scan_in`` and ``scan_out``
+pins, its clock, its length in flops and its polarity (``true`` or
+``inverted``, ``scan_out`` against ``scan_in``). The clock is found by
+following each flop's clock pin back to a port of the top, and the step
+fails where one chain holds flops of two clocks or where the shift-mode
+constraints time a scan pin on another clock than its flops. ``make
+handoff-scan-fault`` requires that failure on a small netlist that holds
+both faults.
+
+.. list-table:: Chains of the last recorded strip (``top-layout-1``)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Polarity
+   * - 0
+     - ``core_clk``
+     - 6,951
+     - inverted
+   * - 1
+     - ``core_clk``
+     - 6,578
+     - true
+   * - 2
+     - ``core_clk``
+     - 6,144
+     - true
+   * - 3
+     - ``core_clk``
+     - 6,094
+     - true
+   * - 4
+     - ``core_clk``
+     - 5,682
+     - true
+   * - 5
+     - ``core_clk``
+     - 5,682
+     - true
+   * - 6
+     - ``ring_clk``
+     - 881
+     - inverted
+
+The chains of the 1.0 netlists may differ in length from these. They
+are **[pending: make signoff]**, and
+``tables/scan_chains.csv`` of the 1.0 hand-off holds them. The scan
+shift simulation (``make scan-shift``) passed on every chain of
+``top-layout-1`` and found no command on the PHY in 27,934 samples
+(`Gate-level and reset benches <../tb/gate/README.rst>`__). Capture
+cycles, and scan with a reset asserted, were not simulated.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every level from the checkout up to GDS where that
+has not been done, then writes the views into ``build/handoff``. The
+views are generated and are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
      - Content
-   * - GDS
-     - The strip with both partitions and the kit's cells and macros merged
-       in.
-   * - LEF
-     - Abstract of the strip: outline, signal pins, supply pins and
-       obstructions.
-   * - Liberty
-     - Timing model of the strip, one file for each corner (SS and FF).
-   * - netlist
-     - Verilog of the strip with both partitions and the scan chains.
-   * - SPEF
-     - Parasitics extracted from the final layout of each level.
-   * - SDC
-     - Constraints of the strip by mode (``constraints/dmc_top.sdc``), and
-       of each partition.
+   * - ``LEVEL/LEVEL.gds``
+     - Layout. The strip's stream holds both partitions and the kit's
+       cells. The register files have no layout in the kit and stay empty
+       cells.
+   * - ``LEVEL/LEVEL.v``
+     - Routed netlist with the scan chains.
+   * - ``LEVEL/LEVEL.spef``
+     - Parasitics extracted from the routed layout.
+   * - ``LEVEL/LEVEL.lef``
+     - Abstract with pins and obstructions, and for the strip the M8 and
+       M9 supply straps as pins.
+   * - ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model of each corner with the port timing, written from the
+       routed layout in a session of its own for each corner.
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_shift.sdc``
+     - Constraints of each mode as the timer resolves them on the routed
+       layout, with the port delays referred to a register at the mean
+       clock arrival.
+   * - ``budgets/dmc_port.sdc``, ``budgets/dmc_channel.sdc``
+     - The constraints that each partition is closed against, one file
+       for all four channel copies.
+   * - ``tables/phy_pins.csv``, ``tables/scan_chains.csv``
+     - PHY pin order and scan chains, as described above.
+   * - ``tables/clock_insertion.csv``
+     - Insertion delay of each clock pin at each corner, from the timing
+       models.
+   * - ``MANIFEST``
+     - Every other file with its SHA-256, its size, the commit of the
+       checkout and whether that checkout had changes.
 
-Status
-------
+``LEVEL`` is ``dmc_top``, ``dmc_port`` or ``dmc_channel``. The timing
+models are written from constraints without the input driving cell, which
+would otherwise be counted into every arc. They leave out path exceptions
+that name ``-through`` or ``-to`` points, such as the false paths to
+``scan_out`` in ``func``, so such paths are timed as ordinary paths and the
+model is tighter than the layout there.
 
-The RTL is frozen and every level is routed, streamed and through a whole
-sign-off run (``runs/signoff-channel-5.rst``, ``runs/signoff-port-4.rst``,
-``runs/signoff-top-1.rst``). The twelve testbench runs pass in sign-off's
-bench check (``tb/README.rst``).
+The commit in ``MANIFEST`` is that of the checkout in which ``make
+handoff`` ran. Make remakes a file whose sources are newer, so every file
+was either made in that checkout or is newer than all its sources there.
+Two hand-offs are compared with ``make handoff-compare HANDOFF_B=FOLDER``
+(the first folder is ``build/handoff`` unless ``HANDOFF_A`` names another),
+which lists every file that differs or is missing on one side. ``make
+handoff-fault`` runs the fault cases of the PHY order, scan chain, clock
+table and manifest checks. The logs of a hand-off are written to
+``build/checks/handoff`` and are not part of it.
 
-The measured figure for each target, with the run that gave it, is kept
-in one place, the table of the README (``README.rst``, "Targets and
-results").
+Before the ``make signoff`` run of 1.0, ``make handoff`` was run twice on
+one routed build of the three levels made while 1.0 was prepared, with
+the strip's views written anew for the second. Every check passed, and
+the two MANIFESTs listed the same checksum for every file. Each fault case
+of ``make handoff-fault`` failed as it must, and the PHY check also failed
+on that build's routed DEF with two pins of channel 1 swapped by hand. Two
+hand-offs from separate builds have not been compared.
+
+What was not checked
+--------------------
+
+- The design is not signed off. Its open items stand in
+  ``signoff/pending``. When this page was written they were the top's
+  DRC, equivalence and RTL checks, the cell count, and the channel's input
+  budget, which was missed in some copies although every slack across the
+  levels held.
+- Timing through the register files rests on their typical-only Liberty
+  views, used at every corner with a 10% derate. Every slack through a
+  macro, and every timing model that contains one, is an estimate.
+- The register files' power is the fixed 2.2 mW and 1.4 mW, so the
+  strip's power, current and drop are estimates.
+- The drop was computed with the feed points of the assumed 40 um bump
+  pattern, not with the chip's bump map.
+- The timing models were not compared with flat timing of the strip in a
+  chip context. The flat timing across the levels (``make flat-timing``)
+  times the strip with its own constraints only.
+- The hand-off's checks read the routed top's DEF and netlists. The LEF
+  abstract was not read back by a chip-level router.
+- Scan capture, and any pattern beyond a shift, were not simulated.

@@ -203,6 +203,12 @@ def main():
         check_strip(report, args.strip, order, rows)
         if args.channel_def:
             check_partition(report, args.channel_def, order, rows)
+            own = {row["port"]: float(row["offset_um"]) for row in rows if row["channel"] == "dmc_channel"}
+            for channel in range(CHANNELS):
+                gaps = [abs(float(row["offset_um"]) - own[row["port"]]) for row in rows
+                        if row["channel"] == channel and row["offset_um"] and row["port"] in own]
+                if gaps:
+                    print(f"ch{channel}: within {max(gaps):.3f} um of the partition's own pins")
     except (OSError, DefError) as error:
         report.check("read", False, str(error))
 
