@@ -129,6 +129,9 @@ foreach item $macro_clock_pins {
     $inst_name [$net getName] [[$best getInst] getName] [$feed getName]]
 }
 
+# scan chains by clock leaf
+set chain_lengths [restitch_scan_by_leaf $scan_chains]
+
 # constraints again, now on the built tree
 # The port budgets count from the mean clock arrival, which the constraints
 # find only once the tree is built.

@@ -1,3 +1,15 @@
+# a stage's hook from the tools folder, where a program needs commands of
+# its own
+proc run_hook {name} {
+  if {![info exists ::env(PNR_HOOKS)]} {
+    return
+  }
+  set file $::env(PNR_HOOKS)/$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
@@ -609,29 +621,11 @@ proc bterm_location {name} {
 
 # instances in the order of a walk that always steps to the nearest one left
 proc nearest_first {from instances} {
-  set left {}
+  set points {}
   foreach inst $instances {
-    lappend left [concat [$inst getLocation] [list $inst]]
+    lappend points [concat [$inst getLocation] [list $inst]]
   }
-  set ordered {}
-  lassign $from x y
-  while {[llength $left] > 0} {
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach item $left {
-      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    lassign [lindex $left $best] x y inst
-    lappend ordered $inst
-    set left [lreplace $left $best $best]
-  }
-  return $ordered
+  return [nearest_tour $points {*}$from]
 }
 
 # a repair step on nets that are otherwise kept from repair
@@ -665,4 +659,141 @@ proc repair_hold_with_kept {margin buffer_percent delay_cells} {
     $net setDoNotTouch 1
   }
   puts "hold repair: [llength $kept] kept nets open to hold buffers"
+}
+
+# nearest neighbour tour through points {x y item}, from x0 y0
+proc nearest_tour {points x0 y0} {
+  set tour {}
+  set x $x0
+  set y $y0
+  while {[llength $points] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set point [lindex $points $best]
+    set points [lreplace $points $best $best]
+    lappend tour [lindex $point 2]
+    lassign $point x y
+  }
+  return $tour
+}
+
+# a net that lost its last load takes its repair buffers with it
+proc remove_dangling {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return 0
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return [expr {1 + [remove_dangling $input]}]
+}
+
+# Once the tree is built, each clock's chains are stitched again leaf by
+# leaf, because a link between two flops of one leaf sees no skew and
+# needs no hold cell; only the steps between leaves are left to repair.
+proc restitch_scan_by_leaf {chains} {
+  set block [ord::get_db_block]
+  set by_clock {}
+  foreach {chain clock} $chains {
+    dict lappend by_clock $clock $chain
+  }
+  set freed {}
+  set lengths {}
+  set steps 0
+  dict for {clock chain_ids} $by_clock {
+    set leaves [dict create]
+    foreach inst [scan_flops_of_clock $clock] {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+
+    # leaves in a tour from the first chain's input pin, flops in a tour
+    # inside each leaf
+    set centres {}
+    dict for {leaf members} $leaves {
+      set sx 0.0
+      set sy 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set count [llength $members]
+      lappend centres [list [expr {$sx / $count}] [expr {$sy / $count}] $leaf]
+    }
+    lassign [bterm_location "scan_in\[[lindex $chain_ids 0]\]"] x y
+    set ordered {}
+    foreach leaf [nearest_tour $centres $x $y] {
+      set tour [nearest_first [list $x $y] [dict get $leaves $leaf]]
+      lassign [[lindex $tour end] getLocation] x y
+      lappend ordered {*}$tour
+    }
+
+    set total [llength $ordered]
+    set parts [llength $chain_ids]
+    set index 0
+    foreach chain $chain_ids {
+      set size [expr {($total - $index) / $parts}]
+      incr parts -1
+      set members [lrange $ordered $index [expr {$index + $size - 1}]]
+      incr index $size
+      set previous [port_net "scan_in\[$chain\]"]
+      set previous_leaf ""
+      foreach inst $members {
+        set iterm [$inst findITerm SI]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+          $iterm disconnect
+          lappend freed $old
+        }
+        $iterm connect $previous
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf ne $previous_leaf} {
+          incr steps
+        }
+        set previous_leaf $leaf
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+      set tail [[$block findInst "scan_out_buffer_$chain"] findITerm A]
+      set old [$tail getNet]
+      if {$old ne "NULL"} {
+        $tail disconnect
+        lappend freed $old
+      }
+      $tail connect $previous
+      dict set lengths $chain [llength $members]
+    }
+  }
+  set removed 0
+  foreach net [lsort -unique $freed] {
+    if {[$block findNet [$net getName]] ne "NULL"} {
+      incr removed [remove_dangling $net]
+    }
+  }
+  puts "scan chains by leaf: $lengths, $steps steps between leaves, $removed buffers freed"
+  return $lengths
 }
