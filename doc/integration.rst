@@ -140,8 +140,9 @@ ends of the rails and straps at the die edge. The grid
 assumes supply bumps on a 40 um pitch in both directions, ``VDD`` and
 ``VSS`` in a checkerboard, with a 16 um pad over each bump. The current
 enters on the M9 straps under each pad, at points 2 um apart along the
-pad. The bump map of the chip replaces this pattern, and a drop analysis
-must then be repeated with the chip's own feed points.
+pad. The hand-off lists these feed points in ``tables/power_sources.toml``.
+The bump map of the chip replaces this pattern, and a drop analysis must
+then be repeated with the chip's own feed points.
 
 .. list-table::
    :header-rows: 1
@@ -550,6 +551,9 @@ views are generated and are never committed.
    * - ``tables/clock_insertion.csv``
      - Insertion delay of each clock pin at each corner, from the timing
        models.
+   * - ``tables/power_sources.toml``
+     - The feed points on M9 that the strip's drop analysis assumes, as
+       the top's power grid step writes them.
    * - ``MANIFEST``
      - Every other file with its SHA-256, its size, the commit of the
        checkout and whether that checkout had changes.

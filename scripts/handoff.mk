@@ -64,6 +64,7 @@ handoff: final views final-dmc_top top-views
 	python3 scripts/handoff_scan.py --top dmc_top --sdc $(HANDOFF)/dmc_top/dmc_top_shift.sdc \
 	  --table $(HANDOFF)/tables/scan_chains.csv $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).v) \
 	  > $(HANDOFF_LOGS)/scan_chains.log; status=$$?; cat $(HANDOFF_LOGS)/scan_chains.log; exit $$status
+	cp $(PNR_DIR)/dmc_top/power_sources.toml $(HANDOFF)/tables/power_sources.toml
 	python3 scripts/handoff_clocks.py --table $(HANDOFF)/tables/clock_insertion.csv \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
 

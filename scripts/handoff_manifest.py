@@ -15,7 +15,7 @@ def expected_files(levels, corners, modes, partitions):
         names += [f"{level}/{level}_{corner}.lib" for corner in corners]
         names += [f"{level}/{level}_{mode}.sdc" for mode in modes]
     names += [f"budgets/{level}.sdc" for level in partitions]
-    names += ["tables/phy_pins.csv", "tables/scan_chains.csv", "tables/clock_insertion.csv"]
+    names += ["tables/phy_pins.csv", "tables/scan_chains.csv", "tables/clock_insertion.csv", "tables/power_sources.toml"]
     return names
 
 
