@@ -4,7 +4,7 @@ SIM := poppy sim
 EQUIV := eqcheck
 
 SYNTH_THREADS := 8
-QUEUE_DEPTH ?= 52
+QUEUE_DEPTH ?= 36
 QUEUE_DEPTHS := 32 48 52 56
 SLVT_PRICE ?= 0.04
 SYNTH_MARGIN ?= 0.05
@@ -116,3 +116,4 @@ SIM_OPTIONS_rtl := --timescale 1ns/1ps
 SIM_OPTIONS_gate := --timescale 1ns/1ps -nospecify
 sim_bench = $(SIM) --top $(1) --threads $(SIM_BENCH_THREADS) --build-threads $(SIM_BENCH_THREADS) $(SIM_OPTIONS_$(2)) \
 	-I tb/gate $(3) $(addprefix -f ,$(4)) > $(5) 2>&1
+PNR_HOOKS := tools/hooks
