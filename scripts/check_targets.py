@@ -10,7 +10,7 @@ import sys
 
 # the specification's targets
 UTILIZATION = {"dmc_channel": 0.53, "dmc_port": 0.50}
-UTILIZATION_BAND = 0.05
+UTILIZATION_BAND = 0.01
 MAX_CHANNEL_UM = 12.0
 MAX_SLVT_SHARE = 0.32
 STRIP_CELLS = 118000
@@ -259,6 +259,7 @@ def box(component, masters):
 def check_utilization(report, inputs, level):
     target = UTILIZATION[level]
     low = target - UTILIZATION_BAND
+    high = target + UTILIZATION_BAND
     name = f"utilization {level}"
     try:
         summary = inputs.level(level)
@@ -269,10 +270,10 @@ def check_utilization(report, inputs, level):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = summary["cell_area"] + summary["tap_area"] + summary["macro_area"]
     utilization = used / core_area
-    report.check(name, low - EPSILON <= utilization <= target + EPSILON,
+    report.check(name, low - EPSILON <= utilization <= high + EPSILON,
                  f"{100 * utilization:.2f}% (cells {summary['cell_area']:.1f}, taps {summary['tap_area']:.1f}, "
                  f"macros {summary['macro_area']:.1f} over core {core_area:.1f} um2), "
-                 f"between {100 * low:.0f}% and {100 * target:.0f}%, {inputs.source(level)}")
+                 f"between {100 * low:.0f}% and {100 * high:.0f}%, {inputs.source(level)}")
 
 
 def check_channels(report, inputs):

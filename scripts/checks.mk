@@ -56,3 +56,17 @@ check-targets-fault:
 	  if grep -q "^PASS" $(TARGETS_OUT)/targets_fault.txt; then echo "passed on the bad case: $$(grep '^PASS' $(TARGETS_OUT)/targets_fault.txt | cut -d: -f1)"; missed=1; fi; \
 	  if [ $$result -eq 1 ] && [ $$missed -eq 0 ]; then echo "check-targets: $(TARGETS_FAULT_CASE) fails every check by name"; \
 	  else cat $(TARGETS_OUT)/targets_fault.txt; echo "check-targets: a fault went undetected"; exit 1; fi
+
+# the channel outline of the first routed layout (49.9%) must fail the band
+TARGETS_OUTLINE_CASE := $(BUILD)/checks/targets_outline_bad
+
+.PHONY: check-targets-outline-fault
+
+check-targets-outline-fault:
+	@python3 tests/cases/targets_outline_bad/make_case.py $(TARGETS_OUTLINE_CASE)/pnr/dmc_channel/final.def
+	@python3 scripts/check_targets.py --pnr-dir $(TARGETS_OUTLINE_CASE)/pnr --signoff-dir $(TARGETS_OUTLINE_CASE)/signoff \
+	  > $(TARGETS_OUTLINE_CASE)/targets.txt; \
+	  if grep -q "^FAIL utilization dmc_channel: 49.90%" $(TARGETS_OUTLINE_CASE)/targets.txt; then \
+	    grep "^FAIL utilization dmc_channel" $(TARGETS_OUTLINE_CASE)/targets.txt; \
+	    echo "check-targets: the first layout's channel outline fails the utilization band"; \
+	  else cat $(TARGETS_OUTLINE_CASE)/targets.txt; echo "check-targets: the old outline went undetected"; exit 1; fi

@@ -51,7 +51,7 @@ step early make early
 step floorplan-check make check-floorplan CHECK_FLOORPLAN_LEVELS=dmc_channel
 step floorplan-check-fault make check-floorplan-fault
 step stage-log-check-fault make check-stage-log-fault
-step targets-check-fault make check-targets-fault
+step targets-check-fault make check-targets-fault check-targets-outline-fault
 step reset-from-unknown make xstate-rtl
 step reset-from-unknown-fault make xstate-fault
 
