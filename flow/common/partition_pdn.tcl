@@ -23,5 +23,46 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# The register files' M4 supply pins are 96 nm tall, an even multiple of
+# the M4 width (M4.W.3), and each V4 array onto them repeats that height.
+# Every such pin gets an M4 cover 12 nm larger at top and bottom, 120 nm.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set cover_margin [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
+set covers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m4 || [$box yMax] - [$box yMin] != 4 * [$m4 getWidth]} {
+          continue
+        }
+        if {$mirrored} {
+          set x_low [expr {$inst_x + [$master getWidth] - [$box xMax]}]
+          set x_high [expr {$inst_x + [$master getWidth] - [$box xMin]}]
+        } else {
+          set x_low [expr {$inst_x + [$box xMin]}]
+          set x_high [expr {$inst_x + [$box xMax]}]
+        }
+        odb::dbSBox_create $swire $m4 $x_low [expr {$inst_y + [$box yMin] - $cover_margin}] \
+          $x_high [expr {$inst_y + [$box yMax] + $cover_margin}] STRIPE
+        incr covers
+      }
+    }
+  }
+}
+puts "register file supply pins covered: $covers"
+
 set stack_pins [add_stack_pins M5]
 puts "supply pins at stack points: $stack_pins"
