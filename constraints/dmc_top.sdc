@@ -32,6 +32,12 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
+# Flat timing of the whole strip names the top's own registers' reference,
+# which the mean over every register of the strip would miss.
+if {[info exists ::port_reference_pins]} {
+  set core [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference_pins core_clk]]]
+  set ring [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference_pins ring_clk]]]
+}
 
 # host ports
 set host_in [get_ports {host*_req_valid host*_req[*] host*_wdata_valid host*_wdata[*]}]
@@ -57,20 +63,20 @@ set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 5000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
-# scan chains 0 to 5 on core_clk, chain 6 on ring_clk
+# scan chains 0 to 13 on core_clk, chain 14 on ring_clk
 # The scan ports have no budget of their own and get half the period of
 # their chain's clock.
 set scan_core_budget [expr {$core_period / 2}]
-set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 set_input_delay {*}$core -max $scan_core_budget $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
 set_output_delay {*}$core -max $scan_core_budget $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$ring -max 5000 [get_ports {scan_in[6]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[6]}]
-set_output_delay {*}$ring -max 5000 [get_ports {scan_out[6]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[6]}]
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[14]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[14]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[14]}]
 
 # In func, scan_en is held low, so no flop selects its scan input and the
 # chain ends carry nothing that the function uses. The equivalence proof of

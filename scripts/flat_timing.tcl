@@ -109,10 +109,36 @@ if {!$development} {
 puts "flat-timing stage constraints"
 
 # constraints
-# The partitions carry their clock trees, so the constraint helper counts the
-# top's port delays from the register nearest the mean arrival of the strip.
+# Sign-off times the top against the partitions' views, where the mean clock
+# arrival that the top's port delays count from is that of the top's own
+# registers. Flat, the same helper would take the mean over every register
+# of the strip, most of them inside the partitions, so the constraints are
+# read once to build the clocks and again with the top's own reference.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+set ::port_reference_pins {}
+foreach clock {core_clk ring_clk} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[regexp {^(u_ch\d|u_port)/} [get_full_name $pin]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} continue
+    lappend arrivals [list [expr {($early + $late) / 2}] $pin]
+  }
+  if {![llength $arrivals]} {
+    record reference $clock none
+    finish abandoned
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap item $arrivals {list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]}]] 0 1]
+  dict set ::port_reference_pins $clock [get_full_name $nearest]
+  record reference $clock [get_full_name $nearest] mean [format %.1f $mean] registers [llength $arrivals] "(the top's own)"
+}
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
@@ -141,11 +167,6 @@ foreach {instance level} $instances {
 }
 puts "flat-timing stage analysis"
 
-foreach clock {core_clk ring_clk} {
-  set words [at_mean_arrival $clock]
-  set reference [expr {[llength $words] > 2 ? [get_full_name [lindex $words 3]] : "(clock edge)"}]
-  record reference $clock $reference
-}
 
 # checks by corner
 set sides [dict get {SS {setup max hold min} FF {hold min}} $corner]

@@ -32,10 +32,18 @@ def judge_run(run, lines):
     ended = None
     for raw in report.read_text().splitlines():
         line = raw.strip()
-        if not line or line.startswith("#") or line.startswith("run ") or line.startswith("reference "):
+        if not line or line.startswith("#") or line.startswith("run "):
             continue
         words = line.split()
         kind = words[0]
+        if kind == "reference":
+            match = re.fullmatch(r"reference (\S+) (\S+) mean (-?[\d.]+) registers (\d+) .*", line)
+            if match:
+                lines.append(f"INFO {name} {match[1]} port delays count from {match[2]}, nearest the mean clock "
+                             f"arrival of {float(match[3]):.1f} ps over the top's {match[4]} own registers")
+            else:
+                put(False, f"no reference register: {line}")
+            continue
         if kind == "input":
             role, state = words[1], words[2]
             path = " ".join(words[3:])
