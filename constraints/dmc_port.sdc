@@ -66,18 +66,20 @@ set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 5000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
-# scan chains 0 and 1 on core_clk, chain 2 on ring_clk
+# scan chains 0 to 5 on core_clk, chain 6 on ring_clk
 # The scan ports have no budget of their own and get half the period of
 # their chain's clock.
 set scan_core_budget [expr {$core_period / 2}]
-set_input_delay {*}$core -max $scan_core_budget [get_ports {scan_in[0] scan_in[1]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1]}]
-set_output_delay {*}$core -max $scan_core_budget [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
-set_input_delay {*}$ring -max 5000 [get_ports {scan_in[2]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$ring -max 5000 [get_ports {scan_out[2]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[2]}]
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$core -max $scan_core_budget $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max $scan_core_budget $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[6]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[6]}]
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[6]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[6]}]
 
 # ring to core crossing
 # Ring words reach the core side through the commit synchronizer

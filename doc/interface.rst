@@ -33,10 +33,10 @@ Clocks and resets
    * - ``scan_en``
      - in
      - 0 in ``func``, 1 while shifting. Also the test enable of every clock gate.
-   * - ``scan_in[6:0]``
+   * - ``scan_in[14:0]``
      - in
-     - Scan chain inputs. Chains 0 to 5 are on ``core_clk``, chain 6 on ``ring_clk``.
-   * - ``scan_out[6:0]``
+     - Scan chain inputs. Chains 0 to 13 are on ``core_clk``, chain 14 on ``ring_clk``.
+   * - ``scan_out[14:0]``
      - out
      - Scan chain outputs.
 

@@ -159,7 +159,8 @@ Port partition ports
 top, with ``hostN_ready`` before the top's asynchronous gating; ``xb0_*`` to
 ``xb3_*``, each the mirror of a channel's ``xb_*``; ``core_clk``,
 ``ring_clk``, ``core_rst``, ``ring_rst``, ``ring_hold``; ``scan_en``,
-``scan_in[2:0]``, ``scan_out[2:0]`` as for a channel; and ``ring_in_*``,
+``scan_in[6:0]`` and ``scan_out[6:0]``, chains 0 to 5 on ``core_clk`` and
+chain 6 on ``ring_clk``; and ``ring_in_*``,
 ``ring_out_*``.
 
 Link

@@ -792,23 +792,35 @@ placement, and each chain holds flops of one clock only. Partitions
 declare their scan ports in the RTL with ``scan_out`` tied low, and the
 layout connects the chains.
 
+Each chain of ``core_clk`` is one chain of a partition, so that the chains
+shift in about the same time. A channel's flops take two chains of
+``core_clk``, which must be alike in all four copies, and the port
+partition's flops are split into as many chains of the same length, six.
+At ``QUEUE_DEPTH`` = 36 a channel has about 4,250 flops of ``core_clk``
+and the port partition about 13,050, so every chain holds about 2,200
+flops and one pattern shifts in in about 22 us at the 100 MHz shift clock,
+where the three chains of the earlier plan took up to 70 us. The strip
+then has 15 chains and 15 pairs of scan pins on its west edge.
+
 .. list-table::
    :header-rows: 1
 
    * - Top chain
      - Clock
      - Passes through
-   * - 0, 1
+   * - 0 to 5
      - ``core_clk``
-     - ``u_port`` chains 0 and 1
-   * - 2 to 5
+     - ``u_port`` chains 0 to 5
+   * - 6 to 13
      - ``core_clk``
-     - ``u_ch0`` to ``u_ch3``, chains 0 and 1 of each in series
-   * - 6
+     - ``u_ch0`` to ``u_ch3``, chains 0 and 1 of each, one to a top chain
+   * - 14
      - ``ring_clk``
-     - chain 2 of ``u_port`` and ``u_ch0`` to ``u_ch3``, in ring order
+     - chain 6 of ``u_port`` and chain 2 of ``u_ch0`` to ``u_ch3``, in ring
+       order
 
-The top-level flops join the chain of the nearest partition of their clock.
+The top-level flops join the chains of the nearest partition of their
+clock, each to the chain that has taken the fewest of them.
 ``scan_en`` is buffered as a tree at the top and in each partition. While
 ``scan_en`` is high, each channel holds ``phy_cs_n`` high and ``phy_cke``
 low, so shifting never sends a command to the DRAM. The scan shift

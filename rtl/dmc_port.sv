@@ -7,9 +7,9 @@ module dmc_port (
   input  logic         scan_en,
   // the chains are stitched in the layout, so scan_in has no reader here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [2:0]   scan_in,
+  input  logic [6:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [2:0]   scan_out,
+  output logic [6:0]   scan_out,
   output logic         host0_ready,
   output logic         host0_req_credit,
   input  logic         host0_req_valid,
@@ -283,7 +283,7 @@ module dmc_port (
   assign xb_ready[3] = xb3_ready;
 
   // scan chains are stitched in the layout
-  assign scan_out = 3'b000;
+  assign scan_out = 7'b0000000;
 
   // local copy of the core reset, so its tree starts at a register
   always_ff @(posedge core_clk) begin

@@ -6,9 +6,9 @@ module dmc_top (
   input  logic         scan_en,
   // the chains are stitched in the layout, so scan_in has no reader here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [6:0]   scan_in,
+  input  logic [14:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [6:0]   scan_out,
+  output logic [14:0]  scan_out,
   output logic         host0_ready,
   output logic         host0_req_credit,
   input  logic         host0_req_valid,
@@ -154,7 +154,7 @@ module dmc_top (
   logic [3:0]             channel_wb_credit;
   logic [3:0]             channel_xb_ready;
 
-  assign scan_out = 7'd0;
+  assign scan_out = 15'd0;
 
   // resets
   top_reset u_reset (
@@ -238,7 +238,7 @@ module dmc_top (
     .ring_rst          (port_ring_rst),
     .ring_hold         (ring_hold),
     .scan_en           (scan_en),
-    .scan_in           (3'b000),
+    .scan_in           (7'b0000000),
     .scan_out          (),
     .host0_ready       (port_ready[0]),
     .host0_req_credit  (host0_req_credit),

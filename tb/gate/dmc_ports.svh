@@ -4,8 +4,8 @@ logic         ring_clk;
 logic         core_rst_n;
 logic         ring_rst_n;
 logic         scan_en;
-logic [6:0]   scan_in;
-wire  [6:0]   scan_out;
+logic [14:0]  scan_in;
+wire  [14:0]  scan_out;
 
 wire          host0_ready;
 wire          host0_req_credit;

@@ -2,7 +2,7 @@
 
 module scan_tb;
 
-  localparam int CHAINS = 7;
+  localparam int CHAINS = 15;
   localparam int RING_CHAIN = 6;
   localparam int EXTRA_CYCLES = 64;
   localparam int REPORT_LIMIT = 8;
