@@ -2,7 +2,7 @@
 set site asap7sc7p5t
 # Both partitions share one height so that the strip is a single row; it
 # is derived from the measured areas to keep the strip near 5.5 to 1.
-set core_height 101.52
+set core_height 88.56
 # eight sites and nine M5 tracks
 set outline_grid 0.432
 set site_width 0.054

@@ -1,6 +1,6 @@
 # floorplan
 set target_utilization 0.53
-set placement_growth 0.25
+set placement_growth 0.155
 set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
 set partition_abstracts {}
 set partition_models {}
@@ -15,6 +15,9 @@ set macro_row {
 }
 set macro_halo 1.0
 set min_row_length 14.0
+# Five 8.36 um macros and three zones of 16 um fit from 95.904 um on, once
+# the macros move onto strap pairs; below it the zones shrink to 14.8 um.
+set min_core_width 95.904
 
 # grid
 # The register files draw their current along their M4 pins to the V4 cuts

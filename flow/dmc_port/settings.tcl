@@ -3,7 +3,7 @@ set target_utilization 0.50
 # The tree's hold cells on the scan links grew the port's cell area by 27%
 # from the scanned netlist to routing, and 25% of growth left it at 51.0%
 # routed (signoff-port-2).
-set placement_growth 0.29
+set placement_growth 0.204
 set macro_masters {}
 set macro_halo 0.0
 set partition_abstracts {}
@@ -17,10 +17,16 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # scan chains by clock
+# Six chains of core_clk match the channel's chains in length, so that the
+# strip's chains shift in the same time.
 set scan_chains {
   0 core_clk
   1 core_clk
-  2 ring_clk
+  2 core_clk
+  3 core_clk
+  4 core_clk
+  5 core_clk
+  6 ring_clk
 }
 
 # placement
