@@ -56,9 +56,12 @@ orientation R0.
 
 The planned counts are the plan's estimates. The measured counts come from
 the first synthesis of each level (``runs/synthesis.rst``), the channel at
-``QUEUE_DEPTH`` = 52. The strip then holds about 118,000 cells (118,027),
-as planned, but the port partition is about 40% over its plan because of
+``QUEUE_DEPTH`` = 52. The strip then held about 118,000 cells (118,027) as
+synthesized, but the port partition is about 40% over its plan because of
 the 16-beat write-data FIFOs of the four hosts (see `Port partition`_).
+Counted as placed, which is how the specification counts them, the strip
+is larger, and the depth was set to 36 at RTL freeze (`Partition
+sizing`_).
 The top's count was taken before the link request word was narrowed, and
 the top has 1,357 registers since. M8 and M9 carry power only. Each level
 has a sign-off configuration in ``signoff/``, named after its module.
@@ -266,7 +269,7 @@ Channel partition
      - Storage
      - Function
    * - request queue
-     - ``QUEUE_DEPTH`` entries (52, accepted range 32 to 56). State in
+     - ``QUEUE_DEPTH`` entries (36, accepted range 32 to 56). State in
        flops, payload in one 64x64 macro.
      - Holds requests in arrival order until their column command issues.
    * - write buffer
@@ -329,9 +332,12 @@ flag of every entry of its bank with the head's run number, and PREA
 clears every flag.
 
 An entry is freed at the edge after its column command is picked, and its
-queue credit is sent one edge later. ``QUEUE_DEPTH`` is 52. It was set at
-the first synthesis, where 52 entries gave 21,796 cells per channel, the
-nearest of the depths tried to the planned 22,000 (``runs/synthesis.rst``).
+queue credit is sent one edge later. ``QUEUE_DEPTH`` is 36. The first
+synthesis had set it to 52, where 52 entries gave 21,796 cells per channel,
+the nearest of the depths tried to the planned 22,000. Counted as placed,
+that strip held about 184,000 cells, and at RTL freeze the depth became the
+smallest that keeps the channel at 53% and the strip near 5.5:1
+(`Partition sizing`_, ``runs/synthesis.rst``).
 The upper end of the accepted depth, 56, stays inside the 64 rows of the
 payload macro. The age matrix grows with the square of the depth and is
 the main reason that the depth moves the channel's size.
@@ -836,7 +842,7 @@ The partitions stand in one row, the port partition at the west end and
 the channels west to east each under its PHY field. The top owns a spine
 along the south edge, narrow margins on the other edges and the gaps
 between partitions. The figures below are those of the routed strip
-(``runs/top-layout-1.rst``).
+(``runs/top-layout-4.rst``).
 
 .. list-table:: Strip, west to east (x from the south-west corner)
    :header-rows: 1
@@ -851,44 +857,44 @@ between partitions. The figures below are those of the routed strip
      - port buffers of host ports, ring, clocks, resets and scan, and the
        reset synchronizers
    * - ``u_port``
-     - 5.184 to 168.912
-     - 163.728
+     - 5.184 to 180.576
+     - 175.392
      - host ports on its west side, links to channels 0 to 2 on its east
        side and channel 3's link on its south side
    * - gap
-     - 168.912 to 179.280
+     - 180.576 to 190.944
      - 10.368
-     - station of channel 0
+     - stations of channels 0 and 1
    * - ``u_ch0``
-     - 179.280 to 292.032
-     - 112.752
+     - 190.944 to 286.848
+     - 95.904
      -
    * - gap
-     - 292.032 to 302.400
-     - 10.368
-     - station of channel 1, ring hop
-   * - ``u_ch1``
-     - 302.400 to 415.152
-     - 112.752
-     -
-   * - gap
-     - 415.152 to 425.520
+     - 286.848 to 297.216
      - 10.368
      - station of channel 2, ring hop
-   * - ``u_ch2``
-     - 425.520 to 538.272
-     - 112.752
+   * - ``u_ch1``
+     - 297.216 to 393.120
+     - 95.904
      -
    * - gap
-     - 538.272 to 548.640
+     - 393.120 to 403.488
+     - 10.368
+     - ring hop
+   * - ``u_ch2``
+     - 403.488 to 499.392
+     - 95.904
+     -
+   * - gap
+     - 499.392 to 509.760
      - 10.368
      - ring hop, and channel 3's link entering ``u_ch3``
    * - ``u_ch3``
-     - 548.640 to 661.392
-     - 112.752
+     - 509.760 to 605.664
+     - 95.904
      -
    * - east margin
-     - 661.392 to 664.416
+     - 605.664 to 608.688
      - 3.024
      - start of the ring return
 
@@ -903,17 +909,17 @@ between partitions. The figures below are those of the routed strip
      - channel 3's link and its station, the ring return, the reset
        pipeline, the clock trunks
    * - partitions
-     - 101.52 (376 rows)
+     - 88.56 (328 rows)
      - ``u_port`` and ``u_ch0`` to ``u_ch3``
    * - north margin
      - 2.16
      - PHY pins, and cell rows for the PHY inputs' hold cells over the
        channels and over the margins and gaps
 
-The outline is 664.416 um by 119.88 um, a ratio of 5.54:1, and the channel
-pitch is 123.12 um. The partition height is a multiple of 2.16 um, so that
-cell rows (0.27 um) and M4 tracks repeat together, and widths are a
-multiple of 0.432 um, eight sites and nine M5 tracks.
+The outline is 608.688 um by 106.92 um, 65,081 um² and a ratio of 5.69:1,
+and the channel pitch is 106.272 um. The partition height is a multiple of
+2.16 um, so that cell rows (0.27 um) and M4 tracks repeat together, and
+widths are a multiple of 0.432 um, eight sites and nine M5 tracks.
 
 Partition sizing
 ~~~~~~~~~~~~~~~~
@@ -927,9 +933,26 @@ partitions::
 
    width = (A_cells_with_scan x (1 + growth) + A_macros) / (utilization x height)
 
-The growth is 25% for the channel and 29% for the port. The port's value is
-the one measured on its first routed layout, where the hold cells of the
-scan links took most of it (``runs/partitions-route-2.rst``).
+The growth is 15.5% for the channel and 20.4% for the port, the values
+measured on routed layouts of each (``runs/partitions-route-3.rst``). The
+channel is never narrower than its macro row: five macros of 8.36 um, three
+logic zones that leave cell rows of at least 14 um beside the 1 um
+keep-outs, and the shifts that set each macro's middle between a VSS and a
+VDD strap make 95.904 um. Below that width the zones shrink to 14.8 um.
+
+The height and ``QUEUE_DEPTH`` follow from three targets together: 53% in
+the channel, about 118,000 cells in the strip and a strip of about 5.5:1.
+At a given height the port partition's width follows from its area alone,
+and the strip's ratio from the port and the four channels. The channel's
+area shrinks with the queue depth, but once it drops below the macro row's
+width at 53%, a shallower queue only lowers the utilization. At depth 32 the
+channel would reach the macro row's width only at a height of about 82 um,
+where the strip is about 6.2:1. At depth 36 and a height of 88.56 um the
+channel fills the macro row at 52.7%, the port partition is 175.392 um
+wide at 49.3%, and the strip is 5.69:1 with about 129,000 cells, 9% over
+the specification's estimate. The remaining excess is the port partition,
+whose four hosts' write-data FIFOs of 16 beats give it 40,283 cells as
+routed against the 20,000 planned.
 
 .. list-table:: Partition sizes at RTL freeze
    :header-rows: 1
@@ -938,31 +961,27 @@ scan links took most of it (``runs/partitions-route-2.rst``).
      - Channel
      - Port
    * - synthesized cells
-     - 22,008 (``QUEUE_DEPTH`` 52)
-     - 27,727
+     - 15,627 (``QUEUE_DEPTH`` 36)
+     - 27,757
    * - cell area with scan (um²)
-     - 3,831
+     - 2,782
      - 6,438
    * - macros (um²)
      - 1,264
      - 0
    * - outline (um)
-     - 112.752 x 101.520
-     - 163.728 x 101.520
-   * - placed cells, utilization at placement
-     - 24,721, 47.7%
-     - 33,841, 43.1%
-   * - routed cells, utilization (sign-off)
-     - 28,077, 49.9%
-     - 49,303, 49.5%
+     - 95.904 x 88.560
+     - 175.392 x 88.560
+   * - routed cells, utilization
+     - 19,672, 52.7%
+     - 40,283, 49.3%
 
-The plan had partitions 86.4 um tall, a channel 106 um and a port
-partition 78 um wide, and a strip of about 550 um by 102 um. The channel
-came close to its estimate. The port partition did not, because its
-storage (`Port partition`_) takes 6,438 um² with scan against the 2,696 um²
-planned. At 86.4 um it would have been about 190 um wide and the strip
-near 7:1. Both partitions were therefore made 101.52 um tall, which brings
-the strip back to about 5.5:1.
+The first plan had partitions 86.4 um tall, a channel 106 um and a port
+partition 78 um wide, and a strip of about 550 um by 102 um. The port
+partition's storage (`Port partition`_) takes 6,438 um² with scan against
+the 2,696 um² planned, so at 86.4 um it would be about 180 um wide and the
+strip near 5.9:1. The first routed strip used 101.52 um and
+``QUEUE_DEPTH`` 52 (664.416 um by 119.88 um, about 184,000 cells).
 
 Channel interior
 ~~~~~~~~~~~~~~~~
@@ -975,10 +994,13 @@ in R0, so that their pin edges face one logic zone between them, which
 holds the shared address, enable and data registers of the pair. Where two
 back edges meet, the macros stand 2.44 um apart, because each is placed
 with its middle between a VSS and a VDD strap of the partition grid. The
-row therefore has four logic zones, west of the payload macro, inside each
-pair and east of the row, each 17.712 um wide before the macros move onto
-the grid, so that no cell row beside a macro is shorter than 14 um. Each macro has a keep-out of 1 um. The macros take
-about 42 um of the 112.752 um width and 33.6 um of the height.
+row therefore has three logic zones, west of the payload macro and inside
+each pair, each 17.28 um wide, so that no cell row beside a macro is
+shorter than 14 um. The last macro's back edge faces the east edge, which
+needs no zone of its own. Each macro has a keep-out of 1 um. The macros
+take about 42 um of the 95.904 um width and 33.6 um of the height. Their
+M4 supply pins are 96 nm tall, an even multiple of the M4 width that the
+rules forbid, so the partition grid covers each with M4 120 nm tall.
 
 The PHY registers fill a band under the north edge. The link registers
 stand along the west edge. The queue and the scheduler sit between the west
@@ -988,28 +1010,29 @@ Gaps, spine and margins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The gaps are 10.368 um wide, inside the specification's limit of 12 um.
-The gaps west of ``u_ch0``, ``u_ch1`` and ``u_ch2`` each hold the station of
-that channel (``runs/top-place.rst``), 309 registers and an inverter behind
-each, because every flop of the kit that has a scan twin drives only
-``QN``. Station 3 stands in the spine. Left free there, placement puts it
-under ``u_ch1`` and ``u_ch2`` (x = 237 to 403 um), and its outputs climb to
-M6 over ``u_ch2`` to reach the west edge of ``u_ch3`` (top-route-4). The
-gap west of ``u_ch3`` is kept at the same width so that the four channel
-contexts are alike.
+The gap west of ``u_ch0`` holds the stations of channels 0 and 1, and the gap
+west of ``u_ch1`` that of channel 2, each 309 registers and an inverter
+behind each, because every flop of the kit that has a scan twin drives
+only ``QN``. Station 3 stands in the spine under ``u_ch1``, halfway
+between the port partition and ``u_ch3``. The gaps west of ``u_ch2`` and
+``u_ch3`` are kept at the same width so that the four channel contexts are
+alike. Each channel's reset stages stand in the spine, the last beside its
+reset pins and the first halfway back to the reset pipeline's head.
 
 The spine is 16.20 um tall. It carries channel 3's link (309 wires) and
-station, the ring return (49), the reset pipeline, the scan joins and the
-two clock trunks. The global route of top-layout-1 cuts it under the middle
-of ``u_ch1`` with 434 wires on 931 tracks (M2 167 of 360, M4 159 of 338, M6
-108 of 233), under half full.
+station, the ring return (49), the reset stages, the scan joins and the
+two clock trunks. The global route of top-layout-4 cuts it under the middle
+of ``u_ch1`` with 388 wires on 931 tracks (M2 141 of 360, M4 145 of 338, M6
+102 of 233), under half full. Over ``u_ch0``, where the links to channels
+1 and 2 cross on M6, it counts 627 wires on 1,206 free tracks (52%).
 
 The north margin is 2.16 um tall. Its rows over the port were cut
-(top-route-1), and those over the channels hold the hold cells of the PHY
-inputs beside their pins, which face their partition pins across it
-(``runs/top-layout-1.rst``). The west margin of 5.184 um
-holds about 1,460 port buffers, the reset synchronizers and the ready
-gating. The east margin of 3.024 um lets the 49 wires of the ring return
-turn south from the east edge of ``u_ch3`` into the spine.
+(top-route-1), and those over the channels hold the buffers and hold cells
+of the PHY ports beside their pins, which face their partition pins
+across it. The west margin of 5.184 um holds the buffers of the host and
+ring ports, the reset synchronizers and the ready gating. The east margin
+of 3.024 um lets the 49 wires of the ring return turn south from the east
+edge of ``u_ch3`` into the spine.
 
 Pins
 ~~~~
@@ -1228,7 +1251,13 @@ setup uncertainty.
      - 0
      - 441
    * - ``dmc_channel``
-     - ``phy_*``
+     - ``phy_rddata*`` (inputs)
+     - ``core_clk``
+     - 550
+     - 0
+     - 591
+   * - ``dmc_channel``
+     - other ``phy_*`` (outputs)
      - ``core_clk``
      - 450
      - 0
@@ -1282,10 +1311,16 @@ setup uncertainty.
      - 0
      -
 
-The PHY budget of a channel is the top's 420 ps plus about 30 ps for the
-top's north port buffer and at most 2 um of wire. The layout has no cell
-rows in the north margin over the channels (top-route-1), so the 30 ps is
-margin there. The host budget of the
+The PHY output budget of a channel is the top's 420 ps plus about 30 ps
+for the top's north port buffer and at most 2 um of wire. The PHY input
+budget is derived from the worst of the four placed contexts in flat
+timing (top-layout-4): an input reaches its channel pin up to 517 ps after
+the channel registers' mean clock arrival. Of that, 420 ps is the top's
+external delay, up to 40 ps is the top's reference register, which the
+tree clocks later than the channels' registers, and the rest is the
+top's port buffer driving the channel's wire to its input cell. With
+about 30 ps of margin the budget is 550 ps, and the channel keeps 591 ps
+inside, where its capture registers need about 160. The host budget of the
 port partition is the top's 640 ps plus about 30 ps for the west port
 buffer, or for the gate and buffer on ``hostN_ready``. The ring and scan
 budgets are half the 10 ns period. The paths that start at the reset ports
@@ -1293,4 +1328,6 @@ and reach ``hostN_ready`` and ``ring_out_ready`` without a register are
 bounded to one period of their clock.
 
 Flat timing with the extracted parasitics of both levels is the judge of
-these budgets. It is planned for the first routed strip.
+these budgets: ``make flat-timing`` holds the input arrival at every
+channel copy's pins to the channel's budget, counted from the mean clock
+arrival at that copy's own registers.

@@ -1,5 +1,5 @@
 module dmc_channel #(
-  parameter int QUEUE_DEPTH = 52
+  parameter int QUEUE_DEPTH = 36
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,

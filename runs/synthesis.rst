@@ -160,6 +160,49 @@ of the sweep.
 design checks and the testbench read the RTL's default and the top may not
 override it.
 
+Queue depth at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed strip held about 184,000 cells as placed, against the
+specification's 118,000, because layout adds far more than the sweep above
+assumed (hold and repair cells, the port's scan links). Once those were cut
+at their causes, the depth was chosen again, on the RTL after its later
+changes, by synthesizing the channel at the depths below
+(``make build/syn/sweep/depth_N/netlist.v``, counts of ``counts.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Channel cells
+     - Flops
+   * - 32
+     - 14,380
+     - 4,096
+   * - 36
+     - 15,627
+     - 4,418
+   * - 38
+     - 16,303
+     - 4,585
+   * - 40
+     - 17,188
+     - 4,756
+   * - 42
+     - 17,797
+     - 4,931
+   * - 44
+     - 18,598
+     - 5,110
+
+At depth 32 the strip would come nearest 118,000 cells, but a channel at
+53% utilization would then be narrower than its macro row (95.904 um) unless
+the partitions were made about 82 um tall, which stretches the strip to
+about 6.2:1. ``QUEUE_DEPTH`` is 36, the smallest depth at which the channel
+fills the macro row's width at a partition height of 88.56 um and the
+strip stays near 5.5:1 (``doc/spec.rst``, Partition sizing). The
+testbench's throughput and latency runs pass at 36 as at 52.
+
 Constraints before layout
 -------------------------
 
