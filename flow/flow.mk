@@ -10,7 +10,7 @@ $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/syn/$(level)/netli
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).sdc))
 
 FLOW_COMMON := flow/common/setup.tcl flow/common/settings.tcl flow/common/procs.tcl
-stage_env = LEVEL=$(1) OUT=$(PNR_DIR)/$(1) PNR_DIR=$(PNR_DIR) FLOW_DIR=flow PNR_THREADS=$(PNR_THREADS) \
+stage_env = LEVEL=$(1) OUT=$(PNR_DIR)/$(1) PNR_DIR=$(PNR_DIR) FLOW_DIR=flow PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
   NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1))
 run_stage = mkdir -p $(PNR_DIR)/$(1) && $(call stage_env,$(1)) $(PNR) $(3) \
   > $(PNR_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(1)/$(2).log; exit 1; }

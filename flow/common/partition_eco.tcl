@@ -61,86 +61,12 @@ foreach line [split $slews "\n"] {
   }
 }
 
-# inputs without a buffer of their own
+# ports without a buffer of their own
 # The port placer leaves an input that drives a reset gate unbuffered, and
 # core_rst of the channel reached its logic directly (signoff-channel-4).
 # Sign-off counts a partition's pin as logic, and the top's PHY pins met
 # their channels' pins directly.
-set buffer_master [[ord::get_db] findMaster $input_port_buffer]
-set output_buffer_master [[ord::get_db] findMaster $output_port_buffer]
-foreach port [all_inputs -no_clocks] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads [$net getITerms]
-  set logic 0
-  foreach load $loads {
-    set master [[$load getInst] getMaster]
-    if {![string match "BUF*" [$master getName]] && ![string match "HB*" [$master getName]]} {
-      incr logic
-    }
-  }
-  if {$logic == 0} {
-    continue
-  }
-  $net setDoNotTouch 0
-  set index [llength $changed]
-  set buffer [odb::dbInst_create $block $buffer_master "eco_input_buffer_$index"]
-  set inner [odb::dbNet_create $block "eco_input_net_$index"]
-  foreach load $loads {
-    $load disconnect
-    $load connect $inner
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}] \
-    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
-  $buffer setPlacementStatus PLACED
-  $net setDoNotTouch 1
-  lappend changed $net $inner
-  puts "eco: buffer on [$bterm getName]"
-}
-
-# outputs driven by logic
-# The top's ready gating and the channels' PHY outputs drove their pins directly.
-foreach port [all_outputs] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getMaster]
-    }
-  }
-  if {$driver eq "" || [string match "BUF*" [$driver getName]]} {
-    continue
-  }
-  # the port keeps its net and its name, and the logic moves to a new one
-  set index [llength $changed]
-  set buffer [odb::dbInst_create $block $output_buffer_master "eco_output_buffer_$index"]
-  set inner [odb::dbNet_create $block "eco_output_net_$index"]
-  $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}] \
-    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
-  $buffer setPlacementStatus PLACED
-  lappend changed $net $inner
-  puts "eco: buffer on [$bterm getName]"
-}
+lappend changed {*}[buffer_ports_at_pins eco]
 global_connect
 
 # reroute what changed, and every net's patches

@@ -512,34 +512,51 @@ proc iterm_position {inst_name pin_name axis} {
   return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# each top flop joins the chain of the nearest partition chain of its clock,
-# ahead of that partition; a chain enters each partition at scan_in[k] and
-# leaves it at scan_out[k]
-proc stitch_top_chains {chains partition_chains} {
+# each top flop joins the chain of a partition of its clock, ahead of that
+# partition: of the partition chains within the window of the nearest, the
+# one with the fewest top flops so far; a chain enters each partition at
+# scan_in[k] and leaves it at scan_out[k]
+proc stitch_top_chains {chains partition_chains {window_um 0}} {
   set block [ord::get_db_block]
+  set window [expr {round($window_um * [$block getDbUnitsPerMicron])}]
   set joining [dict create]
-  foreach clock [lsort -unique [dict values $partition_chains]] {
+  set joined [dict create]
+  set clocks {}
+  dict for {master indices} $partition_chains {
+    lappend clocks {*}[dict values $indices]
+  }
+  foreach clock [lsort -unique $clocks] {
     foreach inst [scan_flops_of_clock $clock] {
       lassign [$inst getLocation] x y
-      set best ""
-      set best_distance 0
+      set candidates {}
       foreach {chain parts} $chains {
         foreach part $parts {
           lassign [split $part :] owner index
-          if {[dict get $partition_chains $index] ne $clock} {
+          set partition [$block findInst $owner]
+          if {[dict get $partition_chains [[$partition getMaster] getName] $index] ne $clock} {
             continue
           }
-          set box [[$block findInst $owner] getBBox]
+          set box [$partition getBBox]
           set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
           set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
-          set distance [expr {$dx + $dy}]
-          if {$best eq "" || $distance < $best_distance} {
-            set best "$chain/$part"
-            set best_distance $distance
-          }
+          lappend candidates [list "$chain/$part" [expr {$dx + $dy}]]
+        }
+      }
+      set nearest [lindex [lsort -integer -index 1 $candidates] 0 1]
+      set best ""
+      foreach candidate [lsort -integer -index 1 $candidates] {
+        lassign $candidate key distance
+        if {$distance > $nearest + $window} {
+          break
+        }
+        set count [expr {[dict exists $joined $key] ? [dict get $joined $key] : 0}]
+        if {$best eq "" || $count < $best_count} {
+          set best $key
+          set best_count $count
         }
       }
       dict lappend joining $best [list $x $inst]
+      dict incr joined $best
     }
   }
 
@@ -796,4 +813,132 @@ proc restitch_scan_by_leaf {chains} {
   }
   puts "scan chains by leaf: $lengths, $steps steps between leaves, $removed buffers freed"
   return $lengths
+}
+
+# worst hold slack of the paths that the options select, over corners
+proc worst_hold_slack {corners args} {
+  set slack 1e9
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+      set slack [expr {min($slack, [get_property $path slack])}]
+    }
+  }
+  return $slack
+}
+
+# A partition's clock pin gets buffers, one at a time, while that raises
+# the lesser of the worst hold slacks at its outputs and at its inputs over
+# the corners given; a buffer that does not is taken out again.
+proc center_hold_window {name pin_name clock corners cell limit} {
+  set block [ord::get_db_block]
+  set clock_object [get_clocks $clock]
+  set outputs [get_pins -filter "direction == output" $name/*]
+  set inputs [get_pins -filter "direction == input" $name/*]
+  set x [iterm_position $name $pin_name x]
+  set y [iterm_position $name $pin_name y]
+  set added 0
+  while {$added < $limit} {
+    set out [worst_hold_slack $corners -from $clock_object -through $outputs -to $clock_object]
+    set in [worst_hold_slack $corners -from $clock_object -to $inputs]
+    set before [expr {min($in, $out)}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$pin_name] \
+      -location [list $x [expr {$y - 1.0}]] -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+    [[[$block findInst $name] findITerm $pin_name] getNet] setSigType CLOCK
+    set out_after [worst_hold_slack $corners -from $clock_object -through $outputs -to $clock_object]
+    set in_after [worst_hold_slack $corners -from $clock_object -to $inputs]
+    if {min($in_after, $out_after) <= $before} {
+      remove_buffers $buffer
+      break
+    }
+    incr added
+    puts [format "clock delay %s/%s: %d buffers, worst hold: outputs %.1f to %.1f ps, inputs %.1f to %.1f ps" \
+      $name $pin_name $added $out $out_after $in $in_after]
+  }
+  return $added
+}
+
+# a buffer beside every port pin whose net reaches logic or a partition's pin
+# without one; returns the nets that changed
+proc buffer_ports_at_pins {prefix} {
+  global input_port_buffer output_port_buffer
+  set block [ord::get_db_block]
+  set changed {}
+  set buffered 0
+  set buffer_master [[ord::get_db] findMaster $input_port_buffer]
+  set output_buffer_master [[ord::get_db] findMaster $output_port_buffer]
+  foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    set logic 0
+    foreach load $loads {
+      set master [[$load getInst] getMaster]
+      if {![string match "BUF*" [$master getName]] && ![string match "HB*" [$master getName]]} {
+        incr logic
+      }
+    }
+    if {$logic == 0} {
+      continue
+    }
+    $net setDoNotTouch 0
+    set index [llength $changed]
+    set buffer [odb::dbInst_create $block $buffer_master "${prefix}_input_buffer_$index"]
+    set inner [odb::dbNet_create $block "${prefix}_input_net_$index"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}] \
+      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    lappend changed $net $inner
+    incr buffered
+  }
+
+  # outputs driven by logic
+  # The top's ready gating and the channels' PHY outputs drove their pins directly.
+  foreach port [all_outputs] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || [regexp {^(BUF|HB)} [$driver getName]]} {
+      continue
+    }
+    # the port keeps its net and its name, and the logic moves to a new one
+    set index [llength $changed]
+    set buffer [odb::dbInst_create $block $output_buffer_master "${prefix}_output_buffer_$index"]
+    set inner [odb::dbNet_create $block "${prefix}_output_net_$index"]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}] \
+      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setPlacementStatus PLACED
+    lappend changed $net $inner
+    incr buffered
+  }
+  puts "$prefix: $buffered ports buffered at their pins"
+  return $changed
 }

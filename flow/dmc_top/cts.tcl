@@ -4,7 +4,7 @@ source $flow_dir/common/procs.tcl
 read_db $out/place.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_wire_rc -signal -layer M6
+set_wire_rc -signal -layers {M6 M7}
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -33,11 +33,12 @@ repair_design -slew_margin $case_held_slew_margin
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# setup at the slow corner, hold at both
+# setup at the slow corner
+# Hold waits for global routing: there the stations' clock branches came
+# out 108 ps later than estimated here and the partitions' clock pins
+# 54 ps later, so hold repaired here was spent on misses that routing moves.
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
-# The link nets kept from repair take hold buffers beside their stations.
-repair_hold_with_kept $hold_margin $hold_buffer_percent $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

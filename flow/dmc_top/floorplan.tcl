@@ -94,6 +94,10 @@ for {set index 0} {$index < [llength $partition_order] - 1} {incr index} {
   dict set regions gap$index [list [$left xMax] $y_low [$right xMin] $y_high]
 }
 dict set regions spine [list 0 0 [[$block getDieArea] xMax] $y_low]
+foreach name $partition_order {
+  set box [[$block findInst $name] getBBox]
+  dict set regions spine_$name [list [$box xMin] 0 [$box xMax] $y_low]
+}
 dict set regions west [list 0 $y_low [expr {round($west_margin * $dbu)}] [[$block getDieArea] yMax]]
 foreach {region prefixes} $top_regions {
   set box [dict get $regions $region]

@@ -4,6 +4,8 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set stack_cut_pitch 0.08
+
 # the M8 straps run through the partitions' stack points
 set m8_offset [expr {fmod($spine_height + $stack_offset(VDD), $stack_pitch)}]
 set m8_spacing [expr {$stack_offset(VSS) - $stack_offset(VDD) - $m8_width}]
@@ -20,12 +22,14 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 
   -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# V6 and V7 cuts are 32 nm with 45 nm between them (V6-V7 design rules),
+# so pdngen's default arrays are too dense; 80 nm keeps V5 legal as well
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions, joined at their M5 stack points
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dmc_port dmc_channel}
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
 pdngen
 

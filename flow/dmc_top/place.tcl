@@ -3,10 +3,12 @@ source $flow_dir/common/procs.tcl
 
 read_db $out/floorplan.odb
 read_sdc $::env(SDC)
+run_hook dmc_top_place
 source $platform/setRC.tcl
-# The top's long nets run east and west on M6 over the partitions, and the
-# average of all layers made repair chain small buffers through the gaps.
-set_wire_rc -signal -layer M6
+# The top's long nets run east and west on M6 over the partitions and
+# north and south on M7, and the average of all layers made repair chain
+# small buffers through the gaps.
+set_wire_rc -signal -layers {M6 M7}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
@@ -15,8 +17,16 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # far off their path, so the top is placed by wire length and repaired after.
 global_placement -density $place_density
 
+# port buffers
+# Sign-off wants a buffer at every port. Placed here rather than in the ECO
+# stage, their delay counts in hold repair: added after it, 2,253 of them
+# came on top of about 900 hold cells before the same ports (top-layout-3).
+# They stand at their pins; placed by global placement, the host ports'
+# buffers spread from the west margin and took 7,589 repair buffers.
+buffer_ports_at_pins port
+
 # scan chains through the top and the partitions
-set chain_lengths [stitch_top_chains $top_chains $partition_chains]
+set chain_lengths [stitch_top_chains $top_chains $partition_chains $top_chain_window]
 puts "scan chains: $chain_lengths"
 
 # Each station drives up to a partition's width of M6 with no site for a
@@ -74,6 +84,42 @@ foreach group [[ord::get_db_block] getGroups] {
     odb::dbRegion_destroy $region
   }
 }
+
+# reset stages of each channel
+# The last stage stands in the spine under the channel's reset pins, the
+# first halfway between it and the reset pipeline's head.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set head ""
+foreach inst [$block getInsts] {
+  if {[string match $reset_head_pattern [string map {\\ {}} [$inst getName]]]} {
+    set head $inst
+    break
+  }
+}
+if {$head eq ""} {
+  error "no register matches $reset_head_pattern"
+}
+lassign [$head getLocation] head_x head_y
+set moved 0
+foreach {channel link} $reset_stage_links {
+  set pin_x [iterm_position $channel core_rst x]
+  set last_x [expr {round($pin_x * $dbu)}]
+  set last_y [expr {round(($spine_height - 2.0) * $dbu)}]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "$link.u_reset_last." $name] == 0} {
+      $inst setLocation $last_x $last_y
+    } elseif {[string first "$link.u_reset_mid." $name] == 0} {
+      $inst setLocation [expr {($head_x + $last_x) / 2}] [expr {($head_y + $last_y) / 2}]
+    } else {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "reset stages placed: $moved"
 
 # repair and legalize
 estimate_parasitics -placement

@@ -116,8 +116,9 @@ puts "link cuts: $figures"
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_buffer_removal
-# The link nets kept from repair take hold buffers beside their stations.
-repair_hold_with_kept $hold_margin $hold_buffer_percent $hold_delay_cells
+# Hold waits for the extracted routes: global routing read the stations'
+# clock about 50 ps later than extraction does, and hold cells placed here
+# left PHY outputs 88 ps past their hold limit at FF (top-layout-2).
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -133,6 +134,7 @@ check_antennas -report_file $out/reports/antenna_global.rpt
 
 # detailed route
 detailed_route -output_drc $out/reports/route_drc_first.rpt -droute_end_iter $droute_iterations -verbose 1
+write_db $out/droute.odb
 
 # slew and hold on the extracted routes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -140,6 +142,16 @@ write_spef $out/route.spef
 read_spef $out/route.spef
 report_stage detailed_route
 global_route -start_incremental
+
+# partitions' clock pins later by their hold windows
+# The tree balances the top's registers against a partition's latest
+# insertion delay, so on the extracted routes the channels' outputs (their
+# links' stations and the PHY outputs) missed hold by up to 18 ps at FF
+# while their inputs kept 22 ps and more (top-layout-3). One BUFx4 before
+# each channel's clock pin took the misses at FF from 400 to 79.
+foreach {name pin_name} $clock_pin_windows {
+  center_hold_window $name $pin_name $pin_name $corners $partition_clock_delay_cell 4
+}
 unset_case_analysis [get_ports $case_held_ports]
 repair_design -max_wire_length $max_wire_length
 read_sdc $::env(SDC)
