@@ -11,6 +11,9 @@ all: place
 -include scripts/checks.mk
 -include scripts/timing.mk
 -include scripts/sim.mk
+-include scripts/handoff.mk
+-include scripts/picture.mk
+-include tests/proofs/proofs.mk
 
 # constraints of every level before routing, on the placed DEF where there is one
 EARLY_LEVELS := dmc_channel dmc_port dmc_top

@@ -53,13 +53,17 @@ set_input_delay {*}$ring -max 5000 [get_ports ring_rst]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst]
 
 # phy
-# The top adds its port buffer ahead of these, so the budget is 30 ps above the top's.
-set phy_budget 450
+# The top adds its port buffer ahead of the inputs, and its port delays
+# count from its own registers, which flat timing found up to 40 ps later
+# than a channel's. The input budget is 130 ps above the top's 420 ps, the
+# output budget 30 ps above it.
+set phy_input_budget 550
+set phy_output_budget 450
 set phy_in [get_ports {phy_rddata[*] phy_rddata_valid}]
 set phy_out [get_ports {phy_phase[*] phy_cke phy_cs_n phy_ras_n phy_cas_n phy_we_n phy_ba[*] phy_addr[*] phy_wrdata[*] phy_wrdata_en phy_rddata_en}]
-set_input_delay {*}$core -max $phy_budget $phy_in
+set_input_delay {*}$core -max $phy_input_budget $phy_in
 set_input_delay {*}$core -min 0 $phy_in
-set_output_delay {*}$core -max $phy_budget $phy_out
+set_output_delay {*}$core -max $phy_output_budget $phy_out
 set_output_delay {*}$core -min 0 $phy_out
 
 # ring

@@ -268,7 +268,7 @@ foreach clock {core_clk ring_clk} {
 # at the top, so its pins carry no arrival and are only listed.
 set budgets {
   xb core_clk 700 {xb_*}
-  phy core_clk 450 {phy_*}
+  phy core_clk 550 {phy_*}
   reset core_clk 700 {core_rst cold_rst ring_hold}
   ring ring_clk 5000 {ring_in_* ring_rst}
 }

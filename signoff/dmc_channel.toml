@@ -15,8 +15,13 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
+name = "phy_rddata*"
+input_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
 name = "phy_*"
-input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
