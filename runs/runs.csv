@@ -40,3 +40,15 @@ signoff-channel-5,dmc_channel,sign-off,28077,112.752 x 101.520,49.9,108.6,0.0,10
 top-layout-1,dmc_top,route,22647,664.416 x 119.880,,3.8,0.0,10.1,0,0,top-layout-1.rst
 signoff-port-4,dmc_port,sign-off,49303,163.728 x 101.520,49.5,99.1,0.0,9.4,,0,signoff-port-4.rst
 signoff-top-2,dmc_top,sign-off,22642,664.416 x 119.880,81.2,5.5,0.0,10.3,,48372+1330 markers,signoff-top-2.rst
+partitions-route-3,dmc_channel,route,28276,106.272 x 101.520,53.0,112.7,0.0,10.2,,not checked,partitions-route-3.rst
+partitions-route-3,dmc_port,route,39252,162.000 x 101.520,46.2,110.5,0.0,12.3,,not checked,partitions-route-3.rst
+partitions-route-3,dmc_channel,route,27005,107.568 x 99.360,52.8,170.0,0.0,10.8,,not checked,partitions-route-3.rst
+partitions-route-3,dmc_port,route,38807,152.496 x 99.360,49.9,102.2,0.0,12.5,,not checked,partitions-route-3.rst
+partitions-route-3,dmc_channel,route,20421,97.632 x 90.720,52.0,170.0,0.0,10.9,,not checked,partitions-route-3.rst
+partitions-route-3,dmc_port,route,41054,167.184 x 90.720,51.1,52.7,0.0,12.7,,not checked,partitions-route-3.rst
+partitions-route-3,dmc_channel,eco,19672,95.904 x 88.560,52.7,138.1,0.0,10.4,,not checked,partitions-route-3.rst
+partitions-route-3,dmc_port,eco,40283,175.392 x 88.560,49.3,68.2,0.0,11.5,,not checked,partitions-route-3.rst
+top-layout-2,dmc_top,eco,23386,632.448 x 117.720,80.9,17.2,0.0,8.6,,not checked,top-layout-2.rst
+top-layout-3,dmc_top,route stopped at hold repair,5441,632.448 x 117.720,79.1,88.8,0.0,-31.4,,not checked,top-layout-3.rst
+top-layout-3,dmc_top,eco,10201,608.688 x 106.920,78.1,69.7,0.0,10.5,,not checked,top-layout-3.rst
+top-layout-4,dmc_top,eco,10218,608.688 x 106.920,78.1,75.6,0.0,10.8,34,not checked,top-layout-4.rst
