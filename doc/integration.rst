@@ -580,8 +580,15 @@ one routed build of the three levels made while 1.0 was prepared, with
 the strip's views written anew for the second. Every check passed, and
 the two MANIFESTs listed the same checksum for every file. Each fault case
 of ``make handoff-fault`` failed as it must, and the PHY check also failed
-on that build's routed DEF with two pins of channel 1 swapped by hand. Two
-hand-offs from separate builds have not been compared.
+on that build's routed DEF with two pins of channel 1 swapped by hand.
+
+Two clean checkouts of commit ``37e6151``, each with the include line of
+``scripts/handoff.mk`` added to the Makefile, were built from scratch with
+``make handoff`` and four router threads in folders of their own. The
+first was ended once from outside while the top was being routed and went
+on with a second ``make handoff``. The two MANIFESTs listed the same
+checksum for all 33 files, GDS, netlists and parasitics included. Builds
+with other thread counts, and on other machines, were not compared.
 
 What was not checked
 --------------------

@@ -38,8 +38,10 @@ views").
      - ``dmc_top``, ``dmc_port``, ``dmc_channel``
    * - partition budgets
      - ``dmc_port``, ``dmc_channel``
-   * - PHY pin order and scan chains, as tables
+   * - PHY pin order, scan chains and M9 feed points, as tables
      - ``dmc_top``
+   * - insertion delay of each clock pin, as a table
+     - ``dmc_top``, ``dmc_port``, ``dmc_channel``
    * - ``MANIFEST`` with the SHA-256 of every file
      - all
 
@@ -68,12 +70,14 @@ LVS. The project's own checks cover the rest:
      - ``scan-shift``
    * - control outputs known after reset from an unknown state
      - ``xstate``
-   * - PHY pin order and scan chains of the hand-off
+   * - PHY pin order, scan chains and insertion delays of the hand-off
      - ``handoff``
+   * - three surviving mutants that change no output, by formal proof
+     - ``proofs``
 
 Each of these has a fault case that must fail (``check-targets-fault``,
 ``flat-timing-fault``, ``scan-shift-fault``, ``xstate-fault`` and
-``handoff-fault``).
+``handoff-fault``, and one for each proof).
 
 Figures recorded before this release, each with its run, are in the
 README ("Targets and results"). The last whole runs were
@@ -115,8 +119,9 @@ Not checked
 - The timing models were not compared with flat timing in a chip context.
 - The LEF abstract was not read back by a chip-level router.
 - Scan capture and any pattern beyond a shift were not simulated.
-- Two hand-offs built apart have not yet been compared file by file
-  (``make handoff-compare``).
+- Hand-offs built with other router thread counts, or on other machines,
+  were not compared. Two built from scratch at one commit with four
+  threads were identical file by file (``make handoff-compare``).
 
 Release commit and sign-off figures
 -----------------------------------
