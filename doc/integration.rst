@@ -31,11 +31,11 @@ Outline and layers
      - **[pending: make signoff]**
      - the routed top of ``make signoff``
    * - outline of the last recorded strip
-     - 664.416 um by 119.88 um, 5.54 to 1
-     - ``top-layout-1``
+     - 608.688 um by 106.92 um, 5.69 to 1
+     - ``top-layout-4``
    * - partition height, common to all five
-     - 101.52 um in ``top-layout-1``, a multiple of 2.16 um
-     - ``top-layout-1``
+     - 88.56 um, a multiple of 2.16 um
+     - ``top-layout-4``
    * - signal and clock layers
      - M1 to M7, clock trunks on M4 to M7
      -
@@ -69,7 +69,7 @@ Pins
    * - west, along the spine
      - M4
      - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,
-       ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+       ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - Within the south spine, below the partitions.
    * - north
      - M5
@@ -153,10 +153,8 @@ then be repeated with the chip's own feed points.
    * - feed points on the 1.0 outline
      - **[pending: make signoff]**
      - the top's floorplan in ``make signoff``
-   * - feed points, last recorded strip
-     - 288 on ``VDD`` and 144 on ``VSS``, under 16 by 2 bumps
-     - ``top-layout-1``
-   * - power of the strip at SS with the workload's activity
+   * - power of the strip at SS with the workload's activity, at the
+       earlier queue depth of 52
      - 153.3 mW
      - ``signoff-top-2``
    * - supply current at 0.63 V, from that power
@@ -171,6 +169,9 @@ then be repeated with the chip's own feed points.
    * - static drop, top plus the worse partition
      - 1.131% and 1.257% (limit 2.5%)
      - ``check-targets`` on ``top-layout-1``
+   * - static drop of the 1.0 strip
+     - **[pending: make signoff]**
+     - ``signoff-top`` of ``make signoff``
 
 The workload is the testbench's sustained row-hit read stream
 (``test=workload``), which moves one 64-byte line every 4 core cycles. The drop limit of 2.5% a
@@ -211,19 +212,12 @@ that a DRAM clock begins at each edge after which ``chN_phy_phase`` reads
    :header-rows: 1
 
    * - Corner
-     - Top registers, mean (range)
-     - Partition registers
+     - At the top's registers
      - Run
    * - SS
-     - 597 ps (582 to 612)
-     - about 578 to 593 ps
-     - ``top-layout-1``
-   * - FF
-     - 360 ps (353 to 367)
-     - about 347 to 356 ps
-     - ``top-layout-1``
+     - 509.2 ps at the register nearest the mean of 1,265 registers
+     - ``flat-timing`` on ``top-layout-4``
    * - SS, TT and FF of 1.0
-     - **[pending: make signoff]**
      - **[pending: make signoff]**
      - the timing models of ``make handoff`` on the 1.0 layout
 
@@ -242,10 +236,10 @@ capture the host and PHY pins at that same time. A chip register clocked
 later than the strip's mean arrival loses the difference from the chip's
 share of a setup budget. One clocked earlier needs the difference as
 minimum path delay, because every minimum external delay is 0 ps. The
-strip's port registers lie within the range of the table. Sign-off's clock check holds every register on a
-port path near that mean at each corner, and it passed in
-``signoff-top-2``, which read a tree skew of 17.9 ps at SS with 622 ps of
-latency at the top's registers.
+strip's port registers lie within the range of ``tables/clock_insertion.csv``. Sign-off's clock check holds
+every register on a port path near that mean at each corner. It passed in
+``signoff-top-2``, the last whole run of the top, which read a tree skew
+of 17.9 ps at SS.
 
 Timing at the pins
 ------------------
@@ -278,12 +272,12 @@ arrival and the pin.
      - 5,000
      - 0
      - both
-   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
      - half the period, 5,000 in ``shift``
      - 0
      - ``shift`` (false paths in ``func``)
-   * - ``scan_in[6]``, ``scan_out[6]``
+   * - ``scan_in[14]``, ``scan_out[14]``
      - ``ring_clk``
      - 5,000
      - 0
@@ -392,8 +386,8 @@ brought up with the reset values of the timing parameters as follows.
 4. Send a commit.
 5. Check that each word comes back on ``ring_out`` with ``done`` set.
    Send no further write until the commit word has come out.
-6. Wait for ``hostN_ready``. Each channel then holds 52 queue entries and
-   each host port has 4 request credits.
+6. Wait for ``hostN_ready``. Each channel then holds 36 queue entries
+   (``QUEUE_DEPTH``) and each host port has 4 request credits.
 
 .. list-table:: Ring words for steps 3 and 4
    :header-rows: 1
@@ -432,10 +426,13 @@ committed only once the hosts have stopped.
 Test
 ----
 
-The strip has seven scan chains, stitched by placement after the
-floorplan. Chains 0 to 5 shift on ``core_clk`` and chain 6 on
+The strip has fifteen scan chains, stitched by placement after the
+floorplan. Chains 0 to 13 shift on ``core_clk`` and chain 14 on
 ``ring_clk``, both at 100 MHz with ``scan_en`` high, which is the
-``shift`` mode of the constraints. ``func`` holds ``scan_en`` low.
+``shift`` mode of the constraints. ``func`` holds ``scan_en`` low. Chains
+0 to 5 pass through ``u_port``, chains 6 to 13 through the channels, two
+to a channel, and chain 14 through the ring nodes of every partition. The
+chains are given in the `Specification <spec.rst>`__ ("Test").
 
 .. list-table::
    :header-rows: 1
@@ -469,49 +466,15 @@ constraints time a scan pin on another clock than its flops. ``make
 handoff-scan-fault`` requires that failure on a small netlist that holds
 both faults.
 
-.. list-table:: Chains of the last recorded strip (``top-layout-1``)
-   :header-rows: 1
-
-   * - Chain
-     - Clock
-     - Flops
-     - Polarity
-   * - 0
-     - ``core_clk``
-     - 6,951
-     - inverted
-   * - 1
-     - ``core_clk``
-     - 6,578
-     - true
-   * - 2
-     - ``core_clk``
-     - 6,144
-     - true
-   * - 3
-     - ``core_clk``
-     - 6,094
-     - true
-   * - 4
-     - ``core_clk``
-     - 5,682
-     - true
-   * - 5
-     - ``core_clk``
-     - 5,682
-     - true
-   * - 6
-     - ``ring_clk``
-     - 881
-     - inverted
-
-The chains of the 1.0 netlists may differ in length from these. They
-are **[pending: make signoff]**, and
-``tables/scan_chains.csv`` of the 1.0 hand-off holds them. The scan
-shift simulation (``make scan-shift``) passed on every chain of
-``top-layout-1`` and found no command on the PHY in 27,934 samples
-(`Gate-level and reset benches <../tb/gate/README.rst>`__). Capture
-cycles, and scan with a reset asserted, were not simulated.
+The chains of ``core_clk`` held 2,123 to 2,275 flops each in
+``top-layout-4``. The lengths and polarities of the 1.0 netlists are
+**[pending: make signoff]**, and ``tables/scan_chains.csv`` of the 1.0
+hand-off holds them. The scan shift simulation (``make scan-shift``)
+passed on every chain of the seven chains of ``top-layout-1`` and found no
+command on the PHY in 27,934 samples (`Gate-level and reset benches
+<../tb/gate/README.rst>`__). It has not yet been recorded on the fifteen
+chains. Capture cycles, and scan with a reset asserted, were not
+simulated.
 
 Hand-off views
 --------------
@@ -595,9 +558,9 @@ What was not checked
 
 - The design is not signed off. Its open items stand in
   ``signoff/pending``. When this page was written they were the top's
-  DRC, equivalence and RTL checks, the cell count, and the channel's input
-  budget, which was missed in some copies although every slack across the
-  levels held.
+  DRC, equivalence and RTL checks from ``signoff-top-2``, the cell count
+  and the channel's input budget. No whole sign-off run has yet judged the
+  layouts built since, at queue depth 36 with fifteen scan chains.
 - Timing through the register files rests on their typical-only Liberty
   views, used at every corner with a 10% derate. Every slack through a
   macro, and every timing model that contains one, is an estimate.

@@ -88,20 +88,28 @@ equivalence and RTL checks.
 Open items
 ~~~~~~~~~~
 
-These stand in ``signoff/pending`` with their figures, as of this draft.
+The open items of the release are those that ``signoff/pending`` lists at
+the release commit, and the last section will give them. When this draft
+was written the list held the following, each from a run before the
+outline and queue depth of 1.0.
 
 - **The top's DRC.** ``signoff-top-2`` found V6 spacing markers in the
   via stacks from the partitions' M5 supply pins to the top's M8 straps,
   and M4 width markers on the top's own M4 above the partitions' south
-  edges.
+  edges. The stacks have since been given a cut pitch of their own.
 - **The top's equivalence and RTL checks** did not run in
   ``signoff-top-2``. Both passed in a run of their own with the corrected
   configuration.
-- **Cells.** The strip held 184,253 cells as placed against the
-  specification's about 118,000 (``check-targets`` on ``top-layout-1``).
-- **The channel's input budget** was missed in some copies in the flat
-  timing of ``top-layout-1``, although every slack across the levels held.
+- **Cells.** The strip held 184,253 cells as placed at queue depth 52
+  (``check-targets`` on ``top-layout-1``) against the specification's
+  about 118,000. At queue depth 36 ``top-layout-4`` holds 129,189.
+- **The channel's input budget** was missed in some copies in flat timing.
+  The PHY input budget of the channel has since been derived again as
+  550 ps from the worst of its four contexts (``top-layout-4``).
 - **The locked cell limits** are twice the requirement's estimates.
+
+No whole sign-off run has yet judged the layouts built at queue depth 36
+with fifteen scan chains.
 
 Estimates
 ~~~~~~~~~
