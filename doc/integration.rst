@@ -544,6 +544,8 @@ the strip's views written anew for the second. Every check passed, and
 the two MANIFESTs listed the same checksum for every file. Each fault case
 of ``make handoff-fault`` failed as it must, and the PHY check also failed
 on that build's routed DEF with two pins of channel 1 swapped by hand.
+``make handoff`` was run again on the routed levels of ``top-layout-4``,
+with fifteen scan chains, and every check passed.
 
 Two clean checkouts of commit ``37e6151``, each with the include line of
 ``scripts/handoff.mk`` added to the Makefile, were built from scratch with
