@@ -152,9 +152,11 @@ covered when only part of that has been run, and open otherwise.
      - The column within the row is in flops. Each entry waits for the
        youngest older request to its line. The same-cycle case is defined.
      - ``test=random`` checks read, write, read chains on one line from
-       every port. No run shows that an entry arrived in the pick cycle of
-       its predecessor, and the protocol models (``make model``) are not
-       yet part of the repository.
+       every port. The channel model's ``channel_queue`` run (``make
+       model``, 2,279,461 states, pass) lets a request to an entry's line
+       arrive in the cycle in which that entry's column command is picked,
+       and checks the data order. Open: no RTL run is shown to hit that
+       same-cycle case, because the bench has no coverage point for it.
      - partly covered
    * - DR-11
      - medium

@@ -24,3 +24,6 @@ of a mobile application processor, built in ASAP7 for 850 MHz.
    * - `Integration notes <integration.rst>`__
      - Edges, pin order, clocks, reset sequencing, power-up over the ring,
        hand-off views and status.
+   * - `Release notes <release_notes.rst>`__
+     - What release 1.0 holds, what it was checked with, what is open and
+       which figures are estimates.

@@ -137,7 +137,7 @@ request that arrives in the pick cycle is written at the same edge.
      - Design
    * - Queue entries
      - 3 (2 in ``channel_refresh``)
-     - 48
+     - 36
    * - Write-buffer lines
      - 2
      - 32

@@ -54,6 +54,8 @@ step stage-log-check-fault make check-stage-log-fault
 step targets-check-fault make check-targets-fault check-targets-outline-fault
 step reset-from-unknown make xstate-rtl
 step reset-from-unknown-fault make xstate-fault
+step handoff-check-fault make handoff-fault
+step picture-fault make floorplan-picture-fault
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
