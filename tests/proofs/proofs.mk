@@ -8,7 +8,8 @@ proofs: $(addprefix proof-,$(PROOFS))
 
 # Each proof runs on three copies of the RTL: as it stands, with the mutant and
 # with a fault case that must fail. A patch that no longer applies fails the
-# proof, because it would no longer describe the RTL. The model is proved by
+# proof, because it would no longer describe the RTL. Tasks other than the
+# fault case, such as lemmas behind an assumption, must hold. The model is proved by
 # sequential equivalence (register correspondence, induction and PDR), which
 # must answer that the assertions hold for the proof and find a counterexample
 # for the fault case. An undecided answer or a time-out fails.
@@ -23,14 +24,14 @@ $(addprefix proof-,$(PROOFS)): proof-%:
 	@patch -s -d $(PROOF_BUILD)/$*/mutant -p1 < tests/proofs/$*/mutant.patch
 	@patch -s -d $(PROOF_BUILD)/$*/fault -p1 < tests/proofs/$*/fault.patch
 	@cd $(PROOF_BUILD)/$* && timeout 300 sby -f proof.sby > model.log 2>&1 || { echo "proof $*: FAIL, no model (see $(PROOF_BUILD)/$*/model.log)"; exit 1; }
-	@status=0; for task in proof fault; do \
+	@status=0; for task in $$(sed -n '/^\[tasks\]/,/^$$/p' tests/proofs/$*/proof.sby | grep -v '^\[' | awk '{print $$1}' | grep .); do \
 	  model=$(PROOF_BUILD)/$*/proof_$$task/model; \
 	  ( cd $$model && yosys -q -l aiger.log -s $(CURDIR)/tests/proofs/aiger.ys ) > /dev/null 2>&1 || { echo "proof $* $$task: FAIL, no AIG (see $$model/aiger.log)"; status=1; continue; }; \
 	  ( cd $$model && timeout $(PROOF_TIMEOUT) yosys-abc -c "read_aiger design.aig; fold; strash; dprove -v" ) > $$model/dprove.log 2>&1; \
-	  verdict=$$(grep -i -E '^Networks are (not )?equivalent' $$model/dprove.log | head -1 | cut -d. -f1); \
+	  verdict=$$(grep -i -E '^(Networks are (not )?equivalent|UNSATISFIABLE)' $$model/dprove.log | head -1 | cut -d. -f1 | sed 's/UNSATISFIABLE .*/Networks are equivalent/'); \
 	  echo "  $$task: $${verdict:-no answer}"; \
-	  if [ $$task = proof ]; then [ "$$verdict" = "Networks are equivalent" ] || status=1; \
+	  if [ "$${task#fault}" = "$$task" ]; then [ "$$verdict" = "Networks are equivalent" ] || status=1; \
 	  else echo "$$verdict" | grep -q -i 'not equivalent' && grep -q 'was asserted in frame' $$model/dprove.log || status=1; fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "proof $*: the mutant equals the original, and the fault case fails"; \
+	if [ $$status -eq 0 ]; then echo "proof $*: the mutant equals the original, every lemma holds, and the fault case fails"; \
 	else echo "proof $*: FAIL, see $(PROOF_BUILD)/$*/proof_*/model/dprove.log"; exit 1; fi
