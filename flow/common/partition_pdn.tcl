@@ -26,9 +26,12 @@ pdngen
 # The register files' M4 supply pins are 96 nm tall, an even multiple of
 # the M4 width (M4.W.3), and each V4 array onto them repeats that height.
 # Every such pin gets an M4 cover 12 nm larger at top and bottom, 120 nm.
+# The covers stop 48 nm short of the pins' ends, because the macros' signal
+# pins stand 24 nm beyond them, under the 40 nm of M4.S.2 (top-layout-4).
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
 set cover_margin [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
+set cover_inset [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
 set covers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -55,8 +58,8 @@ foreach inst [$block getInsts] {
           set x_low [expr {$inst_x + [$box xMin]}]
           set x_high [expr {$inst_x + [$box xMax]}]
         }
-        odb::dbSBox_create $swire $m4 $x_low [expr {$inst_y + [$box yMin] - $cover_margin}] \
-          $x_high [expr {$inst_y + [$box yMax] + $cover_margin}] STRIPE
+        odb::dbSBox_create $swire $m4 [expr {$x_low + $cover_inset}] [expr {$inst_y + [$box yMin] - $cover_margin}] \
+          [expr {$x_high - $cover_inset}] [expr {$inst_y + [$box yMax] + $cover_margin}] STRIPE
         incr covers
       }
     }
