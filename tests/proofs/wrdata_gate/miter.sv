@@ -1,5 +1,5 @@
 module miter #(
-  parameter DEPTH = 52
+  parameter DEPTH = 36
 ) (
   input wire             clk,
   input wire             rst,
