@@ -6,13 +6,12 @@ PROOFS := $(patsubst tests/proofs/%/proof.sby,%,$(wildcard tests/proofs/*/proof.
 
 proofs: $(addprefix proof-,$(PROOFS))
 
-# Each proof runs on three copies of the RTL: as it stands, with the mutant and
-# with a fault case that must fail. A patch that no longer applies fails the
-# proof, because it would no longer describe the RTL. Tasks other than the
-# fault case, such as lemmas behind an assumption, must hold. The model is proved by
-# sequential equivalence (register correspondence, induction and PDR), which
-# must answer that the assertions hold for the proof and find a counterexample
-# for the fault case. An undecided answer or a time-out fails.
+# Each proof runs on three copies of the RTL: as it stands, with the mutant
+# and with a fault case. A patch that no longer applies fails the proof,
+# because it would no longer describe the RTL. Every task must be decided by
+# sequential equivalence (register correspondence, induction and PDR). The
+# proof and its lemmas must hold and the fault case must end in a
+# counterexample. An undecided answer or a time-out fails.
 $(addprefix proof-,$(PROOFS)): proof-%:
 	@rm -rf $(PROOF_BUILD)/$* && mkdir -p $(PROOF_BUILD)/$*
 	@cp tests/proofs/$*/* $(PROOF_BUILD)/$*/
@@ -33,5 +32,5 @@ $(addprefix proof-,$(PROOFS)): proof-%:
 	  if [ "$${task#fault}" = "$$task" ]; then [ "$$verdict" = "Networks are equivalent" ] || status=1; \
 	  else echo "$$verdict" | grep -q -i 'not equivalent' && grep -q 'was asserted in frame' $$model/dprove.log || status=1; fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "proof $*: the mutant equals the original, every lemma holds, and the fault case fails"; \
+	if [ $$status -eq 0 ]; then echo "proof $*: every task holds and the fault case fails"; \
 	else echo "proof $*: FAIL, see $(PROOF_BUILD)/$*/proof_*/model/dprove.log"; exit 1; fi
