@@ -3,7 +3,7 @@ PNR_DIR ?= $(BUILD)/pnr
 GATE_DIR := $(H_SIM)/gate
 SCAN_DIR := $(H_SIM)/scan
 XSTATE_DIR := $(H_SIM)/xstate
-SCAN_CHAINS := 7
+SCAN_CHAINS := 15
 
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(H_SIM)/cells/asap7.v

@@ -3,7 +3,7 @@
 module scan_tb;
 
   localparam int CHAINS = 15;
-  localparam int RING_CHAIN = 6;
+  localparam int RING_CHAIN = 14;
   localparam int EXTRA_CYCLES = 64;
   localparam int REPORT_LIMIT = 8;
 
