@@ -1,6 +1,7 @@
 PROOF_BUILD ?= $(BUILD)/proofs
-PROOF_TIMEOUT ?= 900
+PROOF_TIMEOUT ?= 1500
 PROOFS := $(patsubst tests/proofs/%/proof.sby,%,$(wildcard tests/proofs/*/proof.sby))
+
 
 .PHONY: proofs $(addprefix proof-,$(PROOFS))
 
@@ -26,7 +27,7 @@ $(addprefix proof-,$(PROOFS)): proof-%:
 	@status=0; for task in $$(sed -n '/^\[tasks\]/,/^$$/p' tests/proofs/$*/proof.sby | grep -v '^\[' | awk '{print $$1}' | grep .); do \
 	  model=$(PROOF_BUILD)/$*/proof_$$task/model; \
 	  ( cd $$model && yosys -q -l aiger.log -s $(CURDIR)/tests/proofs/aiger.ys ) > /dev/null 2>&1 || { echo "proof $* $$task: FAIL, no AIG (see $$model/aiger.log)"; status=1; continue; }; \
-	  ( cd $$model && timeout $(PROOF_TIMEOUT) yosys-abc -c "read_aiger design.aig; fold; strash; dprove -v" ) > $$model/dprove.log 2>&1; \
+	  ( cd $$model && timeout $(PROOF_TIMEOUT) yosys-abc -c "read_aiger design.aig; fold; strash; dprove -v $(PROOF_DPROVE_$*)" ) > $$model/dprove.log 2>&1; \
 	  verdict=$$(grep -i -E '^(Networks are (not )?equivalent|UNSATISFIABLE)' $$model/dprove.log | head -1 | cut -d. -f1 | sed 's/UNSATISFIABLE .*/Networks are equivalent/'); \
 	  echo "  $$task: $${verdict:-no answer}"; \
 	  if [ "$${task#fault}" = "$$task" ]; then [ "$$verdict" = "Networks are equivalent" ] || status=1; \

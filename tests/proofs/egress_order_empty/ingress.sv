@@ -19,6 +19,7 @@ module ingress_lemma (
   wire       beat_valid;
   wire [3:0] beat_channel;
   wire       beat_last;
+  wire [2:0] order_count;
 
   ingress u_ingress (
     .clk (clk), .rst (rst), .scan_en (1'b0), .ready (ready), .ch_shift (ch_shift),
@@ -28,7 +29,8 @@ module ingress_lemma (
     .head_valid (head_valid), .head_channel (head_channel), .head_write (head_write), .head_payload (),
     .head_pop (head_pop),
     .beat_valid (beat_valid), .beat_channel (beat_channel), .beat_last (beat_last), .beat_data (),
-    .beat_pop (beat_pop)
+    .beat_pop (beat_pop),
+    .\u_order.count (order_count)
   );
 
   // requests without a credit back, and granted writes per channel not yet finished
@@ -60,9 +62,12 @@ module ingress_lemma (
     // the channel arbiters grant only a valid head and take only an offered beat
     if (head_pop) assume (head_valid);
     if (beat_pop) assume (beat_valid);
-    if (powered_up)
+    if (powered_up) begin
+      // the channel queue holds one entry per unfinished granted write
+      assert (order_count == pending[0] + pending[1] + pending[2] + pending[3]);
       for (c = 0; c < 4; c = c + 1)
         if (beat_valid && beat_channel[c]) assert (pending[c] != 3'd0);
+    end
   end
 
 endmodule
