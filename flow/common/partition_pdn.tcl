@@ -24,48 +24,49 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # The register files' M4 supply pins are 96 nm tall, an even multiple of
-# the M4 width (M4.W.3), and each V4 array onto them repeats that height.
-# Every such pin gets an M4 cover 12 nm larger at top and bottom, 120 nm.
-# The covers stop 48 nm short of the pins' ends, because the macros' signal
-# pins stand 24 nm beyond them, under the 40 nm of M4.S.2 (top-layout-4).
-set block [ord::get_db_block]
+# the M4 width that M4.W.3 forbids, and pdngen's V4 arrays onto them repeat
+# that height in their M4. Each such array is drawn again with its M4 as
+# tall as its cuts. M4 covers over the pins had met the signal pins 24 nm
+# beyond the pins' ends (M4.S.2, top-layout-4) or, cut short, bent around
+# the pins (M4.AUX.3, signoff-strip-1).
 set m4 [[ord::get_db_tech] findLayer M4]
-set cover_margin [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
-set cover_inset [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
-set covers 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
+set block [ord::get_db_block]
+set trimmed [dict create]
+foreach via [$block getVias] {
+  set m4_box ""
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m4 && [$box getDY] == 4 * [$m4 getWidth]} {
+      set m4_box $box
+    }
+  }
+  if {$m4_box eq ""} {
     continue
   }
-  lassign [$inst getLocation] inst_x inst_y
-  set mirrored [expr {[$inst getOrient] eq "MY"}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] < 0} {
-      continue
+  set trim [odb::dbVia_create $block "[$via getName]_pin"]
+  foreach box [$via getBoxes] {
+    if {$box eq $m4_box} {
+      odb::dbBox_create $trim $m4 [$box xMin] [expr {-[$m4 getWidth] / 2}] [$box xMax] [expr {[$m4 getWidth] / 2}]
+    } else {
+      odb::dbBox_create $trim [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne $m4 || [$box yMax] - [$box yMin] != 4 * [$m4 getWidth]} {
-          continue
-        }
-        if {$mirrored} {
-          set x_low [expr {$inst_x + [$master getWidth] - [$box xMax]}]
-          set x_high [expr {$inst_x + [$master getWidth] - [$box xMin]}]
-        } else {
-          set x_low [expr {$inst_x + [$box xMin]}]
-          set x_high [expr {$inst_x + [$box xMax]}]
-        }
-        odb::dbSBox_create $swire $m4 [expr {$x_low + $cover_inset}] [expr {$inst_y + [$box yMin] - $cover_margin}] \
-          [expr {$x_high - $cover_inset}] [expr {$inst_y + [$box yMax] + $cover_margin}] STRIPE
-        incr covers
+  }
+  dict set trimmed [$via getName] $trim
+}
+set replaced 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![dict exists $trimmed [[$box getBlockVia] getName]]} {
+        continue
       }
+      lassign [$box getViaXY] x y
+      odb::dbSBox_create $swire [dict get $trimmed [[$box getBlockVia] getName]] $x $y [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr replaced
     }
   }
 }
-puts "register file supply pins covered: $covers"
+puts "register file pin vias drawn with M4 as tall as their cuts: $replaced"
 
 set stack_pins [add_stack_pins M5]
 puts "supply pins at stack points: $stack_pins"
