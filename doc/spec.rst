@@ -1000,7 +1000,8 @@ shorter than 14 um. The last macro's back edge faces the east edge, which
 needs no zone of its own. Each macro has a keep-out of 1 um. The macros
 take about 42 um of the 95.904 um width and 33.6 um of the height. Their
 M4 supply pins are 96 nm tall, an even multiple of the M4 width that the
-rules forbid, so the partition grid covers each with M4 120 nm tall.
+rules forbid, so the partition grid's V4 arrays onto them keep their own
+M4 to the 24 nm of their cuts instead of repeating the pins' height.
 
 The PHY registers fill a band under the north edge. The link registers
 stand along the west edge. The queue and the scheduler sit between the west
