@@ -91,8 +91,33 @@ and the top's input port buffers are BUFx4, the driver that the budgets
 assume. The channel keeps 591 ps inside, where its capture registers need
 about 160.
 
-Not run on this layout: the whole sign-off runs, which are made by
-``make signoff`` on the layouts built with the new budget.
+Sign-off's DRC on this layout
+-----------------------------
+
+``signoff run signoff/dmc_top.toml --only drc`` on this layout (135 of its
+671 windows) found no V6.S.1-2-3 and no M4.W.3 marker, where
+``signoff-top-2`` had 48,372 and 1,330: the M5-to-M8 stacks now have an
+80 nm cut pitch, and the register files' M4 supply pins had M4 covers
+120 nm tall. It found a new class instead:
+
+.. code-block:: text
+
+   fail rule/M4.S.2: 298 of 'Min. horizontal spacing between M4 : 40nm' at (348.49, 19.01) in dmc_top, ...
+
+The covers began where the pins begin, 24 nm from the macros' signal pins
+at the pins' ends, on which the router's wires end. The covers were then
+cut short (``runs/signoff-strip-1.rst``) and finally replaced.
+
+The channel's own run of the same day (``signoff run
+signoff/dmc_channel.toml`` on run E of ``runs/partitions-route-3.rst``)
+passed every check but ``exceptions`` and ``record``. Its PHY input budget
+was changed in ``constraints/dmc_channel.sdc`` while it ran, so the check
+read the file's old line numbers against the new file, and ``record``
+compared with the figures of ``signoff-channel-5`` because the run was
+not recorded.
+
+Not run on this layout: the whole sign-off run of the top, which is made
+by ``make signoff`` on the layouts built with the new budget.
 
 .. image:: top-layout-4.png
    :width: 640
