@@ -302,12 +302,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and the chains are stitched after the floorplan; the RTL ties scan_out low"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func"]
-reason = "in func scan_en holds every scan input unselected, so what scan_in carries reaches no register; the partitions' chains start at their scan_in pins"
-
 [[fault]]
 patch = "tests/faults/request_delay.patch"
 fails = "bench"
@@ -316,5 +310,5 @@ fails = "bench"
 # checkerboard at a 40 um pitch, as flow/dmc_top/pdn.tcl writes them to
 # build/pnr/dmc_top/power_sources.toml for this outline
 [power]
-sources.VDD = [["M9", 37.000, 31.940], ["M9", 37.000, 33.940], ["M9", 37.000, 35.940], ["M9", 37.000, 37.940], ["M9", 37.000, 39.940], ["M9", 37.000, 41.940], ["M9", 37.000, 43.940], ["M9", 37.000, 45.940], ["M9", 37.000, 47.940], ["M9", 27.000, 31.940], ["M9", 27.000, 33.940], ["M9", 27.000, 35.940], ["M9", 27.000, 37.940], ["M9", 27.000, 39.940], ["M9", 27.000, 41.940], ["M9", 27.000, 43.940], ["M9", 27.000, 45.940], ["M9", 27.000, 47.940], ["M9", 77.000, 71.940], ["M9", 77.000, 73.940], ["M9", 77.000, 75.940], ["M9", 77.000, 77.940], ["M9", 77.000, 79.940], ["M9", 77.000, 81.940], ["M9", 77.000, 83.940], ["M9", 77.000, 85.940], ["M9", 77.000, 87.940], ["M9", 67.000, 71.940], ["M9", 67.000, 73.940], ["M9", 67.000, 75.940], ["M9", 67.000, 77.940], ["M9", 67.000, 79.940], ["M9", 67.000, 81.940], ["M9", 67.000, 83.940], ["M9", 67.000, 85.940], ["M9", 67.000, 87.940], ["M9", 117.000, 31.940], ["M9", 117.000, 33.940], ["M9", 117.000, 35.940], ["M9", 117.000, 37.940], ["M9", 117.000, 39.940], ["M9", 117.000, 41.940], ["M9", 117.000, 43.940], ["M9", 117.000, 45.940], ["M9", 117.000, 47.940], ["M9", 107.000, 31.940], ["M9", 107.000, 33.940], ["M9", 107.000, 35.940], ["M9", 107.000, 37.940], ["M9", 107.000, 39.940], ["M9", 107.000, 41.940], ["M9", 107.000, 43.940], ["M9", 107.000, 45.940], ["M9", 107.000, 47.940], ["M9", 157.000, 71.940], ["M9", 157.000, 73.940], ["M9", 157.000, 75.940], ["M9", 157.000, 77.940], ["M9", 157.000, 79.940], ["M9", 157.000, 81.940], ["M9", 157.000, 83.940], ["M9", 157.000, 85.940], ["M9", 157.000, 87.940], ["M9", 147.000, 71.940], ["M9", 147.000, 73.940], ["M9", 147.000, 75.940], ["M9", 147.000, 77.940], ["M9", 147.000, 79.940], ["M9", 147.000, 81.940], ["M9", 147.000, 83.940], ["M9", 147.000, 85.940], ["M9", 147.000, 87.940], ["M9", 197.000, 31.940], ["M9", 197.000, 33.940], ["M9", 197.000, 35.940], ["M9", 197.000, 37.940], ["M9", 197.000, 39.940], ["M9", 197.000, 41.940], ["M9", 197.000, 43.940], ["M9", 197.000, 45.940], ["M9", 197.000, 47.940], ["M9", 187.000, 31.940], ["M9", 187.000, 33.940], ["M9", 187.000, 35.940], ["M9", 187.000, 37.940], ["M9", 187.000, 39.940], ["M9", 187.000, 41.940], ["M9", 187.000, 43.940], ["M9", 187.000, 45.940], ["M9", 187.000, 47.940], ["M9", 237.000, 71.940], ["M9", 237.000, 73.940], ["M9", 237.000, 75.940], ["M9", 237.000, 77.940], ["M9", 237.000, 79.940], ["M9", 237.000, 81.940], ["M9", 237.000, 83.940], ["M9", 237.000, 85.940], ["M9", 237.000, 87.940], ["M9", 227.000, 71.940], ["M9", 227.000, 73.940], ["M9", 227.000, 75.940], ["M9", 227.000, 77.940], ["M9", 227.000, 79.940], ["M9", 227.000, 81.940], ["M9", 227.000, 83.940], ["M9", 227.000, 85.940], ["M9", 227.000, 87.940], ["M9", 277.000, 31.940], ["M9", 277.000, 33.940], ["M9", 277.000, 35.940], ["M9", 277.000, 37.940], ["M9", 277.000, 39.940], ["M9", 277.000, 41.940], ["M9", 277.000, 43.940], ["M9", 277.000, 45.940], ["M9", 277.000, 47.940], ["M9", 267.000, 31.940], ["M9", 267.000, 33.940], ["M9", 267.000, 35.940], ["M9", 267.000, 37.940], ["M9", 267.000, 39.940], ["M9", 267.000, 41.940], ["M9", 267.000, 43.940], ["M9", 267.000, 45.940], ["M9", 267.000, 47.940], ["M9", 317.000, 71.940], ["M9", 317.000, 73.940], ["M9", 317.000, 75.940], ["M9", 317.000, 77.940], ["M9", 317.000, 79.940], ["M9", 317.000, 81.940], ["M9", 317.000, 83.940], ["M9", 317.000, 85.940], ["M9", 317.000, 87.940], ["M9", 307.000, 71.940], ["M9", 307.000, 73.940], ["M9", 307.000, 75.940], ["M9", 307.000, 77.940], ["M9", 307.000, 79.940], ["M9", 307.000, 81.940], ["M9", 307.000, 83.940], ["M9", 307.000, 85.940], ["M9", 307.000, 87.940], ["M9", 357.000, 31.940], ["M9", 357.000, 33.940], ["M9", 357.000, 35.940], ["M9", 357.000, 37.940], ["M9", 357.000, 39.940], ["M9", 357.000, 41.940], ["M9", 357.000, 43.940], ["M9", 357.000, 45.940], ["M9", 357.000, 47.940], ["M9", 347.000, 31.940], ["M9", 347.000, 33.940], ["M9", 347.000, 35.940], ["M9", 347.000, 37.940], ["M9", 347.000, 39.940], ["M9", 347.000, 41.940], ["M9", 347.000, 43.940], ["M9", 347.000, 45.940], ["M9", 347.000, 47.940], ["M9", 397.000, 71.940], ["M9", 397.000, 73.940], ["M9", 397.000, 75.940], ["M9", 397.000, 77.940], ["M9", 397.000, 79.940], ["M9", 397.000, 81.940], ["M9", 397.000, 83.940], ["M9", 397.000, 85.940], ["M9", 397.000, 87.940], ["M9", 387.000, 71.940], ["M9", 387.000, 73.940], ["M9", 387.000, 75.940], ["M9", 387.000, 77.940], ["M9", 387.000, 79.940], ["M9", 387.000, 81.940], ["M9", 387.000, 83.940], ["M9", 387.000, 85.940], ["M9", 387.000, 87.940], ["M9", 437.000, 31.940], ["M9", 437.000, 33.940], ["M9", 437.000, 35.940], ["M9", 437.000, 37.940], ["M9", 437.000, 39.940], ["M9", 437.000, 41.940], ["M9", 437.000, 43.940], ["M9", 437.000, 45.940], ["M9", 437.000, 47.940], ["M9", 427.000, 31.940], ["M9", 427.000, 33.940], ["M9", 427.000, 35.940], ["M9", 427.000, 37.940], ["M9", 427.000, 39.940], ["M9", 427.000, 41.940], ["M9", 427.000, 43.940], ["M9", 427.000, 45.940], ["M9", 427.000, 47.940], ["M9", 477.000, 71.940], ["M9", 477.000, 73.940], ["M9", 477.000, 75.940], ["M9", 477.000, 77.940], ["M9", 477.000, 79.940], ["M9", 477.000, 81.940], ["M9", 477.000, 83.940], ["M9", 477.000, 85.940], ["M9", 477.000, 87.940], ["M9", 467.000, 71.940], ["M9", 467.000, 73.940], ["M9", 467.000, 75.940], ["M9", 467.000, 77.940], ["M9", 467.000, 79.940], ["M9", 467.000, 81.940], ["M9", 467.000, 83.940], ["M9", 467.000, 85.940], ["M9", 467.000, 87.940], ["M9", 517.000, 31.940], ["M9", 517.000, 33.940], ["M9", 517.000, 35.940], ["M9", 517.000, 37.940], ["M9", 517.000, 39.940], ["M9", 517.000, 41.940], ["M9", 517.000, 43.940], ["M9", 517.000, 45.940], ["M9", 517.000, 47.940], ["M9", 507.000, 31.940], ["M9", 507.000, 33.940], ["M9", 507.000, 35.940], ["M9", 507.000, 37.940], ["M9", 507.000, 39.940], ["M9", 507.000, 41.940], ["M9", 507.000, 43.940], ["M9", 507.000, 45.940], ["M9", 507.000, 47.940], ["M9", 557.000, 71.940], ["M9", 557.000, 73.940], ["M9", 557.000, 75.940], ["M9", 557.000, 77.940], ["M9", 557.000, 79.940], ["M9", 557.000, 81.940], ["M9", 557.000, 83.940], ["M9", 557.000, 85.940], ["M9", 557.000, 87.940], ["M9", 547.000, 71.940], ["M9", 547.000, 73.940], ["M9", 547.000, 75.940], ["M9", 547.000, 77.940], ["M9", 547.000, 79.940], ["M9", 547.000, 81.940], ["M9", 547.000, 83.940], ["M9", 547.000, 85.940], ["M9", 547.000, 87.940], ["M9", 597.000, 31.940], ["M9", 597.000, 33.940], ["M9", 597.000, 35.940], ["M9", 597.000, 37.940], ["M9", 597.000, 39.940], ["M9", 597.000, 41.940], ["M9", 597.000, 43.940], ["M9", 597.000, 45.940], ["M9", 597.000, 47.940], ["M9", 587.000, 31.940], ["M9", 587.000, 33.940], ["M9", 587.000, 35.940], ["M9", 587.000, 37.940], ["M9", 587.000, 39.940], ["M9", 587.000, 41.940], ["M9", 587.000, 43.940], ["M9", 587.000, 45.940], ["M9", 587.000, 47.940], ["M9", 637.000, 71.940], ["M9", 637.000, 73.940], ["M9", 637.000, 75.940], ["M9", 637.000, 77.940], ["M9", 637.000, 79.940], ["M9", 637.000, 81.940], ["M9", 637.000, 83.940], ["M9", 637.000, 85.940], ["M9", 637.000, 87.940], ["M9", 627.000, 71.940], ["M9", 627.000, 73.940], ["M9", 627.000, 75.940], ["M9", 627.000, 77.940], ["M9", 627.000, 79.940], ["M9", 627.000, 81.940], ["M9", 627.000, 83.940], ["M9", 627.000, 85.940], ["M9", 627.000, 87.940]]
-sources.VSS = [["M9", 32.000, 71.940], ["M9", 32.000, 73.940], ["M9", 32.000, 75.940], ["M9", 32.000, 77.940], ["M9", 32.000, 79.940], ["M9", 32.000, 81.940], ["M9", 32.000, 83.940], ["M9", 32.000, 85.940], ["M9", 32.000, 87.940], ["M9", 72.000, 31.940], ["M9", 72.000, 33.940], ["M9", 72.000, 35.940], ["M9", 72.000, 37.940], ["M9", 72.000, 39.940], ["M9", 72.000, 41.940], ["M9", 72.000, 43.940], ["M9", 72.000, 45.940], ["M9", 72.000, 47.940], ["M9", 112.000, 71.940], ["M9", 112.000, 73.940], ["M9", 112.000, 75.940], ["M9", 112.000, 77.940], ["M9", 112.000, 79.940], ["M9", 112.000, 81.940], ["M9", 112.000, 83.940], ["M9", 112.000, 85.940], ["M9", 112.000, 87.940], ["M9", 152.000, 31.940], ["M9", 152.000, 33.940], ["M9", 152.000, 35.940], ["M9", 152.000, 37.940], ["M9", 152.000, 39.940], ["M9", 152.000, 41.940], ["M9", 152.000, 43.940], ["M9", 152.000, 45.940], ["M9", 152.000, 47.940], ["M9", 192.000, 71.940], ["M9", 192.000, 73.940], ["M9", 192.000, 75.940], ["M9", 192.000, 77.940], ["M9", 192.000, 79.940], ["M9", 192.000, 81.940], ["M9", 192.000, 83.940], ["M9", 192.000, 85.940], ["M9", 192.000, 87.940], ["M9", 232.000, 31.940], ["M9", 232.000, 33.940], ["M9", 232.000, 35.940], ["M9", 232.000, 37.940], ["M9", 232.000, 39.940], ["M9", 232.000, 41.940], ["M9", 232.000, 43.940], ["M9", 232.000, 45.940], ["M9", 232.000, 47.940], ["M9", 272.000, 71.940], ["M9", 272.000, 73.940], ["M9", 272.000, 75.940], ["M9", 272.000, 77.940], ["M9", 272.000, 79.940], ["M9", 272.000, 81.940], ["M9", 272.000, 83.940], ["M9", 272.000, 85.940], ["M9", 272.000, 87.940], ["M9", 312.000, 31.940], ["M9", 312.000, 33.940], ["M9", 312.000, 35.940], ["M9", 312.000, 37.940], ["M9", 312.000, 39.940], ["M9", 312.000, 41.940], ["M9", 312.000, 43.940], ["M9", 312.000, 45.940], ["M9", 312.000, 47.940], ["M9", 352.000, 71.940], ["M9", 352.000, 73.940], ["M9", 352.000, 75.940], ["M9", 352.000, 77.940], ["M9", 352.000, 79.940], ["M9", 352.000, 81.940], ["M9", 352.000, 83.940], ["M9", 352.000, 85.940], ["M9", 352.000, 87.940], ["M9", 392.000, 31.940], ["M9", 392.000, 33.940], ["M9", 392.000, 35.940], ["M9", 392.000, 37.940], ["M9", 392.000, 39.940], ["M9", 392.000, 41.940], ["M9", 392.000, 43.940], ["M9", 392.000, 45.940], ["M9", 392.000, 47.940], ["M9", 432.000, 71.940], ["M9", 432.000, 73.940], ["M9", 432.000, 75.940], ["M9", 432.000, 77.940], ["M9", 432.000, 79.940], ["M9", 432.000, 81.940], ["M9", 432.000, 83.940], ["M9", 432.000, 85.940], ["M9", 432.000, 87.940], ["M9", 472.000, 31.940], ["M9", 472.000, 33.940], ["M9", 472.000, 35.940], ["M9", 472.000, 37.940], ["M9", 472.000, 39.940], ["M9", 472.000, 41.940], ["M9", 472.000, 43.940], ["M9", 472.000, 45.940], ["M9", 472.000, 47.940], ["M9", 512.000, 71.940], ["M9", 512.000, 73.940], ["M9", 512.000, 75.940], ["M9", 512.000, 77.940], ["M9", 512.000, 79.940], ["M9", 512.000, 81.940], ["M9", 512.000, 83.940], ["M9", 512.000, 85.940], ["M9", 512.000, 87.940], ["M9", 552.000, 31.940], ["M9", 552.000, 33.940], ["M9", 552.000, 35.940], ["M9", 552.000, 37.940], ["M9", 552.000, 39.940], ["M9", 552.000, 41.940], ["M9", 552.000, 43.940], ["M9", 552.000, 45.940], ["M9", 552.000, 47.940], ["M9", 592.000, 71.940], ["M9", 592.000, 73.940], ["M9", 592.000, 75.940], ["M9", 592.000, 77.940], ["M9", 592.000, 79.940], ["M9", 592.000, 81.940], ["M9", 592.000, 83.940], ["M9", 592.000, 85.940], ["M9", 592.000, 87.940], ["M9", 632.000, 31.940], ["M9", 632.000, 33.940], ["M9", 632.000, 35.940], ["M9", 632.000, 37.940], ["M9", 632.000, 39.940], ["M9", 632.000, 41.940], ["M9", 632.000, 43.940], ["M9", 632.000, 45.940], ["M9", 632.000, 47.940]]
+sources.VDD = [["M9", 27.000, 25.460], ["M9", 27.000, 27.460], ["M9", 27.000, 29.460], ["M9", 27.000, 31.460], ["M9", 27.000, 33.460], ["M9", 27.000, 35.460], ["M9", 27.000, 37.460], ["M9", 27.000, 39.460], ["M9", 27.000, 41.460], ["M9", 17.000, 25.460], ["M9", 17.000, 27.460], ["M9", 17.000, 29.460], ["M9", 17.000, 31.460], ["M9", 17.000, 33.460], ["M9", 17.000, 35.460], ["M9", 17.000, 37.460], ["M9", 17.000, 39.460], ["M9", 17.000, 41.460], ["M9", 67.000, 65.460], ["M9", 67.000, 67.460], ["M9", 67.000, 69.460], ["M9", 67.000, 71.460], ["M9", 67.000, 73.460], ["M9", 67.000, 75.460], ["M9", 67.000, 77.460], ["M9", 67.000, 79.460], ["M9", 67.000, 81.460], ["M9", 57.000, 65.460], ["M9", 57.000, 67.460], ["M9", 57.000, 69.460], ["M9", 57.000, 71.460], ["M9", 57.000, 73.460], ["M9", 57.000, 75.460], ["M9", 57.000, 77.460], ["M9", 57.000, 79.460], ["M9", 57.000, 81.460], ["M9", 107.000, 25.460], ["M9", 107.000, 27.460], ["M9", 107.000, 29.460], ["M9", 107.000, 31.460], ["M9", 107.000, 33.460], ["M9", 107.000, 35.460], ["M9", 107.000, 37.460], ["M9", 107.000, 39.460], ["M9", 107.000, 41.460], ["M9", 97.000, 25.460], ["M9", 97.000, 27.460], ["M9", 97.000, 29.460], ["M9", 97.000, 31.460], ["M9", 97.000, 33.460], ["M9", 97.000, 35.460], ["M9", 97.000, 37.460], ["M9", 97.000, 39.460], ["M9", 97.000, 41.460], ["M9", 147.000, 65.460], ["M9", 147.000, 67.460], ["M9", 147.000, 69.460], ["M9", 147.000, 71.460], ["M9", 147.000, 73.460], ["M9", 147.000, 75.460], ["M9", 147.000, 77.460], ["M9", 147.000, 79.460], ["M9", 147.000, 81.460], ["M9", 137.000, 65.460], ["M9", 137.000, 67.460], ["M9", 137.000, 69.460], ["M9", 137.000, 71.460], ["M9", 137.000, 73.460], ["M9", 137.000, 75.460], ["M9", 137.000, 77.460], ["M9", 137.000, 79.460], ["M9", 137.000, 81.460], ["M9", 187.000, 25.460], ["M9", 187.000, 27.460], ["M9", 187.000, 29.460], ["M9", 187.000, 31.460], ["M9", 187.000, 33.460], ["M9", 187.000, 35.460], ["M9", 187.000, 37.460], ["M9", 187.000, 39.460], ["M9", 187.000, 41.460], ["M9", 177.000, 25.460], ["M9", 177.000, 27.460], ["M9", 177.000, 29.460], ["M9", 177.000, 31.460], ["M9", 177.000, 33.460], ["M9", 177.000, 35.460], ["M9", 177.000, 37.460], ["M9", 177.000, 39.460], ["M9", 177.000, 41.460], ["M9", 227.000, 65.460], ["M9", 227.000, 67.460], ["M9", 227.000, 69.460], ["M9", 227.000, 71.460], ["M9", 227.000, 73.460], ["M9", 227.000, 75.460], ["M9", 227.000, 77.460], ["M9", 227.000, 79.460], ["M9", 227.000, 81.460], ["M9", 217.000, 65.460], ["M9", 217.000, 67.460], ["M9", 217.000, 69.460], ["M9", 217.000, 71.460], ["M9", 217.000, 73.460], ["M9", 217.000, 75.460], ["M9", 217.000, 77.460], ["M9", 217.000, 79.460], ["M9", 217.000, 81.460], ["M9", 267.000, 25.460], ["M9", 267.000, 27.460], ["M9", 267.000, 29.460], ["M9", 267.000, 31.460], ["M9", 267.000, 33.460], ["M9", 267.000, 35.460], ["M9", 267.000, 37.460], ["M9", 267.000, 39.460], ["M9", 267.000, 41.460], ["M9", 257.000, 25.460], ["M9", 257.000, 27.460], ["M9", 257.000, 29.460], ["M9", 257.000, 31.460], ["M9", 257.000, 33.460], ["M9", 257.000, 35.460], ["M9", 257.000, 37.460], ["M9", 257.000, 39.460], ["M9", 257.000, 41.460], ["M9", 307.000, 65.460], ["M9", 307.000, 67.460], ["M9", 307.000, 69.460], ["M9", 307.000, 71.460], ["M9", 307.000, 73.460], ["M9", 307.000, 75.460], ["M9", 307.000, 77.460], ["M9", 307.000, 79.460], ["M9", 307.000, 81.460], ["M9", 297.000, 65.460], ["M9", 297.000, 67.460], ["M9", 297.000, 69.460], ["M9", 297.000, 71.460], ["M9", 297.000, 73.460], ["M9", 297.000, 75.460], ["M9", 297.000, 77.460], ["M9", 297.000, 79.460], ["M9", 297.000, 81.460], ["M9", 347.000, 25.460], ["M9", 347.000, 27.460], ["M9", 347.000, 29.460], ["M9", 347.000, 31.460], ["M9", 347.000, 33.460], ["M9", 347.000, 35.460], ["M9", 347.000, 37.460], ["M9", 347.000, 39.460], ["M9", 347.000, 41.460], ["M9", 337.000, 25.460], ["M9", 337.000, 27.460], ["M9", 337.000, 29.460], ["M9", 337.000, 31.460], ["M9", 337.000, 33.460], ["M9", 337.000, 35.460], ["M9", 337.000, 37.460], ["M9", 337.000, 39.460], ["M9", 337.000, 41.460], ["M9", 387.000, 65.460], ["M9", 387.000, 67.460], ["M9", 387.000, 69.460], ["M9", 387.000, 71.460], ["M9", 387.000, 73.460], ["M9", 387.000, 75.460], ["M9", 387.000, 77.460], ["M9", 387.000, 79.460], ["M9", 387.000, 81.460], ["M9", 377.000, 65.460], ["M9", 377.000, 67.460], ["M9", 377.000, 69.460], ["M9", 377.000, 71.460], ["M9", 377.000, 73.460], ["M9", 377.000, 75.460], ["M9", 377.000, 77.460], ["M9", 377.000, 79.460], ["M9", 377.000, 81.460], ["M9", 427.000, 25.460], ["M9", 427.000, 27.460], ["M9", 427.000, 29.460], ["M9", 427.000, 31.460], ["M9", 427.000, 33.460], ["M9", 427.000, 35.460], ["M9", 427.000, 37.460], ["M9", 427.000, 39.460], ["M9", 427.000, 41.460], ["M9", 417.000, 25.460], ["M9", 417.000, 27.460], ["M9", 417.000, 29.460], ["M9", 417.000, 31.460], ["M9", 417.000, 33.460], ["M9", 417.000, 35.460], ["M9", 417.000, 37.460], ["M9", 417.000, 39.460], ["M9", 417.000, 41.460], ["M9", 467.000, 65.460], ["M9", 467.000, 67.460], ["M9", 467.000, 69.460], ["M9", 467.000, 71.460], ["M9", 467.000, 73.460], ["M9", 467.000, 75.460], ["M9", 467.000, 77.460], ["M9", 467.000, 79.460], ["M9", 467.000, 81.460], ["M9", 457.000, 65.460], ["M9", 457.000, 67.460], ["M9", 457.000, 69.460], ["M9", 457.000, 71.460], ["M9", 457.000, 73.460], ["M9", 457.000, 75.460], ["M9", 457.000, 77.460], ["M9", 457.000, 79.460], ["M9", 457.000, 81.460], ["M9", 507.000, 25.460], ["M9", 507.000, 27.460], ["M9", 507.000, 29.460], ["M9", 507.000, 31.460], ["M9", 507.000, 33.460], ["M9", 507.000, 35.460], ["M9", 507.000, 37.460], ["M9", 507.000, 39.460], ["M9", 507.000, 41.460], ["M9", 497.000, 25.460], ["M9", 497.000, 27.460], ["M9", 497.000, 29.460], ["M9", 497.000, 31.460], ["M9", 497.000, 33.460], ["M9", 497.000, 35.460], ["M9", 497.000, 37.460], ["M9", 497.000, 39.460], ["M9", 497.000, 41.460], ["M9", 547.000, 65.460], ["M9", 547.000, 67.460], ["M9", 547.000, 69.460], ["M9", 547.000, 71.460], ["M9", 547.000, 73.460], ["M9", 547.000, 75.460], ["M9", 547.000, 77.460], ["M9", 547.000, 79.460], ["M9", 547.000, 81.460], ["M9", 537.000, 65.460], ["M9", 537.000, 67.460], ["M9", 537.000, 69.460], ["M9", 537.000, 71.460], ["M9", 537.000, 73.460], ["M9", 537.000, 75.460], ["M9", 537.000, 77.460], ["M9", 537.000, 79.460], ["M9", 537.000, 81.460], ["M9", 587.000, 25.460], ["M9", 587.000, 27.460], ["M9", 587.000, 29.460], ["M9", 587.000, 31.460], ["M9", 587.000, 33.460], ["M9", 587.000, 35.460], ["M9", 587.000, 37.460], ["M9", 587.000, 39.460], ["M9", 587.000, 41.460], ["M9", 577.000, 25.460], ["M9", 577.000, 27.460], ["M9", 577.000, 29.460], ["M9", 577.000, 31.460], ["M9", 577.000, 33.460], ["M9", 577.000, 35.460], ["M9", 577.000, 37.460], ["M9", 577.000, 39.460], ["M9", 577.000, 41.460]]
+sources.VSS = [["M9", 32.000, 65.460], ["M9", 32.000, 67.460], ["M9", 32.000, 69.460], ["M9", 32.000, 71.460], ["M9", 32.000, 73.460], ["M9", 32.000, 75.460], ["M9", 32.000, 77.460], ["M9", 32.000, 79.460], ["M9", 32.000, 81.460], ["M9", 22.000, 65.460], ["M9", 22.000, 67.460], ["M9", 22.000, 69.460], ["M9", 22.000, 71.460], ["M9", 22.000, 73.460], ["M9", 22.000, 75.460], ["M9", 22.000, 77.460], ["M9", 22.000, 79.460], ["M9", 22.000, 81.460], ["M9", 72.000, 25.460], ["M9", 72.000, 27.460], ["M9", 72.000, 29.460], ["M9", 72.000, 31.460], ["M9", 72.000, 33.460], ["M9", 72.000, 35.460], ["M9", 72.000, 37.460], ["M9", 72.000, 39.460], ["M9", 72.000, 41.460], ["M9", 62.000, 25.460], ["M9", 62.000, 27.460], ["M9", 62.000, 29.460], ["M9", 62.000, 31.460], ["M9", 62.000, 33.460], ["M9", 62.000, 35.460], ["M9", 62.000, 37.460], ["M9", 62.000, 39.460], ["M9", 62.000, 41.460], ["M9", 112.000, 65.460], ["M9", 112.000, 67.460], ["M9", 112.000, 69.460], ["M9", 112.000, 71.460], ["M9", 112.000, 73.460], ["M9", 112.000, 75.460], ["M9", 112.000, 77.460], ["M9", 112.000, 79.460], ["M9", 112.000, 81.460], ["M9", 102.000, 65.460], ["M9", 102.000, 67.460], ["M9", 102.000, 69.460], ["M9", 102.000, 71.460], ["M9", 102.000, 73.460], ["M9", 102.000, 75.460], ["M9", 102.000, 77.460], ["M9", 102.000, 79.460], ["M9", 102.000, 81.460], ["M9", 152.000, 25.460], ["M9", 152.000, 27.460], ["M9", 152.000, 29.460], ["M9", 152.000, 31.460], ["M9", 152.000, 33.460], ["M9", 152.000, 35.460], ["M9", 152.000, 37.460], ["M9", 152.000, 39.460], ["M9", 152.000, 41.460], ["M9", 142.000, 25.460], ["M9", 142.000, 27.460], ["M9", 142.000, 29.460], ["M9", 142.000, 31.460], ["M9", 142.000, 33.460], ["M9", 142.000, 35.460], ["M9", 142.000, 37.460], ["M9", 142.000, 39.460], ["M9", 142.000, 41.460], ["M9", 192.000, 65.460], ["M9", 192.000, 67.460], ["M9", 192.000, 69.460], ["M9", 192.000, 71.460], ["M9", 192.000, 73.460], ["M9", 192.000, 75.460], ["M9", 192.000, 77.460], ["M9", 192.000, 79.460], ["M9", 192.000, 81.460], ["M9", 182.000, 65.460], ["M9", 182.000, 67.460], ["M9", 182.000, 69.460], ["M9", 182.000, 71.460], ["M9", 182.000, 73.460], ["M9", 182.000, 75.460], ["M9", 182.000, 77.460], ["M9", 182.000, 79.460], ["M9", 182.000, 81.460], ["M9", 232.000, 25.460], ["M9", 232.000, 27.460], ["M9", 232.000, 29.460], ["M9", 232.000, 31.460], ["M9", 232.000, 33.460], ["M9", 232.000, 35.460], ["M9", 232.000, 37.460], ["M9", 232.000, 39.460], ["M9", 232.000, 41.460], ["M9", 222.000, 25.460], ["M9", 222.000, 27.460], ["M9", 222.000, 29.460], ["M9", 222.000, 31.460], ["M9", 222.000, 33.460], ["M9", 222.000, 35.460], ["M9", 222.000, 37.460], ["M9", 222.000, 39.460], ["M9", 222.000, 41.460], ["M9", 272.000, 65.460], ["M9", 272.000, 67.460], ["M9", 272.000, 69.460], ["M9", 272.000, 71.460], ["M9", 272.000, 73.460], ["M9", 272.000, 75.460], ["M9", 272.000, 77.460], ["M9", 272.000, 79.460], ["M9", 272.000, 81.460], ["M9", 262.000, 65.460], ["M9", 262.000, 67.460], ["M9", 262.000, 69.460], ["M9", 262.000, 71.460], ["M9", 262.000, 73.460], ["M9", 262.000, 75.460], ["M9", 262.000, 77.460], ["M9", 262.000, 79.460], ["M9", 262.000, 81.460], ["M9", 312.000, 25.460], ["M9", 312.000, 27.460], ["M9", 312.000, 29.460], ["M9", 312.000, 31.460], ["M9", 312.000, 33.460], ["M9", 312.000, 35.460], ["M9", 312.000, 37.460], ["M9", 312.000, 39.460], ["M9", 312.000, 41.460], ["M9", 302.000, 25.460], ["M9", 302.000, 27.460], ["M9", 302.000, 29.460], ["M9", 302.000, 31.460], ["M9", 302.000, 33.460], ["M9", 302.000, 35.460], ["M9", 302.000, 37.460], ["M9", 302.000, 39.460], ["M9", 302.000, 41.460], ["M9", 352.000, 65.460], ["M9", 352.000, 67.460], ["M9", 352.000, 69.460], ["M9", 352.000, 71.460], ["M9", 352.000, 73.460], ["M9", 352.000, 75.460], ["M9", 352.000, 77.460], ["M9", 352.000, 79.460], ["M9", 352.000, 81.460], ["M9", 342.000, 65.460], ["M9", 342.000, 67.460], ["M9", 342.000, 69.460], ["M9", 342.000, 71.460], ["M9", 342.000, 73.460], ["M9", 342.000, 75.460], ["M9", 342.000, 77.460], ["M9", 342.000, 79.460], ["M9", 342.000, 81.460], ["M9", 392.000, 25.460], ["M9", 392.000, 27.460], ["M9", 392.000, 29.460], ["M9", 392.000, 31.460], ["M9", 392.000, 33.460], ["M9", 392.000, 35.460], ["M9", 392.000, 37.460], ["M9", 392.000, 39.460], ["M9", 392.000, 41.460], ["M9", 382.000, 25.460], ["M9", 382.000, 27.460], ["M9", 382.000, 29.460], ["M9", 382.000, 31.460], ["M9", 382.000, 33.460], ["M9", 382.000, 35.460], ["M9", 382.000, 37.460], ["M9", 382.000, 39.460], ["M9", 382.000, 41.460], ["M9", 432.000, 65.460], ["M9", 432.000, 67.460], ["M9", 432.000, 69.460], ["M9", 432.000, 71.460], ["M9", 432.000, 73.460], ["M9", 432.000, 75.460], ["M9", 432.000, 77.460], ["M9", 432.000, 79.460], ["M9", 432.000, 81.460], ["M9", 422.000, 65.460], ["M9", 422.000, 67.460], ["M9", 422.000, 69.460], ["M9", 422.000, 71.460], ["M9", 422.000, 73.460], ["M9", 422.000, 75.460], ["M9", 422.000, 77.460], ["M9", 422.000, 79.460], ["M9", 422.000, 81.460], ["M9", 472.000, 25.460], ["M9", 472.000, 27.460], ["M9", 472.000, 29.460], ["M9", 472.000, 31.460], ["M9", 472.000, 33.460], ["M9", 472.000, 35.460], ["M9", 472.000, 37.460], ["M9", 472.000, 39.460], ["M9", 472.000, 41.460], ["M9", 462.000, 25.460], ["M9", 462.000, 27.460], ["M9", 462.000, 29.460], ["M9", 462.000, 31.460], ["M9", 462.000, 33.460], ["M9", 462.000, 35.460], ["M9", 462.000, 37.460], ["M9", 462.000, 39.460], ["M9", 462.000, 41.460], ["M9", 512.000, 65.460], ["M9", 512.000, 67.460], ["M9", 512.000, 69.460], ["M9", 512.000, 71.460], ["M9", 512.000, 73.460], ["M9", 512.000, 75.460], ["M9", 512.000, 77.460], ["M9", 512.000, 79.460], ["M9", 512.000, 81.460], ["M9", 502.000, 65.460], ["M9", 502.000, 67.460], ["M9", 502.000, 69.460], ["M9", 502.000, 71.460], ["M9", 502.000, 73.460], ["M9", 502.000, 75.460], ["M9", 502.000, 77.460], ["M9", 502.000, 79.460], ["M9", 502.000, 81.460], ["M9", 552.000, 25.460], ["M9", 552.000, 27.460], ["M9", 552.000, 29.460], ["M9", 552.000, 31.460], ["M9", 552.000, 33.460], ["M9", 552.000, 35.460], ["M9", 552.000, 37.460], ["M9", 552.000, 39.460], ["M9", 552.000, 41.460], ["M9", 542.000, 25.460], ["M9", 542.000, 27.460], ["M9", 542.000, 29.460], ["M9", 542.000, 31.460], ["M9", 542.000, 33.460], ["M9", 542.000, 35.460], ["M9", 542.000, 37.460], ["M9", 542.000, 39.460], ["M9", 542.000, 41.460], ["M9", 592.000, 65.460], ["M9", 592.000, 67.460], ["M9", 592.000, 69.460], ["M9", 592.000, 71.460], ["M9", 592.000, 73.460], ["M9", 592.000, 75.460], ["M9", 592.000, 77.460], ["M9", 592.000, 79.460], ["M9", 592.000, 81.460], ["M9", 582.000, 65.460], ["M9", 582.000, 67.460], ["M9", 582.000, 69.460], ["M9", 582.000, 71.460], ["M9", 582.000, 73.460], ["M9", 582.000, 75.460], ["M9", 582.000, 77.460], ["M9", 582.000, 79.460], ["M9", 582.000, 81.460]]
