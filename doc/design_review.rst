@@ -288,8 +288,10 @@ covered when only part of that has been run, and open otherwise.
        gated asynchronously at the top, so that they fall in the first
        cycle.
      - ``test=core_reset`` asserts the reset at three points of the cycle
-       and passes. The crossing check at sign-off has not been run.
-     - partly covered
+       and passes. Sign-off's crossing check passed at every level in
+       ``signoff-strip-2``, the reset ports taken as asynchronous through
+       the reset synchronizers.
+     - covered
    * - R2-5
      - high
      - A core reset pulse shorter than the pipeline released ``dmc_port``

@@ -13,10 +13,8 @@ M9. Times are in ps and capacitances in fF, as in the kit's libraries.
 The design is not signed off. The open items are listed in the `Release
 notes <release_notes.rst>`__ and in the README.
 
-Placeholders of the form **[pending: make signoff]** stand for figures of
-the 1.0 layout that the coming ``make signoff`` run will give. Every other
-figure names the run that measured it, and those runs are recorded in
-``runs/``.
+Every figure names the run that measured it, and those runs are recorded
+in ``runs/``. The 1.0 figures come from ``signoff-strip-2``.
 
 Outline and layers
 ------------------
@@ -28,14 +26,11 @@ Outline and layers
      - Value
      - Run
    * - outline of the 1.0 strip
-     - **[pending: make signoff]**
-     - the routed top of ``make signoff``
-   * - outline of the last recorded strip
-     - 608.688 um by 106.92 um, 5.69 to 1
-     - ``top-layout-4``
+     - 608.688 um by 106.92 um, 5.69 to 1, 65,081 um²
+     - ``signoff-strip-2``
    * - partition height, common to all five
      - 88.56 um, a multiple of 2.16 um
-     - ``top-layout-4``
+     - ``signoff-strip-2``
    * - signal and clock layers
      - M1 to M7, clock trunks on M4 to M7
      -
@@ -151,8 +146,9 @@ then be repeated with the chip's own feed points.
      - Value
      - Run
    * - feed points on the 1.0 outline
-     - **[pending: make signoff]**
-     - the top's floorplan in ``make signoff``
+     - 270 on ``VDD`` and 270 on ``VSS``, on the M9 straps under a
+       15 x 2 checkerboard of 16 um pads at a 40 um pitch
+     - ``signoff-strip-2``
    * - power of the strip at SS with the workload's activity, at the
        earlier queue depth of 52
      - 153.3 mW
@@ -160,18 +156,19 @@ then be repeated with the chip's own feed points.
    * - supply current at 0.63 V, from that power
      - 243 mA
      - ``signoff-top-2``
-   * - power and current of the 1.0 strip
-     - **[pending: make signoff]**
-     - ``signoff-top`` of ``make signoff``
+   * - power and current of the 1.0 strip at SS with the workload's
+       activity, at 0.63 V
+     - 147.3 mW, 234 mA
+     - ``signoff-strip-2``
    * - static drop at the top, ``VDD`` and ``VSS``
      - 0.759% and 0.947% (limit 2.0%)
      - ``signoff-top-2``
    * - static drop, top plus the worse partition
      - 1.131% and 1.257% (limit 2.5%)
      - ``check-targets`` on ``top-layout-1``
-   * - static drop of the 1.0 strip
-     - **[pending: make signoff]**
-     - ``signoff-top`` of ``make signoff``
+   * - static drop of the 1.0 strip, at the top and with the channel's
+     - 0.875% (VDD) and 0.872% (VSS) at the top; 1.247% and 1.183% in all
+     - ``signoff-strip-2``
 
 The workload is the testbench's sustained row-hit read stream
 (``test=workload``), which moves one 64-byte line every 4 core cycles. The drop limit of 2.5% a
@@ -217,9 +214,10 @@ that a DRAM clock begins at each edge after which ``chN_phy_phase`` reads
    * - SS
      - 509.2 ps at the register nearest the mean of 1,265 registers
      - ``flat-timing`` on ``top-layout-4``
-   * - SS, TT and FF of 1.0
-     - **[pending: make signoff]**
-     - the timing models of ``make handoff`` on the 1.0 layout
+   * - SS, TT and FF of 1.0, from the strip's timing models
+     - 460.7 to 639.0 ps at SS, 349.3 to 468.5 ps at TT, 284.4 to
+       370.8 ps at FF
+     - ``make handoff`` of ``signoff-strip-2``
 
 Each Liberty model of the hand-off carries the insertion delay of its
 corner as clock tree tables on the clock pins. ``make handoff`` collects
@@ -466,15 +464,15 @@ constraints time a scan pin on another clock than its flops. ``make
 handoff-scan-fault`` requires that failure on a small netlist that holds
 both faults.
 
-The chains of ``core_clk`` held 2,123 to 2,275 flops each in
-``top-layout-4``. The lengths and polarities of the 1.0 netlists are
-**[pending: make signoff]**, and ``tables/scan_chains.csv`` of the 1.0
-hand-off holds them. The scan shift simulation (``make scan-shift``)
-passed on every chain of the seven chains of ``top-layout-1`` and found no
-command on the PHY in 27,934 samples (`Gate-level and reset benches
-<../tb/gate/README.rst>`__). It has not yet been recorded on the fifteen
-chains. Capture cycles, and scan with a reset asserted, were not
-simulated.
+In the 1.0 netlists the fourteen chains of ``core_clk`` hold 2,121 to
+2,274 flops each (chains 0 to 5 through ``u_port`` 2,274, chains 6 to 11
+through ``u_ch0`` to ``u_ch2`` 2,244 or 2,245, chains 12 and 13 through
+``u_ch3`` 2,121), and chain 14 of ``ring_clk`` holds 881. At the 100 MHz
+shift clock a pattern shifts in 22.7 us. ``tables/scan_chains.csv`` of the
+1.0 hand-off gives each chain's polarity. The scan shift simulation
+(``make scan-shift``) runs through every chain of the routed netlists
+(`Gate-level and reset benches <../tb/gate/README.rst>`__). Capture
+cycles, and scan with a reset asserted, were not simulated.
 
 Hand-off views
 --------------
@@ -558,11 +556,10 @@ with other thread counts, and on other machines, were not compared.
 What was not checked
 --------------------
 
-- The design is not signed off. Its open items stand in
-  ``signoff/pending``. When this page was written they were the top's
-  DRC, equivalence and RTL checks from ``signoff-top-2``, the cell count
-  and the channel's input budget. No whole sign-off run has yet judged the
-  layouts built since, at queue depth 36 with fifteen scan chains.
+- The design is not yet signed off by one unbroken ``make signoff``. Every
+  level passed its whole sign-off run on the layouts of ``signoff-strip-2``,
+  the top after a correction of its configuration, and
+  ``signoff/pending`` is empty.
 - Timing through the register files rests on their typical-only Liberty
   views, used at every corner with a 10% derate. Every slack through a
   macro, and every timing model that contains one, is an estimate.

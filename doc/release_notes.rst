@@ -9,14 +9,17 @@ hard block, ``dmc_top``, in ASAP7 at 850 MHz. It holds the port partition,
 which decodes, arbitrates and switches the four host ports through a 4x4
 crossbar, and four copies of the channel partition, which queue and
 schedule requests and drive the 128-bit PHY interfaces on the north edge.
-The RTL was frozen at commit ``31412e2``. One later change, ``d795187``,
-gives each channel's core and cold reset two registered stages of its own,
-because one register drove the reset of ``u_ch3`` through 550 um of repair
-buffers. The layout is built by ``make signoff`` from a clean checkout.
+The RTL is frozen at commit ``0b0d087``. Three changes followed the first
+freeze at ``31412e2``, each for a report named in its commit: two
+registered reset stages of each channel's own, fifteen scan chains of
+about 2,200 flops, and a queue depth of 36. The layout is built by ``make
+signoff`` from a clean checkout.
 
-The release is not signed off. The open items below were open when this
-draft was written, and the section `Release commit and sign-off figures`_
-will give the state of the release commit.
+Release 1.0 has not been made. Every level passes sign-off on the layouts
+of ``make signoff`` at ``092cddf``, the top after a correction of its
+sign-off configuration (``6e66906``), but the release asks for one
+unbroken ``make signoff`` and ``make handoff`` at one commit, which is the
+step that remains (`Release commit and sign-off figures`_).
 
 Contents
 ~~~~~~~~
@@ -72,44 +75,31 @@ LVS. The project's own checks cover the rest:
      - ``xstate``
    * - PHY pin order, scan chains and insertion delays of the hand-off
      - ``handoff``
-   * - three surviving mutants that change no output, by formal proof
+   * - six surviving mutants that change no output, by formal proof
      - ``proofs``
 
 Each of these has a fault case that must fail (``check-targets-fault``,
 ``flat-timing-fault``, ``scan-shift-fault``, ``xstate-fault`` and
 ``handoff-fault``, and one for each proof).
 
-Figures recorded before this release, each with its run, are in the
-README ("Targets and results"). The last whole runs were
-``signoff-channel-5`` and ``signoff-port-4``, which passed, and
-``signoff-top-2``, which failed on the top's DRC and did not run its
-equivalence and RTL checks.
+Figures of the candidate, each with its run, are in the README ("Targets
+and results") and in ``runs/signoff-strip-2.rst``.
 
 Open items
 ~~~~~~~~~~
 
-The open items of the release are those that ``signoff/pending`` lists at
-the release commit, and the last section will give them. When this draft
-was written the list held the following, each from a run before the
-outline and queue depth of 1.0.
+``signoff/pending`` is empty. Outside the checks:
 
-- **The top's DRC.** ``signoff-top-2`` found V6 spacing markers in the
-  via stacks from the partitions' M5 supply pins to the top's M8 straps,
-  and M4 width markers on the top's own M4 above the partitions' south
-  edges. The stacks have since been given a cut pitch of their own.
-- **The top's equivalence and RTL checks** did not run in
-  ``signoff-top-2``. Both passed in a run of their own with the corrected
-  configuration.
-- **Cells.** The strip held 184,253 cells as placed at queue depth 52
-  (``check-targets`` on ``top-layout-1``) against the specification's
-  about 118,000. At queue depth 36 ``top-layout-4`` holds 129,189.
-- **The channel's input budget** was missed in some copies in flat timing.
-  The PHY input budget of the channel has since been derived again as
-  550 ps from the worst of its four contexts (``top-layout-4``).
-- **The locked cell limits** are twice the requirement's estimates.
-
-No whole sign-off run has yet judged the layouts built at queue depth 36
-with fifteen scan chains.
+- **One unbroken make signoff** at one commit, which the release needs.
+- **A ring reset soon after a core reset** can leave every ``hostN_ready``
+  low until the host commits its configuration again. A probe of a
+  surviving mutant found it; the interface does not define the case, and
+  the RTL is unchanged.
+- **Three surviving mutants** (top 5 and 92, port 102) have neither a test
+  nor a proof.
+- **Cells.** 128,634 as placed, 9% over the specification's estimate, most
+  of it in the port partition's write-data FIFOs.
+- **Sampled DRC.** The deck runs on a sample of each die's windows.
 
 Estimates
 ~~~~~~~~~
@@ -134,8 +124,11 @@ Not checked
 Release commit and sign-off figures
 -----------------------------------
 
-**[pending: the release commit, and the figures of its make signoff run]**
-
-This section will name the release commit, the verdict of each level's
-sign-off run, the project checks' results, the items that then stay in
-``signoff/pending`` and the comparison of two hand-offs.
+No release commit is named yet. The candidate is ``6e66906``: ``make
+signoff`` at ``092cddf`` gave SIGNOFF PASS for ``dmc_channel`` and
+``dmc_port``, and the top's run, repeated on the same layouts with the
+corrected configuration, gave SIGNOFF PASS for ``dmc_top``. The project's
+checks passed on those layouts, and two hand-offs made from them agreed in
+31 of 33 files, the other two differing only in the commit named in their
+headers (``runs/signoff-strip-2.rst``). The release is made by running
+``make signoff`` and ``make handoff`` once, unbroken, at one commit.
