@@ -52,3 +52,7 @@ top-layout-2,dmc_top,eco,23386,632.448 x 117.720,80.9,17.2,0.0,8.6,,not checked,
 top-layout-3,dmc_top,route stopped at hold repair,5441,632.448 x 117.720,79.1,88.8,0.0,-31.4,,not checked,top-layout-3.rst
 top-layout-3,dmc_top,eco,10201,608.688 x 106.920,78.1,69.7,0.0,10.5,,not checked,top-layout-3.rst
 top-layout-4,dmc_top,eco,10218,608.688 x 106.920,78.1,75.6,0.0,10.8,34,not checked,top-layout-4.rst
+signoff-strip-1,dmc_channel,sign-off,19694,95.904 x 88.560,52.7,,,,,4 markers (M4.AUX.3),signoff-strip-1.rst
+signoff-strip-2,dmc_channel,sign-off,19727,95.904 x 88.560,52.7,147.1,0.0,10.7,,0,signoff-strip-2.rst
+signoff-strip-2,dmc_port,sign-off,40283,175.392 x 88.560,49.3,81.9,0.0,11.3,,0,signoff-strip-2.rst
+signoff-strip-2,dmc_top,sign-off,9443,608.688 x 106.920,78.0,68.3,0.0,6.1,,0,signoff-strip-2.rst
