@@ -936,9 +936,10 @@ partitions::
 The growth is 15.5% for the channel and 20.4% for the port, the values
 measured on routed layouts of each (``runs/partitions-route-3.rst``). The
 channel is never narrower than its macro row: five macros of 8.36 um, three
-logic zones that leave cell rows of at least 14 um beside the 1 um
-keep-outs, and the shifts that set each macro's middle between a VSS and a
-VDD strap make 95.904 um. Below that width the zones shrink to 14.8 um.
+logic zones of 17.28 um before the shifts that set each macro's middle
+between a VSS and a VDD strap, which leave rows of at least 13.94 um beside
+the 1 um keep-outs, make 95.904 um. Below that width the zones shrink to
+14.8 um before the shifts.
 
 The height and ``QUEUE_DEPTH`` follow from three targets together: 53% in
 the channel, about 118,000 cells in the strip and a strip of about 5.5:1.
@@ -995,8 +996,10 @@ holds the shared address, enable and data registers of the pair. Where two
 back edges meet, the macros stand 2.44 um apart, because each is placed
 with its middle between a VSS and a VDD strap of the partition grid. The
 row therefore has three logic zones, west of the payload macro and inside
-each pair, each 17.28 um wide, so that no cell row beside a macro is
-shorter than 14 um. The last macro's back edge faces the east edge, which
+each pair, 17.28 um wide before the macros move onto strap pairs and 15.94
+to 16.15 um after, so that no cell row beside a macro is shorter than 12
+um. The kit's tap cell is also the end cap, so every row segment is tapped
+at both ends whatever its length. The last macro's back edge faces the east edge, which
 needs no zone of its own. Each macro has a keep-out of 1 um. The macros
 take about 42 um of the 95.904 um width and 33.6 um of the height. Their
 M4 supply pins are 96 nm tall, an even multiple of the M4 width that the

@@ -29,7 +29,7 @@ floorplan-picture-fault:
 	  case=$${fault%%:*}; message=$${fault#*:}; \
 	  if [ $$case = missing ]; then def=$(BUILD)/pictures/none.def; else def=scripts/picture.mk; fi; \
 	  QT_QPA_PLATFORM=offscreen timeout 600 $(PICTURE_PYTHON) scripts/floorplan_picture.py --top-def $$def \
-	    $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out $(BUILD)/pictures/fault_$$case.png \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef --out $(BUILD)/pictures/fault_$$case.png \
 	    > $(BUILD)/pictures/fault_$$case.txt 2>&1; result=$$?; \
 	  if [ $$result -eq 1 ] && grep -q "$$message" $(BUILD)/pictures/fault_$$case.txt && [ ! -e $(BUILD)/pictures/fault_$$case.png ]; \
 	  then echo "floorplan-picture: $$case fails as it must"; else cat $(BUILD)/pictures/fault_$$case.txt; echo "floorplan-picture: $$case not detected"; missed=1; fi; \

@@ -14,7 +14,11 @@ set macro_row {
   u_rbuf_hi       R0
 }
 set macro_halo 1.0
-set min_row_length 14.0
+# The tap cell is also the end cap, so every row segment beside a macro is
+# tapped at both ends whatever its length; 12 um rows leave room for the
+# hold cells of the macros' inputs. Once the macros sit on strap pairs, the
+# zones that their pins face are 15.94 um, 13.94 um of rows.
+set min_row_length 12.0
 # Five 8.36 um macros and three zones of 16 um fit from 95.904 um on, once
 # the macros move onto strap pairs; below it the zones shrink to 14.8 um.
 set min_core_width 95.904
