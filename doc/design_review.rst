@@ -155,9 +155,15 @@ covered when only part of that has been run, and open otherwise.
        every port. The channel model's ``channel_queue`` run (``make
        model``, 2,279,461 states, pass) lets a request to an entry's line
        arrive in the cycle in which that entry's column command is picked,
-       and checks the data order. Open: no RTL run is shown to hit that
-       same-cycle case, because the bench has no coverage point for it.
-     - partly covered
+       and checks the data order. ``test=latency`` sweeps a second request
+       from the same port across the column pick of a first one to its
+       line, read then write and write then read, and counts from the ports
+       the arrivals in the pick cycle. Every channel counts one of each
+       order with the scoreboard's data-order check on, in ``signoff run
+       signoff/dmc_top.toml --only lock,design,bench,coverage -j 4`` of
+       2026-12-21 at 52efbe9, where the bench check passes. The run fails
+       when a count stays 0, and also when such an arrival waits forever.
+     - covered
    * - DR-11
      - medium
      - The request bound could not be decided from the PHY command. The plan
