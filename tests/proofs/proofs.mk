@@ -2,8 +2,10 @@ PROOF_BUILD ?= $(BUILD)/proofs
 PROOF_TIMEOUT ?= 1500
 PROOFS := $(patsubst tests/proofs/%/proof.sby,%,$(wildcard tests/proofs/*/proof.sby))
 
-# the ingress lemma can need more than the default minute of PDR
+# the ingress lemma and the read buffer's fill lemma can need more than the
+# default minute of PDR
 PROOF_DPROVE_egress_order_empty := -T 600
+PROOF_DPROVE_read_buffer_full := -T 600
 
 
 .PHONY: proofs $(addprefix proof-,$(PROOFS))
