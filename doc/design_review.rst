@@ -14,7 +14,7 @@ testbench. Each fix is part of the design as it now stands in
 
 The runs named here are runs of the top-level testbench (``test=NAME``,
 listed in ``tb/README.rst``), layout runs recorded in ``runs/`` and sign-off
-checks. All eleven testbench runs pass in sign-off's bench check. A row is
+checks. All twelve testbench runs pass in sign-off's bench check. A row is
 covered when the named run checks its failing case and passes, partly
 covered when only part of that has been run, and open otherwise.
 

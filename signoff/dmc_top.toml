@@ -306,6 +306,10 @@ reason = "scan flops replace the functional flops and the chains are stitched af
 patch = "tests/faults/request_delay.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/same_line_sweep_late.patch"
+fails = "bench"
+
 # feed points on the bump pads: the M9 straps under each pad, VDD and VSS in a
 # checkerboard at a 40 um pitch, as flow/dmc_top/pdn.tcl writes them to
 # build/pnr/dmc_top/power_sources.toml for this outline
