@@ -89,3 +89,35 @@ xstate-fault:
 	  if [ $$status -ne 0 ] && grep -qx 'XSTATE FAIL' $(XSTATE_DIR)/fault/rtl.log && [ $$missed -eq 0 ]; then \
 	    echo "xstate-fault: $(XSTATE_FAULT_PATCH) fails as it must"; \
 	  else echo "xstate-fault: the register without reset went undetected (exit $$status)"; exit 1; fi
+
+# every run of the top-level testbench on the RTL in the team's simulator;
+# sign-off runs the same bench in its own
+BENCH_DIR := $(H_SIM)/bench
+BENCH_TOP := dmc_tb
+BENCH_FAULT_PATCH := tests/faults/same_line_sweep_late.patch
+BENCH_FAULT_TEST := latency
+
+.PHONY: bench-rtl bench-rtl-fault
+
+bench-rtl:
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@python3 scripts/bench_runs.py --design designs/dmc_top.json --out $(BENCH_DIR)
+	@status=0; for args in $(BENCH_DIR)/run*.f; do run=$$(basename $$args .f); \
+	  $(call sim_bench,$(BENCH_TOP),rtl,$(RTL_BENCH_FILES) $$(cat $(BENCH_DIR)/sources.txt),$$args,$(BENCH_DIR)/$$run.log); \
+	  result=$$?; \
+	  if [ $$result -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH_DIR)/$$run.log && ! grep -q '^BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
+	    echo "PASS $$run"; else echo "FAIL $$run, exit $$result ($(BENCH_DIR)/$$run.log)"; \
+	    grep -m 10 -E 'FAIL|Error|error' $(BENCH_DIR)/$$run.log; status=1; fi; \
+	done; exit $$status
+
+# the bench with its same-line sweep moved late must fail its latency run
+bench-rtl-fault:
+	@rm -rf $(BENCH_DIR)/fault && mkdir -p $(BENCH_DIR)/fault
+	@cp -r tb $(BENCH_DIR)/fault/tb
+	@patch -s -p1 -d $(BENCH_DIR)/fault < $(BENCH_FAULT_PATCH)
+	@python3 scripts/bench_runs.py --design designs/dmc_top.json --out $(BENCH_DIR)/fault --only $(BENCH_FAULT_TEST)
+	@$(call sim_bench,$(BENCH_TOP),rtl,$(RTL_BENCH_FILES) $$(sed 's#tb/#$(BENCH_DIR)/fault/tb/#g' $(BENCH_DIR)/fault/sources.txt),$$(ls $(BENCH_DIR)/fault/run*.f),$(BENCH_DIR)/fault/run.log); \
+	  result=$$?; grep -m 5 '^BENCH FAIL' $(BENCH_DIR)/fault/run.log; \
+	  if [ $$result -ne 0 ] || grep -q '^BENCH FAIL' $(BENCH_DIR)/fault/run.log; then \
+	    echo "bench-rtl-fault: $(BENCH_FAULT_PATCH) fails the $(BENCH_FAULT_TEST) run as it must"; \
+	  else echo "bench-rtl-fault: the faulty bench passed"; exit 1; fi
