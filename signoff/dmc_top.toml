@@ -310,6 +310,10 @@ fails = "bench"
 patch = "tests/faults/same_line_sweep_late.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/commit_window_old_table.patch"
+fails = "bench"
+
 # feed points on the bump pads: the M9 straps under each pad, VDD and VSS in a
 # checkerboard at a 40 um pitch, as flow/dmc_top/pdn.tcl writes them to
 # build/pnr/dmc_top/power_sources.toml for this outline
