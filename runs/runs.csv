@@ -56,3 +56,6 @@ signoff-strip-1,dmc_channel,sign-off,19694,95.904 x 88.560,52.7,,,,,4 markers (M
 signoff-strip-2,dmc_channel,sign-off,19727,95.904 x 88.560,52.7,147.1,0.0,10.7,,0,signoff-strip-2.rst
 signoff-strip-2,dmc_port,sign-off,40283,175.392 x 88.560,49.3,81.9,0.0,11.3,,0,signoff-strip-2.rst
 signoff-strip-2,dmc_top,sign-off,9443,608.688 x 106.920,78.0,68.3,0.0,6.1,,0,signoff-strip-2.rst
+signoff-strip-3,dmc_channel,sign-off,19727,95.904 x 88.560,52.7,147.1,0.0,10.7,,0,signoff-strip-3.rst
+signoff-strip-3,dmc_port,sign-off,40283,175.392 x 88.560,49.3,81.9,0.0,11.3,,0,signoff-strip-3.rst
+signoff-strip-3,dmc_top,sign-off,9443,608.688 x 106.920,78.0,68.3,0.0,6.1,,0,signoff-strip-3.rst
