@@ -10,11 +10,12 @@ east, each under its own PHY field. It has one supply pair, ``VDD`` and
 ``VSS``, routes signals on M1 to M7 and carries its power grid on M8 and
 M9. Times are in ps and capacitances in fF, as in the kit's libraries.
 
-The design is not signed off. The open items are listed in the `Release
-notes <release_notes.rst>`__ and in the README.
+The design is signed off at release 1.0, commit ``6ffe97e``. The open
+items are listed in the `Release notes <release_notes.rst>`__ and in the
+README.
 
 Every figure names the run that measured it, and those runs are recorded
-in ``runs/``. The 1.0 figures come from ``signoff-strip-2``.
+in ``runs/``. The 1.0 figures come from ``signoff-strip-3``.
 
 Outline and layers
 ------------------
@@ -27,10 +28,10 @@ Outline and layers
      - Run
    * - outline of the 1.0 strip
      - 608.688 um by 106.92 um, 5.69 to 1, 65,081 um²
-     - ``signoff-strip-2``
+     - ``signoff-strip-3``
    * - partition height, common to all five
      - 88.56 um, a multiple of 2.16 um
-     - ``signoff-strip-2``
+     - ``signoff-strip-3``
    * - signal and clock layers
      - M1 to M7, clock trunks on M4 to M7
      -
@@ -148,7 +149,7 @@ then be repeated with the chip's own feed points.
    * - feed points on the 1.0 outline
      - 270 on ``VDD`` and 270 on ``VSS``, on the M9 straps under a
        15 x 2 checkerboard of 16 um pads at a 40 um pitch
-     - ``signoff-strip-2``
+     - ``signoff-strip-3``
    * - power of the strip at SS with the workload's activity, at the
        earlier queue depth of 52
      - 153.3 mW
@@ -159,7 +160,7 @@ then be repeated with the chip's own feed points.
    * - power and current of the 1.0 strip at SS with the workload's
        activity, at 0.63 V
      - 147.3 mW, 234 mA
-     - ``signoff-strip-2``
+     - ``signoff-strip-3``
    * - static drop at the top, ``VDD`` and ``VSS``
      - 0.759% and 0.947% (limit 2.0%)
      - ``signoff-top-2``
@@ -168,7 +169,7 @@ then be repeated with the chip's own feed points.
      - ``check-targets`` on ``top-layout-1``
    * - static drop of the 1.0 strip, at the top and with the channel's
      - 0.875% (VDD) and 0.872% (VSS) at the top; 1.247% and 1.183% in all
-     - ``signoff-strip-2``
+     - ``signoff-strip-3``
 
 The workload is the testbench's sustained row-hit read stream
 (``test=workload``), which moves one 64-byte line every 4 core cycles. The drop limit of 2.5% a
@@ -217,7 +218,7 @@ that a DRAM clock begins at each edge after which ``chN_phy_phase`` reads
    * - SS, TT and FF of 1.0, from the strip's timing models
      - 460.7 to 639.0 ps at SS, 349.3 to 468.5 ps at TT, 284.4 to
        370.8 ps at FF
-     - ``make handoff`` of ``signoff-strip-2``
+     - ``make handoff`` of ``signoff-strip-3``
 
 Each Liberty model of the hand-off carries the insertion delay of its
 corner as clock tree tables on the clock pins. ``make handoff`` collects
@@ -556,10 +557,9 @@ with other thread counts, and on other machines, were not compared.
 What was not checked
 --------------------
 
-- The design is not yet signed off by one unbroken ``make signoff``. Every
-  level passed its whole sign-off run on the layouts of ``signoff-strip-2``,
-  the top after a correction of its configuration, and
-  ``signoff/pending`` is empty.
+- Sign-off's DRC ran on a sample of each die's windows (36 of 90 in the
+  channel, 36 of 162 in the port partition, 135 of 671 at the top), so
+  markers outside them were not seen.
 - Timing through the register files rests on their typical-only Liberty
   views, used at every corner with a 10% derate. Every slack through a
   macro, and every timing model that contains one, is an estimate.
