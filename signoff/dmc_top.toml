@@ -314,6 +314,14 @@ fails = "bench"
 patch = "tests/faults/commit_window_old_table.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/activate_spacing_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/new_run_late.patch"
+fails = "bench"
+
 # feed points on the bump pads: the M9 straps under each pad, VDD and VSS in a
 # checkerboard at a 40 um pitch, as flow/dmc_top/pdn.tcl writes them to
 # build/pnr/dmc_top/power_sources.toml for this outline
