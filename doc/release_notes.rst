@@ -15,11 +15,11 @@ registered reset stages of each channel's own, fifteen scan chains of
 about 2,200 flops, and a queue depth of 36. The layout is built by ``make
 signoff`` from a clean checkout.
 
-Release 1.0 has not been made. Every level passes sign-off on the layouts
-of ``make signoff`` at ``092cddf``, the top after a correction of its
-sign-off configuration (``6e66906``), but the release asks for one
-unbroken ``make signoff`` and ``make handoff`` at one commit, which is the
-step that remains (`Release commit and sign-off figures`_).
+Release 1.0 is commit ``6ffe97e``. One ``make signoff`` from a clean
+checkout of that commit, with an empty ``build/``, built every level and
+gave SIGNOFF PASS for the channel, the port partition and the top, and the
+project's checks passed in the same run. ``make handoff`` followed in the
+same checkout (`Release commit and sign-off figures`_).
 
 Contents
 ~~~~~~~~
@@ -82,21 +82,23 @@ Each of these has a fault case that must fail (``check-targets-fault``,
 ``flat-timing-fault``, ``scan-shift-fault``, ``xstate-fault`` and
 ``handoff-fault``, and one for each proof).
 
-Figures of the candidate, each with its run, are in the README ("Targets
-and results") and in ``runs/signoff-strip-2.rst``.
+Figures of the release, each with its run, are in the README ("Targets
+and results") and in ``runs/signoff-strip-3.rst``.
 
 Open items
 ~~~~~~~~~~
 
 ``signoff/pending`` is empty. Outside the checks:
 
-- **One unbroken make signoff** at one commit, which the release needs.
 - **A ring reset soon after a core reset** can leave every ``hostN_ready``
   low until the host commits its configuration again. A probe of a
   surviving mutant found it; the interface does not define the case, and
   the RTL is unchanged.
-- **Three surviving mutants** (top 5 and 92, port 102) have neither a test
-  nor a proof.
+- **Surviving mutants.** At the release commit three survivors of the
+  top and port levels (top 5 and 92, port 102) had neither a test nor a
+  proof, and eight survived at the channel level. Top 5 has since been
+  shown by a proof, and five of the channel's survivors are caught by the
+  bench. Top 92 and port 102 stay open (``tb/README.rst``).
 - **Cells.** 128,634 as placed, 9% over the specification's estimate, most
   of it in the port partition's write-data FIFOs.
 - **Sampled DRC.** The deck runs on a sample of each die's windows.
@@ -124,11 +126,39 @@ Not checked
 Release commit and sign-off figures
 -----------------------------------
 
-No release commit is named yet. The candidate is ``6e66906``: ``make
-signoff`` at ``092cddf`` gave SIGNOFF PASS for ``dmc_channel`` and
-``dmc_port``, and the top's run, repeated on the same layouts with the
-corrected configuration, gave SIGNOFF PASS for ``dmc_top``. The project's
-checks passed on those layouts, and two hand-offs made from them agreed in
-31 of 33 files, the other two differing only in the commit named in their
-headers (``runs/signoff-strip-2.rst``). The release is made by running
-``make signoff`` and ``make handoff`` once, unbroken, at one commit.
+The release commit is ``6ffe97e``. ``make signoff`` ran once, unbroken,
+from a clean clone of it with an empty ``build/`` on 2026-12-21 and took
+1 h 54 min (``runs/signoff-strip-3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - Result
+   * - ``dmc_channel``
+     - SIGNOFF PASS, 27 checks
+   * - ``dmc_port``
+     - SIGNOFF PASS, 26 checks
+   * - ``dmc_top``
+     - SIGNOFF PASS, 30 checks
+   * - ``check-targets``, ``flat-timing``, ``scan-shift``, ``xstate``
+     - passed (flat timing 0 of 384 items failed)
+   * - ``make handoff``
+     - 33 files, ``MANIFEST`` naming ``6ffe97e`` and a clean tree
+   * - ``make gate-latency``
+     - 5 cycles on the request path and 6 on the response path to every
+       channel
+
+The routed layouts are equal byte for byte to those of the earlier run
+``signoff-strip-2``. Each level passed again as a whole at the release
+commit with ``signoff run --release``, which fails on any open item
+(channel 28 checks, port partition 27, top 31), with the same figures.
+
+Commits after ``6ffe97e`` change the testbench, its fault cases and their
+list in the top's sign-off configuration, the proofs, CI and the
+documents. They change neither the RTL, nor the constraints, nor the
+layout scripts. They add a same-line sweep that covers DR-10 of the
+design review, bench steps that catch five of the channel level's eight
+surviving mutants, and proofs for top mutant 5 and channel mutants 10 and
+28. They were checked by the runs named in ``tb/README.rst`` and were not
+part of the release run.

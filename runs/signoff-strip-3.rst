@@ -119,6 +119,37 @@ measured 5 cycles on the request path and 6 on the response path to every
 channel on the routed netlists. The floorplan picture is equal to that of
 ``signoff-strip-2``.
 
+Release bars and other DRC windows
+----------------------------------
+
+The release run's build folder was lost with a restart of the machine, so the
+layouts were built again from a clean clone of ``6ffe97e`` (13 min), and
+each level ran once more as a whole with ``signoff run --release``, which
+fails on any open item, one level at a time on 8 threads. All three passed
+with the figures of the release run above, setup, hold, drop, power and
+mutants alike.
+
+.. code-block:: text
+
+   SIGNOFF PASS dmc_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dmc_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dmc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The channel took 19 min, the port partition 43 min and the top 42 min,
+with other runs on the machine. The DRC check alone, with ``--seed 1``,
+drew windows other than the release run's on the same layouts.
+
+.. code-block:: text
+
+   dmc_channel  PASS drc  the deck ran on 36 of the die's 90 windows
+   dmc_port     PASS drc  the deck ran on 36 of the die's 162 windows
+   dmc_top      PASS drc  the deck ran on 135 of the die's 671 windows
+
+Together with the release run, up to 72 of 90 windows of the channel, up to 72 of 162
+of the port partition and up to 270 of 671 of the top have been checked,
+each draw with nothing beyond the classes that stock blocks break too.
+The draws may overlap, and the rest of each die was not checked.
+
 Not run in this sequence
 ------------------------
 
