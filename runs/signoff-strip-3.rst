@@ -122,12 +122,12 @@ channel on the routed netlists. The floorplan picture is equal to that of
 Release bars and other DRC windows
 ----------------------------------
 
-The release run's build folder was lost with a restart of the machine, so the
-layouts were built again from a clean clone of ``6ffe97e`` (13 min), and
-each level ran once more as a whole with ``signoff run --release``, which
-fails on any open item, one level at a time on 8 threads. All three passed
-with the figures of the release run above, setup, hold, drop, power and
-mutants alike.
+The release run's build folder was lost with a restart of the machine, so
+the layouts were built again from a clean clone of ``6ffe97e`` (13 min),
+and each level ran once more as a whole with ``signoff run --release``,
+which fails on any open item, one level at a time on 8 threads. All three
+passed with the figures of the release run above, setup, hold, drop, power
+and mutants alike.
 
 .. code-block:: text
 
@@ -137,7 +137,8 @@ mutants alike.
 
 The channel took 19 min, the port partition 43 min and the top 42 min,
 with other runs on the machine. The DRC check alone, with ``--seed 1``,
-drew windows other than the release run's on the same layouts.
+drew windows other than the release run's, for the channel on the release
+run's own build and for the others on the rebuilt layouts.
 
 .. code-block:: text
 
@@ -145,10 +146,11 @@ drew windows other than the release run's on the same layouts.
    dmc_port     PASS drc  the deck ran on 36 of the die's 162 windows
    dmc_top      PASS drc  the deck ran on 135 of the die's 671 windows
 
-Together with the release run, up to 72 of 90 windows of the channel, up to 72 of 162
-of the port partition and up to 270 of 671 of the top have been checked,
-each draw with nothing beyond the classes that stock blocks break too.
-The draws may overlap, and the rest of each die was not checked.
+Together with the release run, up to 72 of 90 windows of the channel, up
+to 72 of 162 of the port partition and up to 270 of 671 of the top have
+been checked, each draw with nothing beyond the classes that stock blocks
+break too. The draws may overlap, and the rest of each die was not
+checked.
 
 Not run in this sequence
 ------------------------
