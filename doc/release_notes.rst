@@ -160,5 +160,7 @@ documents. They change neither the RTL, nor the constraints, nor the
 layout scripts. They add a same-line sweep that covers DR-10 of the
 design review, bench steps that catch five of the channel level's eight
 surviving mutants, and proofs for top mutant 5 and channel mutants 10 and
-28. They were checked by the runs named in ``tb/README.rst`` and were not
-part of the release run.
+28. They were not part of the release run. They were checked by the runs
+named in ``tb/README.rst``, and every level passed again as a whole under
+the release bars at ``0099c9b`` on the release's layouts
+(``runs/signoff-after-release-1.rst``).
