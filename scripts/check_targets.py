@@ -31,6 +31,7 @@ SPINE_EDGE = "south"
 
 THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
 EPSILON = 1e-6
+LEF_DIR = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef") if os.environ.get("FLOW_HOME") else None
 ERRORS = (OSError, ValueError, KeyError, IndexError, TypeError, AttributeError, ZeroDivisionError)
 
 
@@ -145,6 +146,17 @@ def read_sites(paths):
     return sites
 
 
+def read_library(lef_dir):
+    """Masters of the standard cells and register files, and the cell sites."""
+    if not lef_dir:
+        raise ValueError("FLOW_HOME is not set and no --lef-dir was given")
+    cells = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
+    macros = sorted(glob.glob(os.path.join(lef_dir, "fakeregfile_*.lef")))
+    if not cells or not macros:
+        raise ValueError(f"no ASAP7 cell or register-file LEF in {lef_dir}")
+    return read_lef(cells + macros), read_sites(cells)
+
+
 def core_box(layout, sites):
     """Core as the floorplan sets it: the extent of the cell rows."""
     if not layout["rows"]:
@@ -200,15 +212,7 @@ class Inputs:
         return value
 
     def lefs(self):
-        def reader():
-            if not self.args.lef_dir:
-                raise ValueError("FLOW_HOME is not set and no --lef-dir was given")
-            cells = sorted(glob.glob(os.path.join(self.args.lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
-            macros = sorted(glob.glob(os.path.join(self.args.lef_dir, "fakeregfile_*.lef")))
-            if not cells or not macros:
-                raise ValueError(f"no ASAP7 cell or register-file LEF in {self.args.lef_dir}")
-            return read_lef(cells + macros), read_sites(cells)
-        return self.get("lefs", reader)
+        return self.get("lefs", lambda: read_library(self.args.lef_dir))
 
     def abstracts(self):
         paths = [os.path.join(self.args.pnr_dir, level, f"{level}.lef") for level in PARTITIONS]
@@ -449,8 +453,7 @@ def main():
     parser.add_argument("--signoff-dir", default="build/signoff")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="sign-off output folder of a level, instead of SIGNOFF_DIR/LEVEL")
-    parser.add_argument("--lef-dir", default=os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-                        if os.environ.get("FLOW_HOME") else None)
+    parser.add_argument("--lef-dir", default=LEF_DIR)
     args = parser.parse_args()
     args.reports = {}
     for entry in args.report:

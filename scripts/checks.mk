@@ -40,12 +40,35 @@ TARGETS_FAULT_CASE := tests/cases/targets_bad
 TARGETS_FAULTS := "utilization dmc_channel" "utilization dmc_port" "channels" "slvt dmc_top" "slvt dmc_port" \
   "slvt dmc_channel" "slvt strip" "cells" "macros" "ir VDD" "ir VSS"
 
-.PHONY: check-targets check-targets-fault
+.PHONY: check-targets check-targets-fault cell-census cell-census-fault
+
+# cells of each routed level and of the strip by class, printed and kept as a table
+CELL_CENSUS = python3 scripts/cell_census.py --pnr-dir $(PNR_DIR) --tsv $(TARGETS_OUT)/cell_census.tsv
 
 check-targets:
 	@mkdir -p $(TARGETS_OUT)
 	@python3 scripts/check_targets.py --pnr-dir $(PNR_DIR) $(foreach report,$(TARGETS_REPORTS),--report $(report)) \
-	  > $(TARGETS_OUT)/targets.txt; result=$$?; cat $(TARGETS_OUT)/targets.txt; exit $$result
+	  > $(TARGETS_OUT)/targets.txt; result=$$?; cat $(TARGETS_OUT)/targets.txt; \
+	  $(CELL_CENSUS) || result=1; exit $$result
+
+cell-census:
+	@mkdir -p $(TARGETS_OUT)
+	@$(CELL_CENSUS)
+
+# hand-written DEFs, one fault in each level: masters in no LEF, a COMPONENTS section short of its count, an unplaced component
+CELL_CENSUS_FAULT_CASE := tests/cases/census_bad
+CELL_CENSUS_FAULTS := "FAIL dmc_channel: .*master SDFHx9_ASAP7_75t_L is in no LEF" \
+  "FAIL dmc_channel: .*master fakeregfile_16x16 is in no LEF" "FAIL dmc_port: .*COMPONENTS states 6, 4 read" \
+  "FAIL dmc_top: .*unparsed component: - u_spine.tie_lo"
+
+cell-census-fault:
+	@mkdir -p $(TARGETS_OUT)
+	@python3 scripts/cell_census.py --pnr-dir $(CELL_CENSUS_FAULT_CASE)/pnr --tsv $(TARGETS_OUT)/cell_census_fault.tsv \
+	  > $(TARGETS_OUT)/cell_census_fault.txt; result=$$?; missed=0; \
+	  for fault in $(CELL_CENSUS_FAULTS); do grep -q "$$fault" $(TARGETS_OUT)/cell_census_fault.txt || { echo "not detected: $$fault"; missed=1; }; done; \
+	  if grep -q "^all " $(TARGETS_OUT)/cell_census_fault.txt || [ -e $(TARGETS_OUT)/cell_census_fault.tsv ]; then echo "counted the bad case"; missed=1; fi; \
+	  if [ $$result -eq 1 ] && [ $$missed -eq 0 ]; then echo "cell-census: $(CELL_CENSUS_FAULT_CASE) fails on every fault it holds"; \
+	  else cat $(TARGETS_OUT)/cell_census_fault.txt; echo "cell-census: a fault went undetected"; exit 1; fi
 
 # every check must fail on the bad case, each by its name, and none may pass
 check-targets-fault:

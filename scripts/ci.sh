@@ -52,6 +52,7 @@ step floorplan-check make check-floorplan CHECK_FLOORPLAN_LEVELS=dmc_channel
 step floorplan-check-fault make check-floorplan-fault
 step stage-log-check-fault make check-stage-log-fault
 step targets-check-fault make check-targets-fault check-targets-outline-fault
+step cell-census-fault make cell-census-fault
 step bench-simulator make bench-rtl
 step bench-simulator-fault make bench-rtl-fault
 step reset-from-unknown make xstate-rtl
