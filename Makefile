@@ -14,6 +14,7 @@ all: place
 -include scripts/gate_bench.mk
 -include scripts/handoff.mk
 -include scripts/picture.mk
+-include scripts/census.mk
 -include tests/proofs/proofs.mk
 
 # constraints of every level before routing, on the placed DEF where there is one
