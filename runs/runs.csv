@@ -59,3 +59,7 @@ signoff-strip-2,dmc_top,sign-off,9443,608.688 x 106.920,78.0,68.3,0.0,6.1,,0,sig
 signoff-strip-3,dmc_channel,sign-off,19727,95.904 x 88.560,52.7,147.1,0.0,10.7,,0,signoff-strip-3.rst
 signoff-strip-3,dmc_port,sign-off,40283,175.392 x 88.560,49.3,81.9,0.0,11.3,,0,signoff-strip-3.rst
 signoff-strip-3,dmc_top,sign-off,9443,608.688 x 106.920,78.0,68.3,0.0,6.1,,0,signoff-strip-3.rst
+census-1-placer-repair,dmc_channel,place,17480,95.904 x 88.560,51,169.2,0.0,,,not routed,census-1.rst
+census-1-placer-repair,dmc_port,place,34240,175.392 x 88.560,46,124.6,0.0,,,not routed,census-1.rst
+census-1-no-placer-repair,dmc_channel,place,17416,95.904 x 88.560,50,78.4,0.0,,,not routed,census-1.rst
+census-1-no-placer-repair,dmc_port,place,32595,175.392 x 88.560,44,81.4,0.0,,,not routed,census-1.rst
