@@ -41,11 +41,14 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 
 # register files on the register tree
 # Each register file gets a buffer of its own beside the leaf buffer whose
-# driver is nearest, fed from that buffer's input, so that it is clocked
-# with the leaf's registers. Its 50 fF of clock pins would slow a shared
-# leaf past the clock slew limit. Only a leaf that reaches the root through
-# buffers will do: the leaves behind the clock gates would gate the
-# register files too.
+# driver is nearest. Its 50 fF of clock pins would slow a shared leaf past
+# the clock slew limit. The buffer is fed from the input of the leaf's
+# parent, one level above the leaf. Fed beside the leaf, it clocked the
+# register file 17 ps after the registers that launch its data, and the
+# 50 ps hold of the register file's inputs took 926 hold cells a channel,
+# against 372 fed one level up (partition-hold-1).
+# Only a leaf that reaches the root through buffers will do: the leaves
+# behind the clock gates would gate the register files too.
 proc reaches_root {net root_name} {
   while {[$net getName] ne $root_name} {
     set driver ""
@@ -114,6 +117,10 @@ foreach item $macro_clock_pins {
     error "no leaf of $clock_name reaches $inst_name without a clock gate"
   }
   set feed [[[$best getInst] findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL"} {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
   set index [array size macro_clock_net]
   set buffer [odb::dbInst_create $block $macro_clock_master "clkbuf_regfile_$index"]
   set net [odb::dbNet_create $block "clknet_regfile_$index"]
