@@ -136,9 +136,6 @@ foreach item $macro_clock_pins {
     $inst_name [$net getName] [[$best getInst] getName] [$feed getName]]
 }
 
-# scan chains by clock leaf
-set chain_lengths [restitch_scan_by_leaf $scan_chains]
-
 # constraints again, now on the built tree
 # The port budgets count from the mean clock arrival, which the constraints
 # find only once the tree is built.
@@ -146,6 +143,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_load $link_output_load [get_ports -filter "direction == output" $link_output_ports]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# scan chains by clock leaf, on the tree's arrivals
+set chain_lengths [restitch_scan_by_leaf $scan_chains]
 estimate_parasitics -placement
 foreach corner $corners {
   report_clock_skew -scenes $corner

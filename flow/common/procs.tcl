@@ -726,9 +726,55 @@ proc remove_dangling {net} {
   return [expr {1 + [remove_dangling $input]}]
 }
 
+# leaves of a clock tree below a net, as {mean arrival, flops, leaf nets},
+# the later-clocked branch of each fork first
+proc tree_leaves {net leaves arrivals} {
+  set branches {}
+  set own 0
+  set own_sum 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $arrivals [$inst getName]]} {
+      incr own
+      set own_sum [expr {$own_sum + [dict get $arrivals [$inst getName]]}]
+    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set branch [tree_leaves [$output getNet] $leaves $arrivals]
+        if {[lindex $branch 1] > 0} {
+          lappend branches $branch
+        }
+      }
+    }
+  }
+  if {$own > 0 && [dict exists $leaves [$net getName]]} {
+    lappend branches [list [expr {$own_sum / $own}] $own [list [$net getName]]]
+  }
+  set count 0
+  set sum 0.0
+  set order {}
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    lassign $branch arrival size nets
+    incr count $size
+    set sum [expr {$sum + $arrival * $size}]
+    lappend order {*}$nets
+  }
+  return [list [expr {$count > 0 ? $sum / $count : 0.0}] $count $order]
+}
+
 # Once the tree is built, each clock's chains are stitched again leaf by
 # leaf, because a link between two flops of one leaf sees no skew and
-# needs no hold cell; only the steps between leaves are left to repair.
+# needs no hold cell. Between leaves, hold reads the capture's late
+# arrival against the launch's early one, so the derates of every buffer
+# below the last one they share count as skew, more than the leaves' own
+# spread (11 of the 17 ps between two port leaves that share only the top
+# three buffers). The leaves are therefore taken in the order of a walk
+# down the tree, so that a step goes to a near relative, and each fork's
+# later-clocked branch is walked first, so that steps go from later to
+# earlier leaves.
 proc restitch_scan_by_leaf {chains} {
   set block [ord::get_db_block]
   set by_clock {}
@@ -738,29 +784,36 @@ proc restitch_scan_by_leaf {chains} {
   set freed {}
   set lengths {}
   set steps 0
+  set later 0
   dict for {clock chain_ids} $by_clock {
     set leaves [dict create]
+    set arrivals [dict create]
     foreach inst [scan_flops_of_clock $clock] {
       dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
-
-    # leaves in a tour from the first chain's input pin, flops in a tour
-    # inside each leaf
-    set centres {}
-    dict for {leaf members} $leaves {
-      set sx 0.0
-      set sy 0.0
-      foreach inst $members {
-        lassign [$inst getLocation] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+        dict set arrivals [$inst getName] [get_property $pin arrival_min_rise]
       }
-      set count [llength $members]
-      lappend centres [list [expr {$sx / $count}] [expr {$sy / $count}] $leaf]
+    }
+    dict for {leaf members} $leaves {
+      set sum 0.0
+      foreach inst $members {
+        set sum [expr {$sum + [dict get $arrivals [$inst getName]]}]
+      }
+      set leaf_arrival($leaf) [expr {$sum / [llength $members]}]
+    }
+
+    # leaves in tree order, flops in a tour inside each leaf
+    set root [[$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
+    set walk [lindex [tree_leaves $root $leaves $arrivals] 2]
+    if {[llength $walk] != [dict size $leaves]} {
+      error "tree walk of $clock reached [llength $walk] of its [dict size $leaves] scan leaves"
     }
     lassign [bterm_location "scan_in\[[lindex $chain_ids 0]\]"] x y
     set ordered {}
-    foreach leaf [nearest_tour $centres $x $y] {
+    foreach leaf $walk {
       set tour [nearest_first [list $x $y] [dict get $leaves $leaf]]
       lassign [[lindex $tour end] getLocation] x y
       lappend ordered {*}$tour
@@ -787,6 +840,9 @@ proc restitch_scan_by_leaf {chains} {
         set leaf [[[$inst findITerm CLK] getNet] getName]
         if {$leaf ne $previous_leaf} {
           incr steps
+          if {$previous_leaf ne "" && $leaf_arrival($leaf) > $leaf_arrival($previous_leaf)} {
+            incr later
+          }
         }
         set previous_leaf $leaf
         set previous [[$inst findITerm QN] getNet]
@@ -811,7 +867,7 @@ proc restitch_scan_by_leaf {chains} {
       incr removed [remove_dangling $net]
     }
   }
-  puts "scan chains by leaf: $lengths, $steps steps between leaves, $removed buffers freed"
+  puts "scan chains by leaf: $lengths, $steps steps between leaves, $later of them to a later leaf, $removed buffers freed"
   return $lengths
 }
 
