@@ -40,13 +40,16 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 
 # register files on the register tree
-# Each register file gets a buffer of its own beside the leaf buffer whose
-# driver is nearest. Its 50 fF of clock pins would slow a shared leaf past
-# the clock slew limit. The buffer is fed from the input of the leaf's
+# Each register file gets a clock buffer of its own, on the branch of the
+# leaf whose driver is nearest. Its 50 fF of clock pins would slow a shared
+# leaf past the clock slew limit. The buffer is fed from the input of the leaf's
 # parent, one level above the leaf. Fed beside the leaf, it clocked the
 # register file 17 ps after the registers that launch its data, and the
 # 50 ps hold of the register file's inputs took 926 hold cells a channel,
-# against 372 fed one level up (partition-hold-1).
+# against 412 fed one level up (partition-hold-1). It stands beside the
+# parent, because the wire from there to the leaf, on a net that a BUFx4
+# drives, slowed the parent's whole branch by 18 ps at SS, port registers
+# included.
 # Only a leaf that reaches the root through buffers will do: the leaves
 # behind the clock gates would gate the register files too.
 proc reaches_root {net root_name} {
@@ -116,10 +119,12 @@ foreach item $macro_clock_pins {
   if {$best eq ""} {
     error "no leaf of $clock_name reaches $inst_name without a clock gate"
   }
-  set feed [[[$best getInst] findITerm A] getNet]
+  set beside [$best getInst]
+  set feed [[$beside findITerm A] getNet]
   set parent [$feed getFirstOutput]
   if {$parent ne "NULL"} {
-    set feed [[[$parent getInst] findITerm A] getNet]
+    set beside [$parent getInst]
+    set feed [[$beside findITerm A] getNet]
   }
   set index [array size macro_clock_net]
   set buffer [odb::dbInst_create $block $macro_clock_master "clkbuf_regfile_$index"]
@@ -128,12 +133,12 @@ foreach item $macro_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [[$best getInst] getLocation] bx by
+  lassign [$beside getLocation] bx by
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
   set macro_clock_net($inst_name) $net
   puts [format "register file clock: %s on %s beside %s, fed by %s" \
-    $inst_name [$net getName] [[$best getInst] getName] [$feed getName]]
+    $inst_name [$net getName] [$beside getName] [$feed getName]]
 }
 
 # constraints again, now on the built tree
