@@ -41,6 +41,9 @@ foreach port [all_inputs -no_clocks] {
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 $tie_low/L
 repair_tie_fanout -separation 2 $tie_high/H
+if {[info exists macro_tie_group]} {
+  puts "macro ties: [share_macro_ties $macro_tie_group $macro_tie_gap 2.0]"
+}
 repair_design
 detailed_placement
 optimize_mirroring

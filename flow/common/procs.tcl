@@ -942,3 +942,138 @@ proc buffer_ports_at_pins {prefix} {
   puts "$prefix: $buffered ports buffered at their pins"
   return $changed
 }
+
+# the tie cell behind a net through buffers and inverters, or ""
+proc constant_source {net} {
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {^TIE(HI|LO)(.*)$} $master_name -> value rest]} {
+      if {$inverted} {
+        set value [expr {$value eq "HI" ? "LO" : "HI"}]
+      }
+      return TIE$value$rest
+    }
+    if {[string match "INV*" $master_name]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match "BUF*" $master_name]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# a net left without loads goes with its driver, and so on back through
+# buffers, inverters and ties
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if {$driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set input [$driver findITerm A]
+  set input_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  if {$input_net ne "NULL"} {
+    remove_unloaded $input_net
+  }
+}
+
+# Repair gives each macro pin held at a constant its own tie cell, and the
+# register files' mask and spare data pins made 369 ties of a channel.
+# Pins of one macro held at one value share a tie instead, in runs of
+# neighbours along the pin edge at most group_size pins and gap_um apart.
+# Each run's tie stands outside the edge beside its middle pin, and its net
+# is dont_touch, since repair would part it again. Returns the tie count.
+proc share_macro_ties {group_size gap_um separation_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set old_nets {}
+  set added 0
+  foreach inst $macros {
+    array unset held
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal]} {
+        continue
+      }
+      set tie_name [constant_source $net]
+      if {$tie_name ne ""} {
+        lassign [$iterm getAvgXY] found x y
+        lappend held($tie_name) [list $y $x $iterm]
+        lappend old_nets $net
+      }
+    }
+    set box [$inst getBBox]
+    foreach master_name [lsort [array names held]] {
+      set master [[ord::get_db] findMaster $master_name]
+      set output [expr {[string match "TIEHI*" $master_name] ? "H" : "L"}]
+      set runs {}
+      set run {}
+      set last_y ""
+      foreach pin [lsort -integer -index 0 $held($master_name)] {
+        set y [lindex $pin 0]
+        if {[llength $run] == $group_size || ($last_y ne "" && $y - $last_y > $gap_um * $dbu)} {
+          lappend runs $run
+          set run {}
+        }
+        lappend run $pin
+        set last_y $y
+      }
+      lappend runs $run
+      foreach run $runs {
+        lassign [lindex $run [expr {[llength $run] / 2}]] y x
+        set name "[$inst getName]_tie_$added"
+        set tie [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$tie findITerm $output] connect $net
+        foreach pin $run {
+          set iterm [lindex $pin 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        set gap [expr {round($separation_um * $dbu)}]
+        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+          set tie_x [expr {[$box xMin] - $gap - [$master getWidth]}]
+        } else {
+          set tie_x [expr {[$box xMax] + $gap}]
+        }
+        $tie setLocation $tie_x [expr {$y - [$master getHeight] / 2}]
+        $tie setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        incr added
+      }
+    }
+  }
+  foreach net [lsort -unique $old_nets] {
+    remove_unloaded $net
+  }
+  return $added
+}

@@ -54,6 +54,10 @@ set scan_chains {
 set link_output_ports {xb_* ring_out_*}
 set link_output_load 20.0
 set place_density 0.60
+# The tie cells' Liberty sets no limit on their output, so a run is bounded
+# by routing along the 0.096 um pin pitch: 16 pins of 5 fF span 1.5 um.
+set macro_tie_group 16
+set macro_tie_gap 0.5
 
 # clock tree
 set clock_wire_layer M5
