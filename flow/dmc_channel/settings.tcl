@@ -79,7 +79,7 @@ set case_held_slew_margin 30
 set setup_margin 20
 set hold_margin 10
 set hold_buffer_percent 40
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set route_adjustment 0.25
