@@ -23,8 +23,10 @@ set_timing_derate -late -net_delay 1.05
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Slew and capacitance bound the nets here. A fanout limit of 32 made
+# synthesis and repair split the FIFO read selects and the scan enable into
+# more buffers than slew needs.
 set_max_transition 200 [current_design]
-set_max_fanout 32 [current_design]
 
 # scan enable is held low in func and high in shift
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]

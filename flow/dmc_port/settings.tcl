@@ -30,6 +30,14 @@ set scan_chains {
 }
 
 # placement
+# Repair's BUFx2 and BUFx3 repeaters on the crossbar's long wires, sized on
+# placement estimates, were read over the slew limit on the global routes
+# and got a second repeater each. Without them the port took 500 fewer
+# cells by global route.
+lappend dont_use_cells BUFx2_ASAP7* BUFx3_ASAP7*
+# Host and ring inputs reach logic up to 150 um from their pins, which a
+# BUFx2 at the pin drove only through a slew repeater.
+set input_port_buffer BUFx4_ASAP7_75t_L
 set link_output_ports {xb* ring_out_*}
 set link_output_load 45.0
 set place_density 0.60
