@@ -54,6 +54,10 @@ set scan_chains {
 set link_output_ports {xb_* ring_out_*}
 set link_output_load 20.0
 set place_density 0.60
+# The tie cells' Liberty sets no limit on their output, so a run is bounded
+# by routing along the 0.096 um pin pitch: 16 pins of 5 fF span 1.5 um.
+set macro_tie_group 16
+set macro_tie_gap 0.5
 
 # clock tree
 set clock_wire_layer M5
@@ -75,7 +79,7 @@ set case_held_slew_margin 30
 set setup_margin 20
 set hold_margin 10
 set hold_buffer_percent 40
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set route_adjustment 0.25
