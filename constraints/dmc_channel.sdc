@@ -37,26 +37,33 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # link to the port partition
+# The least external delay of an input driven from a register of the top or
+# of another partition is that register's clock-to-output and the top's wire
+# at FF, less the skew between the trees.
 set link_budget 700
+set link_least 20
 set link_in [get_ports {xb_req_valid xb_req[*] xb_wdata_valid xb_wdata[*] xb_rsp_credit}]
 set link_out [get_ports {xb_rsp_valid xb_rsp_data[*] xb_rsp_tag[*] xb_rsp_beat[*] xb_rsp_port[*] xb_req_credit xb_wb_credit xb_ready}]
 set_input_delay {*}$core -max $link_budget $link_in
-set_input_delay {*}$core -min 0 $link_in
+set_input_delay {*}$core -min $link_least $link_in
 set_output_delay {*}$core -max $link_budget $link_out
 set_output_delay {*}$core -min 0 $link_out
 
 # resets from the reset pipeline stations
 set resets_core [get_ports {core_rst cold_rst ring_hold}]
 set_input_delay {*}$core -max $link_budget $resets_core
-set_input_delay {*}$core -min 0 $resets_core
+set_input_delay {*}$core -min $link_least $resets_core
 set_input_delay {*}$ring -max 5000 [get_ports ring_rst]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst]
+set_input_delay {*}$ring -min $link_least [get_ports ring_rst]
 
 # phy
 # The top adds its port buffer ahead of the inputs, and its port delays
 # count from its own registers, which flat timing found up to 40 ps later
 # than a channel's. The input budget is 130 ps above the top's 420 ps, the
 # output budget 30 ps above it.
+# The read data keep the top's least delay of 0 ps: the top's buffer and
+# wire are about what its tree may lead this channel's by, so their hold is
+# repaired here.
 set phy_input_budget 550
 set phy_output_budget 450
 set phy_in [get_ports {phy_rddata[*] phy_rddata_valid}]
@@ -70,10 +77,14 @@ set_output_delay {*}$core -min 0 $phy_out
 # node_id is tied at the top and read only by the ring node.
 set ring_in [get_ports {ring_in_valid ring_in_data[*] node_id[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+# The ring outputs feed the next partition's ring inputs directly, so they
+# must arrive at least 28 ps after the mean (-20 ps and the hold
+# uncertainty), which leaves that partition its 20 ps.
+set ring_out_least -20
 set_input_delay {*}$ring -max 5000 $ring_in
-set_input_delay {*}$ring -min 0 $ring_in
+set_input_delay {*}$ring -min $link_least $ring_in
 set_output_delay {*}$ring -max 5000 $ring_out
-set_output_delay {*}$ring -min 0 $ring_out
+set_output_delay {*}$ring -min $ring_out_least $ring_out
 
 # scan chains 0 and 1 on core_clk, chain 2 on ring_clk
 # The scan ports have no budget of their own and get half the period of

@@ -686,9 +686,14 @@ asynchronous.
 
 Both clocks enter on the west edge and run as trunks along the south spine.
 Each partition has a tree of its own, from a clock pin on its south edge.
-The top tree balances the stations and the top registers against the insertion
-delay of the partitions, so that the clock at a station and at the
-partition port register it talks to arrive together. Port budgets count
+The top tree balances the stations and the top registers against the mean
+clock arrival over each partition's registers, so that the clock at a
+station and at the partition port register it talks to arrive together.
+A partition's timing view gives its earliest and latest register as the
+clock tree path, and the tree balanced on those put the top's registers up
+to 40 ps after the channels' at SS. The tree is therefore built on a copy
+of each view whose clock tree path is the mean early and late arrival over
+the partition's registers, the register files left out. Port budgets count
 from the mean clock arrival at the registers of each level.
 
 Clock gating uses ``dmc_clock_gate`` (``ICGx1``) with its test enable on
@@ -1227,10 +1232,101 @@ and channel 0, whose legs are shortest, sets it for hold.
    * - left inside the partition, pin to register with setup
      - 441
 
-The minimum external delay of all partition ports is 0 ps. That is below
-what any placed context gives, since even channel 0's legs add the
-station's clock-to-output, so hold repair for the partition stays inside
-the partition. Hold at the stations is repaired at the top.
+Least external delay
+~~~~~~~~~~~~~~~~~~~~
+
+An input that a register of the top or of another partition drives cannot
+change before that register's clock-to-output and the top's wire to the pin
+have passed. Its least external delay is what the placed contexts give at
+FF, counted from the receiving partition's mean clock arrival, less the
+skew that the trees may still add. The figures come from flat timing of
+release 1.0's strip (run ``hold-budget-1``), which reports the earliest path
+into each group of inputs of every placed copy. Both modes gave the same
+figures. Times are in ps at FF, for the copy with the earliest arrival.
+
+.. list-table:: Earliest arrival at the partition inputs in release 1.0 (hold-budget-1)
+   :header-rows: 1
+
+   * - Inputs
+     - Driven from
+     - Launch clock against the receiver's mean
+     - Clock to output
+     - Wire and repeaters
+     - Arrival
+   * - ``dmc_channel`` ``xb_*`` (``u_ch0``)
+     - station
+     - −4.4
+     - 39.0
+     - 6.1
+     - 40.7
+   * - ``dmc_channel`` ``core_rst``, ``cold_rst``, ``ring_hold`` (``u_ch0``)
+     - reset station
+     - −3.7
+     - 46.6
+     - 7.3
+     - 50.1
+   * - ``dmc_channel`` ``ring_in_*``, ``ring_rst`` (``u_ch3``)
+     - ring node of ``u_ch2``
+     - −6.6
+     - 30.5
+     - 16.8
+     - 40.7
+   * - ``dmc_port`` ``xb*``
+     - station
+     - 6.6
+     - 36.5
+     - 3.9
+     - 47.0
+   * - ``dmc_port`` ``core_rst``, ``ring_hold``
+     - reset pipeline
+     - 4.0
+     - 31.6
+     - 7.1
+     - 42.7
+   * - ``dmc_port`` ``ring_in_*``, ``ring_rst``
+     - ``u_ring``
+     - 0.6
+     - 29.7
+     - 21.3
+     - 51.6
+   * - ``dmc_channel`` ``phy_rddata*`` (``u_ch0``)
+     - top input port
+     - −2.0
+     - 0
+     - 13.3
+     - 11.3
+   * - ``dmc_port`` ``host*``
+     - top input port
+     - 7.8
+     - 0
+     - 8.4
+     - 16.2
+
+The link, reset and ring inputs of both partitions get a least external
+delay of 20 ps. That is the earliest arrival of 40.7 ps, less 15 ps by
+which the top's registers may come earlier against a partition once the
+top's tree is balanced on the partitions' mean, and 5 ps of margin. The
+ring passes from partition to partition without a station, so each
+partition's ring outputs must arrive no earlier than 28 ps after its own
+mean (an output delay of −20 ps with the 8 ps hold uncertainty). The two
+partitions' ring trees were up to 9.3 ps apart at FF, so with the top's
+wire between the pins that keeps about 20 ps at the next pin. The ring
+node's own clock-to-output is 30 ps, so the outputs need no hold cells for
+it.
+
+The PHY read data and the host inputs come straight from the top's input
+ports, whose least delay stays at 0 ps. Between port and pin lie only the
+top's port buffer and wire, 8 to 13 ps, which is no more than the top's
+registers may lead a partition's mean by. These inputs keep 0 ps, and
+their hold is repaired once, in the partition, where the capture registers
+are. The scan inputs also keep 0 ps. Hold at the stations, which the
+partitions' outputs feed, is repaired at the top, and hold into the
+register files is repaired inside the channel as their views require.
+
+On the strip laid out with these budgets (run ``hold-budget-2``), the
+earliest link, reset or ring input arrived 38.1 ps after its partition's
+mean at FF (``u_ch3/ring_in_valid``), the earliest read data 14.5 ps and
+the earliest host input 10.2 ps.
 
 Budgets per partition
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1249,10 +1345,10 @@ setup uncertainty.
      - External, min
      - Left inside
    * - ``dmc_channel``
-     - ``xb_*``, ``core_rst``, ``cold_rst``
+     - ``xb_*``, ``core_rst``, ``cold_rst``, ``ring_hold``
      - ``core_clk``
      - 700
-     - 0
+     - 20 (inputs), 0 (outputs)
      - 441
    * - ``dmc_channel``
      - ``phy_rddata*`` (inputs)
@@ -1270,7 +1366,7 @@ setup uncertainty.
      - ``ring_*``, ``node_id``, ``ring_rst``
      - ``ring_clk``
      - 5,000
-     - 0
+     - 20 (inputs), −20 (outputs)
      - 4,965
    * - ``dmc_port``
      - ``host*``
@@ -1279,16 +1375,16 @@ setup uncertainty.
      - 0
      - 471
    * - ``dmc_port``
-     - ``xb*``, ``core_rst``
+     - ``xb*``, ``core_rst``, ``ring_hold``
      - ``core_clk``
      - 700
-     - 0
+     - 20 (inputs), 0 (outputs)
      - 441
    * - ``dmc_port``
      - ``ring_*``, ``ring_rst``
      - ``ring_clk``
      - 5,000
-     - 0
+     - 20 (inputs), −20 (outputs)
      - 4,965
    * - both partitions
      - ``scan_in``, ``scan_out``, in ``shift``
@@ -1324,7 +1420,11 @@ external delay, up to 40 ps is the top's reference register, which the
 tree clocks later than the channels' registers, and the rest is the
 top's port buffer driving the channel's wire to its input cell. With
 about 30 ps of margin the budget is 550 ps, and the channel keeps 591 ps
-inside, where its capture registers need about 160. The host budget of the
+inside, where its capture registers need about 160. With the top's tree
+balanced on the partitions' mean (hold-budget-2), the top's registers come
+0 to 4 ps after the partitions' at FF and 7 to 17 ps after at SS, and the
+latest read data reach a channel pin 500.5 ps after its mean at SS. The
+budget stays at 550 ps. The host budget of the
 port partition is the top's 640 ps plus about 30 ps for the west port
 buffer, or for the gate and buffer on ``hostN_ready``. The ring and scan
 budgets are half the 10 ns period. The paths that start at the reset ports
@@ -1332,6 +1432,7 @@ and reach ``hostN_ready`` and ``ring_out_ready`` without a register are
 bounded to one period of their clock.
 
 Flat timing with the extracted parasitics of both levels is the judge of
-these budgets: ``make flat-timing`` holds the input arrival at every
-channel copy's pins to the channel's budget, counted from the mean clock
-arrival at that copy's own registers.
+these budgets: ``make flat-timing`` holds the latest and the earliest input
+arrival at the pins of every channel copy and of the port to the
+partition's budgets, counted from the mean clock arrival at that copy's own
+registers.
