@@ -1,3 +1,4 @@
+set partition_view_kind _tree
 source $::env(FLOW_DIR)/dmc_top/corners.tcl
 source $flow_dir/common/procs.tcl
 
@@ -12,7 +13,10 @@ estimate_parasitics -placement
 
 # clock tree
 # The partitions' views give their clock pins the insertion delay of their
-# own trees, and the top's registers are balanced against it.
+# own trees, and the top's registers are balanced against it. The copies read
+# here give the mean arrival over the partition's registers: the views'
+# own clock tree paths, from the earliest and latest register, put the top's
+# registers up to 40 ps after the channels' mean at SS (top-layout-4).
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
