@@ -26,6 +26,8 @@ record "# budget: latest data arrival at the instance's input pins minus the mea
 record "#   the instance's own edge-triggered registers of that clock (early arrival and mean early"
 record "#   clock arrival for the lower limit), as a port delay with -reference_pin counts; the register"
 record "#   files are left out of the mean"
+record "# earliest: the earliest path to that pin, as launch clock arrival against the same mean, launch cell"
+record "#   delay, delay from the launch cell's output to the pin, and hold cells on the way"
 record "# clock: late arrival at the instance's clock pin and the mean late and early arrival at its registers"
 if {$development} {
   record "# development run: the top has no extracted parasitics, so its nets carry pin loads only"
@@ -263,41 +265,104 @@ foreach clock {core_clk ring_clk} {
   }
 }
 
-# input budgets of the channel
-# Each limit is the channel's own port budget for its clock. node_id is tied
-# at the top, so its pins carry no arrival and are only listed.
+# input budgets of the partitions
+# Each pair of limits is the partition's own port budget for its clock, the
+# least external delay first. node_id is tied at the top, so its pins carry
+# no arrival and are only listed.
 set budgets {
-  xb core_clk 700 {xb_*}
-  phy core_clk 550 {phy_*}
-  reset core_clk 700 {core_rst cold_rst ring_hold}
-  ring ring_clk 5000 {ring_in_* ring_rst}
+  dmc_channel xb core_clk 700 20 {xb_*}
+  dmc_channel phy core_clk 550 0 {phy_*}
+  dmc_channel reset core_clk 700 20 {core_rst cold_rst ring_hold}
+  dmc_channel ring ring_clk 5000 20 {ring_in_* ring_rst}
+  dmc_port host core_clk 670 0 {host*}
+  dmc_port xb core_clk 700 20 {xb*}
+  dmc_port reset core_clk 700 20 {core_rst ring_hold}
+  dmc_port ring ring_clk 5000 20 {ring_in_* ring_rst}
 }
+
+# latest or earliest of a pin's rise and fall arrivals, empty where neither is timed
+proc timed_arrival {pin side} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_${side}_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [tcl::mathfunc::[expr {$side eq "max" ? "max" : "min"}] {*}$times]
+}
+
+# earliest path to a partition pin, split where the minimum external delay
+# is derived: launch clock against the partition's mean, launch cell, and the
+# rest up to the pin with the hold cells on it
+proc earliest_path {pin mean} {
+  set instance [lindex [split [get_full_name $pin] /] 0]
+  set at [timed_arrival $pin min]
+  set best ""
+  foreach end [find_timing_paths -through $pin -path_delay min -group_path_count 20 -endpoint_path_count 1] {
+    set points [get_property $end points]
+    set first [get_property [lindex $points 0] pin]
+    set launch [get_property [lindex $points 0] arrival]
+    set cell [get_cells -of_objects $first]
+    set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    set clock_arrival $launch
+    if {[llength $clock_pins]} {
+      set clock_arrival [get_property [lindex $clock_pins 0] arrival_min_rise]
+    }
+    set hold_cells 0
+    foreach point $points {
+      set point_pin [get_property $point pin]
+      if {[string match $instance/* [get_full_name $point_pin]]} break
+      if {[get_property $point_pin direction] eq "output" && [string match HB* [get_property [get_cells -of_objects $point_pin] ref_name]]} {
+        incr hold_cells
+      }
+    }
+    if {$best eq "" || $launch < [lindex $best 2]} {
+      set best [list [get_full_name $first] $clock_arrival $launch $hold_cells]
+    }
+  }
+  if {$best eq ""} {
+    return "none"
+  }
+  lassign $best start clock_arrival launch hold_cells
+  return [format "from %s clock %.1f launch %.1f to_pin %.1f hold_cells %d" $start [expr {$clock_arrival - $mean}] \
+    [expr {$launch - $clock_arrival}] [expr {$at - $launch}] $hold_cells]
+}
+
 foreach {instance level} $instances {
-  if {$level ne "dmc_channel"} continue
-  foreach {group clock limit patterns} $budgets {
+  foreach {budget_level group clock limit least patterns} $budgets {
+    if {$budget_level ne $level} continue
     set pins [get_pins -quiet -filter "direction == input" [lmap pattern $patterns {string cat $instance/ $pattern}]]
     if {![info exists late_mean($instance,$clock)] || ![llength $pins]} {
       record budget $instance $group late none limit $limit
-      record budget $instance $group early none limit 0
+      record budget $instance $group early none limit $least
       continue
     }
     set latest ""
     set earliest ""
     set timed 0
     foreach pin $pins {
-      set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
-      set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
-      if {![string is double -strict $late] || abs($late) > 1e6 || abs($early) > 1e6} {
+      set late [timed_arrival $pin max]
+      set early [timed_arrival $pin min]
+      if {$late eq "" || $early eq ""} {
+        # reserved request bits reach no register and carry no arrival
+        if {![llength [get_fanout -from $pin -endpoints_only]]} {
+          record unread [get_full_name $pin]
+          continue
+        }
         record untimed $instance [get_full_name $pin]
         continue
       }
       incr timed
       if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
-      if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early [get_full_name $pin]] }
+      if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early [get_full_name $pin] $pin] }
     }
     if {!$timed} {
       record budget $instance $group late none limit $limit
-      record budget $instance $group early none limit 0
+      record budget $instance $group early none limit $least
       continue
     }
     if {$corner eq "SS"} {
@@ -305,8 +370,9 @@ foreach {instance level} $instances {
       record budget $instance $group late [format %.1f $used] limit $limit pins $timed at [lindex $latest 1]
     }
     set used [expr {[lindex $earliest 0] - $early_mean($instance,$clock)}]
-    record budget $instance $group early [format %.1f $used] limit 0 \
+    record budget $instance $group early [format %.1f $used] limit $least \
       pins $timed at [lindex $earliest 1]
+    record earliest $instance $group [earliest_path [lindex $earliest 2] $early_mean($instance,$clock)]
   }
   foreach pin [get_pins -quiet $instance/node_id*] {
     record constant [get_full_name $pin]

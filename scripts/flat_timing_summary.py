@@ -28,7 +28,7 @@ def judge_run(run, lines):
     if not report.is_file():
         put(False, f"no report: {report}")
         return
-    counts = {"unused": 0, "false_path": 0, "constant": 0}
+    counts = {"unused": 0, "false_path": 0, "constant": 0, "unread": 0}
     ended = None
     for raw in report.read_text().splitlines():
         line = raw.strip()
@@ -62,7 +62,7 @@ def judge_run(run, lines):
                 put(tuple(words[2:4]) in OPTIONAL_GROUPS, f"{label}: no path")
             else:
                 put(float(value) >= 0, f"{label} {float(value):+.1f} ps")
-        elif kind == "budget" and re.fullmatch(rf"budget (u_ch\d) (\w+) (late|early) {NUMBER} limit (\d+)(?: .*)?", line):
+        elif kind == "budget" and re.fullmatch(rf"budget (u_ch\d|u_port) (\w+) (late|early) {NUMBER} limit (\d+)(?: .*)?", line):
             instance, group, side, value, limit = words[1], words[2], words[3], words[4], float(words[6])
             where = line.split(" at ", 1)[1] if " at " in line else ""
             if value == "none":
@@ -73,6 +73,8 @@ def judge_run(run, lines):
             else:
                 put(float(value) >= limit, f"budget {instance} {group} earliest input arrival {float(value):.1f} ps, "
                     f"at least {limit:.0f} ({where})")
+        elif kind == "earliest" and len(words) >= 4:
+            lines.append(f"INFO {name} earliest {' '.join(words[1:])}")
         elif kind == "clock" and re.fullmatch(rf"clock (\S+) (\S+) pin {NUMBER} late {NUMBER} early {NUMBER} registers (\d+)", line):
             if words[-1] == "0":
                 put(False, f"clock {words[1]} {words[2]}: no register found for the budget reference")
@@ -88,6 +90,8 @@ def judge_run(run, lines):
             counts["false_path"] += 1
         elif kind == "constant" and len(words) == 2:
             counts["constant"] += 1
+        elif kind == "unread" and len(words) == 2:
+            counts["unread"] += 1
         elif kind == "untimed" and len(words) == 3:
             put(False, f"input pin {words[2]} of {words[1]} carries no arrival")
         elif kind == "annotation" and re.fullmatch(r"annotation (\S+) missing (\d+) partial (\d+) unloaded (\d+)", line):
@@ -103,6 +107,8 @@ def judge_run(run, lines):
         put(True, f"{counts['unused']} top input ports drive nothing and are no endpoints")
     if counts["false_path"]:
         put(True, f"{counts['false_path']} scan chain heads fed only from the false-path scan inputs")
+    if counts["unread"]:
+        put(True, f"{counts['unread']} partition input pins reach no register and carry no arrival")
     if counts["constant"]:
         put(True, f"{counts['constant']} tied node_id pins carry no arrival")
 
