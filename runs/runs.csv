@@ -59,3 +59,6 @@ signoff-strip-2,dmc_top,sign-off,9443,608.688 x 106.920,78.0,68.3,0.0,6.1,,0,sig
 signoff-strip-3,dmc_channel,sign-off,19727,95.904 x 88.560,52.7,147.1,0.0,10.7,,0,signoff-strip-3.rst
 signoff-strip-3,dmc_port,sign-off,40283,175.392 x 88.560,49.3,81.9,0.0,11.3,,0,signoff-strip-3.rst
 signoff-strip-3,dmc_top,sign-off,9443,608.688 x 106.920,78.0,68.3,0.0,6.1,,0,signoff-strip-3.rst
+hold-budget-2,dmc_channel,sign-off (timing groups),19410,95.904 x 88.560,52.5,148.9,0.0,10.7,,0,hold-budget.rst
+hold-budget-2,dmc_port,sign-off (timing groups),39469,175.392 x 88.560,49.0,106.5,0.0,11.4,,0,hold-budget.rst
+hold-budget-2,dmc_top,sign-off (timing groups),8897,608.688 x 106.920,78.0,69.0,0.0,9.5,,0,hold-budget.rst
