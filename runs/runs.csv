@@ -63,3 +63,6 @@ census-1-placer-repair,dmc_channel,place,17480,95.904 x 88.560,51,169.2,0.0,,,no
 census-1-placer-repair,dmc_port,place,34240,175.392 x 88.560,46,124.6,0.0,,,not routed,census-1.rst
 census-1-no-placer-repair,dmc_channel,place,17416,95.904 x 88.560,50,78.4,0.0,,,not routed,census-1.rst
 census-1-no-placer-repair,dmc_port,place,32595,175.392 x 88.560,44,81.4,0.0,,,not routed,census-1.rst
+hold-budget-2,dmc_channel,sign-off (timing groups),19410,95.904 x 88.560,52.5,148.9,0.0,10.7,,0,hold-budget.rst
+hold-budget-2,dmc_port,sign-off (timing groups),39469,175.392 x 88.560,49.0,106.5,0.0,11.4,,0,hold-budget.rst
+hold-budget-2,dmc_top,sign-off (timing groups),8897,608.688 x 106.920,78.0,69.0,0.0,9.5,,0,hold-budget.rst
