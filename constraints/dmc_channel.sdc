@@ -41,7 +41,7 @@ set ring [at_mean_arrival ring_clk]
 # of another partition is that register's clock-to-output and the top's wire
 # at FF, less the skew between the trees.
 set link_budget 700
-set link_least 20
+set link_least 15
 set link_in [get_ports {xb_req_valid xb_req[*] xb_wdata_valid xb_wdata[*] xb_rsp_credit}]
 set link_out [get_ports {xb_rsp_valid xb_rsp_data[*] xb_rsp_tag[*] xb_rsp_beat[*] xb_rsp_port[*] xb_req_credit xb_wb_credit xb_ready}]
 set_input_delay {*}$core -max $link_budget $link_in
@@ -78,9 +78,10 @@ set_output_delay {*}$core -min 0 $phy_out
 set ring_in [get_ports {ring_in_valid ring_in_data[*] node_id[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
 # The ring outputs feed the next partition's ring inputs directly, so they
-# must arrive at least 28 ps after the mean (-20 ps and the hold
-# uncertainty), which leaves that partition its 20 ps.
-set ring_out_least -20
+# must arrive at least 40 ps after the mean (-32 ps and the hold
+# uncertainty). That leaves the next partition its 15 ps with 25 ps for the
+# skew between the two partitions' ring trees.
+set ring_out_least -32
 set_input_delay {*}$ring -max 5000 $ring_in
 set_input_delay {*}$ring -min $link_least $ring_in
 set_output_delay {*}$ring -max 5000 $ring_out

@@ -36,15 +36,18 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # host ports
-# The top adds its port buffer ahead of these, so the budget is 30 ps above the top's.
+# The top adds its port buffer and wire ahead of the inputs, and its
+# registers may come up to 17 ps after this partition's at SS, so the input
+# budget is 60 ps above the top's and the output budget 30 ps.
 # The least delay stays at the top's 0 ps: the top's buffer and wire are
 # about what its tree may lead this partition's by, so hold is repaired here.
-set host_budget 670
+set host_input_budget 700
+set host_output_budget 670
 set host_in [get_ports {host*_req_valid host*_req[*] host*_wdata_valid host*_wdata[*]}]
 set host_out [get_ports {host*_ready host*_req_credit host*_rsp_valid host*_rsp_tag[*] host*_rsp_beat[*] host*_rsp_data[*]}]
-set_input_delay {*}$core -max $host_budget $host_in
+set_input_delay {*}$core -max $host_input_budget $host_in
 set_input_delay {*}$core -min 0 $host_in
-set_output_delay {*}$core -max $host_budget $host_out
+set_output_delay {*}$core -max $host_output_budget $host_out
 set_output_delay {*}$core -min 0 $host_out
 
 # links to the channels
@@ -52,7 +55,7 @@ set_output_delay {*}$core -min 0 $host_out
 # of another partition is that register's clock-to-output and the top's wire
 # at FF, less the skew between the trees.
 set link_budget 700
-set link_least 20
+set link_least 15
 set link_in [get_ports {xb*_rsp_valid xb*_rsp_data[*] xb*_rsp_tag[*] xb*_rsp_beat[*] xb*_rsp_port[*] xb*_req_credit xb*_wb_credit xb*_ready}]
 set link_out [get_ports {xb*_req_valid xb*_req[*] xb*_wdata_valid xb*_wdata[*] xb*_rsp_credit}]
 set_input_delay {*}$core -max $link_budget $link_in
@@ -70,9 +73,10 @@ set_input_delay {*}$ring -min $link_least [get_ports ring_rst]
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
 # The ring outputs feed the next partition's ring inputs directly, so they
-# must arrive at least 28 ps after the mean (-20 ps and the hold
-# uncertainty), which leaves that partition its 20 ps.
-set ring_out_least -20
+# must arrive at least 40 ps after the mean (-32 ps and the hold
+# uncertainty). That leaves the next partition its 15 ps with 25 ps for the
+# skew between the two partitions' ring trees.
+set ring_out_least -32
 set_input_delay {*}$ring -max 5000 $ring_in
 set_input_delay {*}$ring -min $link_least $ring_in
 set_output_delay {*}$ring -max 5000 $ring_out

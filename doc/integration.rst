@@ -303,7 +303,13 @@ cycles that `Resets`_ asks.
 
 The budgets of the partitions inside the strip are in the hand-off's
 ``budgets/`` folder and are derived in the `Specification <spec.rst>`__
-("Timing budgets").
+("Timing budgets"). The link, reset and ring inputs of the partitions have
+a least external delay of 15 ps, which the top's layout gives and the
+partitions rely on. It holds while the top's registers that drive them
+keep at least 36.8 ps of clock-to-output and wire at FF and lead no
+partition's mean clock arrival by more than 15 ps. A change of the strip's
+top level, such as a faster cell on a link station, needs flat timing of
+the strip again (``make flat-timing``).
 
 Resets
 ------

@@ -1303,16 +1303,23 @@ figures. Times are in ps at FF, for the copy with the earliest arrival.
      - 16.2
 
 The link, reset and ring inputs of both partitions get a least external
-delay of 20 ps. That is the earliest arrival of 40.7 ps, less 15 ps by
-which the top's registers may come earlier against a partition once the
-top's tree is balanced on the partitions' mean, and 5 ps of margin. The
+delay of 15 ps. The smallest clock-to-output and wire among them is
+36.8 ps once the 5% early derate is taken off (``dmc_port`` ``core_rst``,
+31.6 ps and 7.1 ps). Less 15 ps by which the top's registers may come
+earlier against a partition, and 5 ps of margin, that leaves 16.8 ps. The
 ring passes from partition to partition without a station, so each
-partition's ring outputs must arrive no earlier than 28 ps after its own
-mean (an output delay of −20 ps with the 8 ps hold uncertainty). The two
-partitions' ring trees were up to 9.3 ps apart at FF, so with the top's
-wire between the pins that keeps about 20 ps at the next pin. The ring
-node's own clock-to-output is 30 ps, so the outputs need no hold cells for
-it.
+partition's ring outputs must arrive no earlier than 40 ps after its own
+mean (an output delay of −32 ps with the 8 ps hold uncertainty). That
+leaves the next partition its 15 ps while its ring tree is up to 25 ps
+later, against 9.3 ps measured at FF. The ring node's own clock-to-output
+is 30 ps, so the outputs take few hold cells for it.
+
+These least delays are conditions on the top. They hold while every
+driving register's clock-to-output and wire stay at least 36.8 ps at FF
+and the top's registers lead no partition's mean by more than 15 ps. Flat
+timing (``make flat-timing``) checks the earliest arrival at every input
+group of every placed copy against them, at FF and SS in both modes, and
+must pass after every change of the top.
 
 The PHY read data and the host inputs come straight from the top's input
 ports, whose least delay stays at 0 ps. Between port and pin lie only the
@@ -1348,7 +1355,7 @@ setup uncertainty.
      - ``xb_*``, ``core_rst``, ``cold_rst``, ``ring_hold``
      - ``core_clk``
      - 700
-     - 20 (inputs), 0 (outputs)
+     - 15 (inputs), 0 (outputs)
      - 441
    * - ``dmc_channel``
      - ``phy_rddata*`` (inputs)
@@ -1366,25 +1373,25 @@ setup uncertainty.
      - ``ring_*``, ``node_id``, ``ring_rst``
      - ``ring_clk``
      - 5,000
-     - 20 (inputs), −20 (outputs)
+     - 15 (inputs), −32 (outputs)
      - 4,965
    * - ``dmc_port``
      - ``host*``
      - ``core_clk``
-     - 670
+     - 700 (inputs), 670 (outputs)
      - 0
-     - 471
+     - 441 (inputs), 471 (outputs)
    * - ``dmc_port``
      - ``xb*``, ``core_rst``, ``ring_hold``
      - ``core_clk``
      - 700
-     - 20 (inputs), 0 (outputs)
+     - 15 (inputs), 0 (outputs)
      - 441
    * - ``dmc_port``
      - ``ring_*``, ``ring_rst``
      - ``ring_clk``
      - 5,000
-     - 20 (inputs), −20 (outputs)
+     - 15 (inputs), −32 (outputs)
      - 4,965
    * - both partitions
      - ``scan_in``, ``scan_out``, in ``shift``
@@ -1424,9 +1431,14 @@ inside, where its capture registers need about 160. With the top's tree
 balanced on the partitions' mean (hold-budget-2), the top's registers come
 0 to 4 ps after the partitions' at FF and 7 to 17 ps after at SS, and the
 latest read data reach a channel pin 500.5 ps after its mean at SS. The
-budget stays at 550 ps. The host budget of the
-port partition is the top's 640 ps plus about 30 ps for the west port
-buffer, or for the gate and buffer on ``hostN_ready``. The ring and scan
+budget stays at 550 ps. The host output budget of
+the port partition is the top's 640 ps plus about 30 ps for the gate and
+buffer on ``hostN_ready``. Its input budget is 700 ps, the top's 640 ps
+plus the west port buffer and wire and up to 17 ps by which the top's
+registers come after the port's at SS. Flat timing found the host inputs
+at the port's pins 700.6 ps after its mean at SS on a strip where hold
+repair at the top had made three of those port buffers 42 ps hold cells
+(``runs/hold-budget.rst``). The ring and scan
 budgets are half the 10 ns period. The paths that start at the reset ports
 and reach ``hostN_ready`` and ``ring_out_ready`` without a register are
 bounded to one period of their clock.

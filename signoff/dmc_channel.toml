@@ -9,7 +9,7 @@ gds = "build/pnr/dmc_channel/final.gds"
 # budgets of the partition's ports, the same for all four placed copies
 [[timing.port]]
 name = "xb_*"
-input_ns = [0.02, 0.7]
+input_ns = [0.015, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
@@ -28,43 +28,43 @@ load_ff = 5
 
 [[timing.port]]
 name = "core_rst"
-input_ns = [0.02, 0.7]
+input_ns = [0.015, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_hold"
-input_ns = [0.02, 0.7]
+input_ns = [0.015, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "cold_rst"
-input_ns = [0.02, 0.7]
+input_ns = [0.015, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_rst"
-input_ns = [0.02, 5.0]
+input_ns = [0.015, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "node_id*"
-input_ns = [0.02, 5.0]
+input_ns = [0.015, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.02, 5.0]
+input_ns = [0.015, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [-0.02, 5.0]
+output_ns = [-0.032, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

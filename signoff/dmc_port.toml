@@ -9,45 +9,45 @@ gds = "build/pnr/dmc_port/final.gds"
 # budgets of the partition's ports
 [[timing.port]]
 name = "host*"
-input_ns = [0.0, 0.67]
+input_ns = [0.0, 0.70]
 output_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "xb*"
-input_ns = [0.02, 0.7]
+input_ns = [0.015, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "core_rst"
-input_ns = [0.02, 0.7]
+input_ns = [0.015, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_hold"
-input_ns = [0.02, 0.7]
+input_ns = [0.015, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_rst"
-input_ns = [0.02, 5.0]
+input_ns = [0.015, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.02, 5.0]
+input_ns = [0.015, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [-0.02, 5.0]
+output_ns = [-0.032, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
