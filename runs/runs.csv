@@ -63,3 +63,5 @@ census-1-placer-repair,dmc_channel,place,17480,95.904 x 88.560,51,169.2,0.0,,,no
 census-1-placer-repair,dmc_port,place,34240,175.392 x 88.560,46,124.6,0.0,,,not routed,census-1.rst
 census-1-no-placer-repair,dmc_channel,place,17416,95.904 x 88.560,50,78.4,0.0,,,not routed,census-1.rst
 census-1-no-placer-repair,dmc_port,place,32595,175.392 x 88.560,44,81.4,0.0,,,not routed,census-1.rst
+partition-hold-1,dmc_channel,sign-off,19015,95.904 x 88.560,52.2,147.4,0.0,11.0,,router 0 (sign-off drc not run),partition-hold-1.rst
+partition-hold-1,dmc_port,sign-off,39165,175.392 x 88.560,48.9,101.9,0.0,12.0,,router 0 (sign-off drc not run),partition-hold-1.rst

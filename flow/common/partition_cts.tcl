@@ -42,14 +42,14 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 # register files on the register tree
 # Each register file gets a clock buffer of its own, on the branch of the
 # leaf whose driver is nearest. Its 50 fF of clock pins would slow a shared
-# leaf past the clock slew limit. The buffer is fed from the input of the leaf's
-# parent, one level above the leaf. Fed beside the leaf, it clocked the
-# register file 17 ps after the registers that launch its data, and the
-# 50 ps hold of the register file's inputs took 926 hold cells a channel,
-# against 412 fed one level up (partition-hold-1). It stands beside the
-# parent, because the wire from there to the leaf, on a net that a BUFx4
-# drives, slowed the parent's whole branch by 18 ps at SS, port registers
-# included.
+# leaf past the clock slew limit. The buffer is fed from the input of the
+# leaf's parent, one level above the leaf. Fed beside the leaf, it clocked
+# the register file 17 ps after the registers that launch its data, and
+# the 50 ps hold of the register file's inputs took 926 hold cells a
+# channel, against 412 fed one level up (partition-hold-1). It stands
+# beside the parent, because the wire from there to the leaf, on a net that
+# a BUFx4 drives, slowed the parent's whole branch by 18 ps at SS, port
+# registers included.
 # Only a leaf that reaches the root through buffers will do: the leaves
 # behind the clock gates would gate the register files too.
 proc reaches_root {net root_name} {
