@@ -66,3 +66,5 @@ census-1-no-placer-repair,dmc_port,place,32595,175.392 x 88.560,44,81.4,0.0,,,no
 hold-budget-2,dmc_channel,sign-off (timing groups),19410,95.904 x 88.560,52.5,148.9,0.0,10.7,,0,hold-budget.rst
 hold-budget-2,dmc_port,sign-off (timing groups),39469,175.392 x 88.560,49.0,106.5,0.0,11.4,,0,hold-budget.rst
 hold-budget-2,dmc_top,sign-off (timing groups),8897,608.688 x 106.920,78.0,69.0,0.0,9.5,,0,hold-budget.rst
+partition-hold-1,dmc_channel,sign-off,19015,95.904 x 88.560,52.2,147.4,0.0,11.0,,router 0 (sign-off drc not run),partition-hold-1.rst
+partition-hold-1,dmc_port,sign-off,39165,175.392 x 88.560,48.9,101.9,0.0,12.0,,router 0 (sign-off drc not run),partition-hold-1.rst
