@@ -391,7 +391,7 @@ brought up with the reset values of the timing parameters as follows.
 4. Send a commit.
 5. Check that each word comes back on ``ring_out`` with ``done`` set.
    Send no further write until the commit word has come out.
-6. Wait for ``hostN_ready``. Each channel then holds 36 queue entries
+6. Wait for ``hostN_ready``. Each channel then holds 37 queue entries
    (``QUEUE_DEPTH``) and each host port has 4 request credits.
 
 .. list-table:: Ring words for steps 3 and 4

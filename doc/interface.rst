@@ -715,7 +715,7 @@ the next commit that sets ``CTRL.init`` runs the start-up sequence.
 Scheduling
 ----------
 
-Each channel holds up to ``QUEUE_DEPTH`` = 36 requests in arrival order and
+Each channel holds up to ``QUEUE_DEPTH`` = 37 requests in arrival order and
 picks at most one command per DRAM clock. Sequence commands (start-up,
 recovery, refresh and power-down entry and exit) come first, then a column
 command, then a row command.

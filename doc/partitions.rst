@@ -92,7 +92,7 @@ reset has reached the ring-side registers before they are copied.
 Channel partition ports
 -----------------------
 
-``dmc_channel`` has parameter ``QUEUE_DEPTH`` (default 36). ``dmc_top``
+``dmc_channel`` has parameter ``QUEUE_DEPTH`` (default 37). ``dmc_top``
 instantiates the channels without overriding it. The channel's ports:
 
 .. list-table::

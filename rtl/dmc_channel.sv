@@ -1,5 +1,5 @@
 module dmc_channel #(
-  parameter int QUEUE_DEPTH = 36
+  parameter int QUEUE_DEPTH = 37
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,

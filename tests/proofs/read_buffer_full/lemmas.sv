@@ -219,7 +219,7 @@ module held_lemma (
 endmodule
 
 module issue_lemma #(
-  parameter DEPTH = 36
+  parameter DEPTH = 37
 ) (
   input wire                        clk,
   input wire                        core_rst,

@@ -1,5 +1,5 @@
 module quiet_lemma #(
-  parameter DEPTH = 36
+  parameter DEPTH = 37
 ) (
   input wire                        clk,
   input wire                        core_rst,

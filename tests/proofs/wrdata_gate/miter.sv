@@ -1,5 +1,5 @@
 module miter #(
-  parameter DEPTH = 36
+  parameter DEPTH = 37
 ) (
   input wire             clk,
   input wire             rst,
