@@ -1,6 +1,7 @@
 # floorplan
 set target_utilization 0.53
-set placement_growth 0.155
+# routing adds 12.3% to the scanned cell area, taps included (outline-1)
+set placement_growth 0.123
 set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
 set partition_abstracts {}
 set partition_models {}
@@ -20,7 +21,8 @@ set macro_halo 1.0
 # zones that their pins face are 15.94 um, 13.94 um of rows.
 set min_row_length 12.0
 # Five 8.36 um macros and three zones of 16 um fit from 95.904 um on, once
-# the macros move onto strap pairs; below it the zones shrink to 14.8 um.
+# the macros move onto strap pairs; below it the zones shrink to 14.6 um,
+# and at 92.448 um the zone between the write buffer's macros did not route.
 set min_core_width 95.904
 
 # grid

@@ -1,9 +1,7 @@
 # floorplan
 set target_utilization 0.50
-# The tree's hold cells on the scan links grew the port's cell area by 27%
-# from the scanned netlist to routing, and 25% of growth left it at 51.0%
-# routed (signoff-port-2).
-set placement_growth 0.204
+# routing adds 20% to the scanned cell area, taps included (outline-1)
+set placement_growth 0.200
 set macro_masters {}
 set macro_halo 0.0
 set partition_abstracts {}
