@@ -37,11 +37,12 @@ set ring [at_mean_arrival ring_clk]
 
 # host ports
 # The top adds its port buffer and wire ahead of the inputs, and its
-# registers may come up to 17 ps after this partition's at SS, so the input
-# budget is 60 ps above the top's and the output budget 30 ps.
+# registers may come up to 17 ps after this partition's at SS. Its hold
+# repair makes some of those buffers hold cells of 42 ps, so the input
+# budget is 80 ps above the top's, and the output budget 30 ps.
 # The least delay stays at the top's 0 ps: the top's buffer and wire are
 # about what its tree may lead this partition's by, so hold is repaired here.
-set host_input_budget 700
+set host_input_budget 720
 set host_output_budget 670
 set host_in [get_ports {host*_req_valid host*_req[*] host*_wdata_valid host*_wdata[*]}]
 set host_out [get_ports {host*_ready host*_req_credit host*_rsp_valid host*_rsp_tag[*] host*_rsp_beat[*] host*_rsp_data[*]}]
