@@ -9,7 +9,8 @@ that could be shown with a failing case were kept. Rows DR-1 to DR-17 come
 from the first review of the plan. Rows R2-1 to R2-5 come from a second
 reading of the plan after those fixes. R2-6 is a change of the plan made at
 the first synthesis and is reviewed like the plan. R2-7 was found by the
-testbench. Each fix is part of the design as it now stands in
+testbench. Rows R3 and R4 come from reviews of changes made after release
+1.0. Each fix is part of the design as it now stands in
 `Specification <spec.rst>`__ and `Interface <interface.rst>`__.
 
 The runs named here are runs of the top-level testbench (``test=NAME``,
@@ -338,6 +339,95 @@ covered when only part of that has been run, and open otherwise.
        offsets to the ring edge. ``hostN_ready`` must never fall.
      - covered
 
+Changes after release 1.0
+-------------------------
+
+Two changes made for the cell count of release 1.1 were reviewed like the
+plan, each on the specification and the change alone, before they landed.
+Rows R3-1 to R3-4 come from the review of the least external delays of the
+partition inputs and the top's tree balanced on the partitions' mean clock
+arrival. Rows R4-1 and R4-2 come from the reviews of the queue depth, first of 35
+entries and then of 37, which the layout took (R4-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 26 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R3-1
+     - medium
+     - The derivation let the top's registers lead a partition's mean by
+       15 ps, yet the host and read-data inputs kept 0 ps because the top's
+       buffer and wire (8.4 ps and 13.3 ps) were taken to cover that lead.
+       At a 15 ps lead the host input reaches ``u_port`` 6.6 ps before its
+       mean, and both partitions still pass on their own.
+     - The lead is a condition on the top, stated beside the least delays,
+       and flat timing checks hold at the capture registers of these inputs
+       in every copy at FF and SS in both modes.
+     - ``make flat-timing``: hold slack across the levels and the earliest
+       arrival of every input group against its least delay.
+     - covered
+   * - R3-2
+     - medium
+     - The ring outputs had to arrive 28 ps after their own mean and the
+       next partition's inputs assumed 20 ps, so the pair left 8 ps for the
+       skew between two partitions' ring trees, against 9.3 ps measured.
+     - The ring outputs must arrive 40 ps after their mean (an output delay
+       of −32 ps), which leaves 25 ps of skew at a least input delay of
+       15 ps.
+     - Each partition's sign-off timing on ``ring_out_*``, and flat timing
+       of the ring inputs of every copy.
+     - covered
+   * - R3-3
+     - low
+     - The 20 ps least delay took the lead off an arrival whose launch
+       clock already led, and left out the 5% early derate. The port's
+       ``core_rst`` has 31.6 ps of clock-to-output and 7.1 ps of wire,
+       36.8 ps derated, which leaves 1.8 ps above 20 ps at a 15 ps lead.
+     - 15 ps for every link, reset and ring input, from the smallest
+       derated clock-to-output and wire less the lead and 5 ps.
+     - ``make flat-timing``, earliest arrival at ``u_port`` ``core_rst``
+       and ``ring_hold``.
+     - covered
+   * - R3-4
+     - medium
+     - The least delays are properties of the context but were handed off
+       as properties of the partition. A faster station cell at the top
+       (about 10 ps less clock-to-output) would bring ``u_ch0`` ``xb_*``
+       below its least delay, and only flat timing would show it.
+     - The specification and the integration notes state the conditions
+       (clock-to-output and wire of the driving register, the top's lead),
+       and flat timing must pass after every change of the top.
+     - ``make flat-timing`` in every ``make signoff`` run.
+     - covered
+   * - R4-1
+     - medium
+     - At depth 36 the channel fills only 51.7% of its 95.904 um by 88.56 um
+       outline once the layout's buffers, hold cells and ties are reduced.
+       A first choice of depth 35 would leave it further under 53%, and the
+       narrower outline that the sizing formula gives breaks the macro
+       row's floor.
+     - A channel of 92.448 um with 14.58 um zones, and channels of 85.32 um
+       and 86.4 um height at depth 35, did not route
+       (``runs/outline-1.rst``). The outline stays at 95.904 um by 88.56 um,
+       and depth 37 fills it near 53%.
+     - ``make check-targets`` (utilization of both partitions, the strip's
+       cells) and the channel's sign-off on the routed layout.
+     - covered
+   * - R4-2
+     - low
+     - The specification and interface still gave 36 entries and the
+       figures of depth 36 beside the new depth. A start-up returns 37
+       queue credits to each channel's counter in the port partition.
+     - The documents give depth 37 and its figures.
+     - The documents, and every testbench run and proof at depth 37.
+     - covered
+
 Points to measure
 -----------------
 
@@ -368,3 +458,13 @@ These were noted in the review without a failing case.
      - First synthesis of the port partition, area with scan.
      - It did not fit: 27,874 cells and 6,446 um² with scan. The partitions
        were made taller (``runs/partitions-place-1.rst``).
+   * - After a start-up each channel's counter in the port partition should
+       hold exactly 37 queue credits, and a 38th request should wait in
+       the port with the queue full.
+     - A directed testbench run that fills one channel's queue.
+     - Not run. The testbench is held unchanged in this release. The
+       proofs at depth 37 (``make proofs``) and every testbench run pass.
+   * - With one more entry, the channel's pick and head search may lose
+       setup slack at SS.
+     - The channel's sign-off at depth 37.
+     - Measured in ``runs/signoff-strip-4.rst``.

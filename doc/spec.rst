@@ -60,8 +60,8 @@ the first synthesis of each level (``runs/synthesis.rst``), the channel at
 synthesized, but the port partition is about 40% over its plan because of
 the 16-beat write-data FIFOs of the four hosts (see `Port partition`_).
 Counted as placed, which is how the specification counts them, the strip
-is larger, and the depth was set to 36 at RTL freeze (`Partition
-sizing`_).
+is larger, and the depth was set to 36 at RTL freeze and to 37 in release
+1.1 (`Partition sizing`_).
 The top's count was taken before the link request word was narrowed, and
 the top has 1,357 registers since. M8 and M9 carry power only. Each level
 has a sign-off configuration in ``signoff/``, named after its module.
@@ -269,7 +269,7 @@ Channel partition
      - Storage
      - Function
    * - request queue
-     - ``QUEUE_DEPTH`` entries (36, accepted range 32 to 56). State in
+     - ``QUEUE_DEPTH`` entries (37, accepted range 32 to 56). State in
        flops, payload in one 64x64 macro.
      - Holds requests in arrival order until their column command issues.
    * - write buffer
@@ -332,12 +332,13 @@ flag of every entry of its bank with the head's run number, and PREA
 clears every flag.
 
 An entry is freed at the edge after its column command is picked, and its
-queue credit is sent one edge later. ``QUEUE_DEPTH`` is 36. The first
+queue credit is sent one edge later. ``QUEUE_DEPTH`` is 37. The first
 synthesis had set it to 52, where 52 entries gave 21,796 cells per channel,
 the nearest of the depths tried to the planned 22,000. Counted as placed,
-that strip held about 184,000 cells, and at RTL freeze the depth became the
-smallest that keeps the channel at 53% and the strip near 5.5:1
-(`Partition sizing`_, ``runs/synthesis.rst``).
+that strip held about 184,000 cells. At RTL freeze the depth became 36,
+the smallest that kept the channel at 53% and the strip near 5.5:1, and
+once the layout's cells were reduced, 37 filled the channel's outline at
+53% again (`Partition sizing`_, ``runs/outline-1.rst``).
 The upper end of the accepted depth, 56, stays inside the 64 rows of the
 payload macro. The age matrix grows with the square of the depth and is
 the main reason that the depth moves the channel's size.
@@ -807,7 +808,7 @@ Each chain of ``core_clk`` is one chain of a partition, so that the chains
 shift in about the same time. A channel's flops take two chains of
 ``core_clk``, which must be alike in all four copies, and the port
 partition's flops are split into as many chains of the same length, six.
-At ``QUEUE_DEPTH`` = 36 a channel has about 4,250 flops of ``core_clk``
+At ``QUEUE_DEPTH`` = 37 a channel has about 4,330 flops of ``core_clk``
 and the port partition about 13,050, so every chain holds about 2,200
 flops and one pattern shifts in in about 22 us at the 100 MHz shift clock,
 where the three chains of the earlier plan took up to 70 us. The strip
@@ -846,8 +847,8 @@ North is the PHY and microbump field, south the GPU and west the fabric.
 The partitions stand in one row, the port partition at the west end and
 the channels west to east each under its PHY field. The top owns a spine
 along the south edge, narrow margins on the other edges and the gaps
-between partitions. The figures below are those of the routed strip
-(``runs/top-layout-4.rst``).
+between partitions. The figures below are those of the routed strip of
+release 1.1 (``runs/outline-1.rst``).
 
 .. list-table:: Strip, west to east (x from the south-west corner)
    :header-rows: 1
@@ -862,44 +863,44 @@ between partitions. The figures below are those of the routed strip
      - port buffers of host ports, ring, clocks, resets and scan, and the
        reset synchronizers
    * - ``u_port``
-     - 5.184 to 180.576
-     - 175.392
+     - 5.184 to 178.848
+     - 173.664
      - host ports on its west side, links to channels 0 to 2 on its east
        side and channel 3's link on its south side
    * - gap
-     - 180.576 to 190.944
+     - 178.848 to 189.216
      - 10.368
      - stations of channels 0 and 1
    * - ``u_ch0``
-     - 190.944 to 286.848
+     - 189.216 to 285.120
      - 95.904
      -
    * - gap
-     - 286.848 to 297.216
+     - 285.120 to 295.488
      - 10.368
      - station of channel 2, ring hop
    * - ``u_ch1``
-     - 297.216 to 393.120
+     - 295.488 to 391.392
      - 95.904
      -
    * - gap
-     - 393.120 to 403.488
+     - 391.392 to 401.760
      - 10.368
      - ring hop
    * - ``u_ch2``
-     - 403.488 to 499.392
+     - 401.760 to 497.664
      - 95.904
      -
    * - gap
-     - 499.392 to 509.760
+     - 497.664 to 508.032
      - 10.368
      - ring hop, and channel 3's link entering ``u_ch3``
    * - ``u_ch3``
-     - 509.760 to 605.664
+     - 508.032 to 603.936
      - 95.904
      -
    * - east margin
-     - 605.664 to 608.688
+     - 603.936 to 606.960
      - 3.024
      - start of the ring return
 
@@ -921,7 +922,7 @@ between partitions. The figures below are those of the routed strip
      - PHY pins, and cell rows for the PHY inputs' hold cells over the
        channels and over the margins and gaps
 
-The outline is 608.688 um by 106.92 um, 65,081 um² and a ratio of 5.69:1,
+The outline is 606.96 um by 106.92 um, 64,896 um² and a ratio of 5.68:1,
 and the channel pitch is 106.272 um. The partition height is a multiple of
 2.16 um, so that cell rows (0.27 um) and M4 tracks repeat together, and
 widths are a multiple of 0.432 um, eight sites and nine M5 tracks.
@@ -938,49 +939,57 @@ partitions::
 
    width = (A_cells_with_scan x (1 + growth) + A_macros) / (utilization x height)
 
-The growth is 15.5% for the channel and 20.4% for the port, the values
-measured on routed layouts of each (``runs/partitions-route-3.rst``). The
-channel is never narrower than its macro row: five macros of 8.36 um, three
-logic zones of 17.28 um before the shifts that set each macro's middle
-between a VSS and a VDD strap, which leave rows of at least 13.94 um beside
-the 1 um keep-outs, make 95.904 um. Below that width the zones shrink to
-14.8 um before the shifts.
+The growth is 12.3% for the channel and 20% for the port, taps included,
+the values measured on the routed layouts of release 1.1
+(``runs/outline-1.rst``). The channel is never narrower than its macro
+row: five macros of 8.36 um, three logic zones of 17.28 um before the
+shifts that set each macro's middle between a VSS and a VDD strap, which
+leave rows of at least 13.94 um beside the 1 um keep-outs, make 95.904 um.
+Below that width the zones shrink to 14.58 um before the shifts, and at
+92.448 um the zone between the write buffer's macros did not route.
 
 The height and ``QUEUE_DEPTH`` follow from three targets together: 53% in
 the channel, about 118,000 cells in the strip and a strip of about 5.5:1.
 At a given height the port partition's width follows from its area alone,
 and the strip's ratio from the port and the four channels. The channel's
 area shrinks with the queue depth, but once it drops below the macro row's
-width at 53%, a shallower queue only lowers the utilization. At depth 32 the
-channel would reach the macro row's width only at a height of about 82 um,
-where the strip is about 6.2:1. At depth 36 and a height of 88.56 um the
-channel fills the macro row at 52.7%, the port partition is 175.392 um
-wide at 49.3%, and the strip is 5.69:1 with about 129,000 cells, 9% over
-the specification's estimate. The remaining excess is the port partition,
-whose four hosts' write-data FIFOs of 16 beats give it 40,283 cells as
-routed against the 20,000 planned.
+width at 53%, a shallower queue only lowers the utilization. At 88.56 um
+the channel fills its macro row at 53% with depth 37. Depth 35 would bring
+the strip nearest 118,000 cells, but it leaves the channel at about 51%,
+and channels of 85.32 um and 86.4 um height that filled the row at 53%
+and 52.4% overflowed in global routing at the corner of the write
+buffer's zone (``runs/outline-1.rst``). The partitions therefore stay
+88.56 um tall, with depth 37. The port partition is then 173.664 um wide
+at about 50%, and the strip is 5.68:1 with about 124,800 cells, 5.8% over
+the specification's estimate. The excess is the port partition, whose four
+hosts' write-data FIFOs of 16 beats give it about 39,000 cells as routed
+against the 20,000 planned.
 
-.. list-table:: Partition sizes at RTL freeze
+.. list-table:: Partition sizes of release 1.1
    :header-rows: 1
 
    * - Figure
      - Channel
      - Port
    * - synthesized cells
-     - 15,627 (``QUEUE_DEPTH`` 36)
-     - 27,757
+     - 16,013 (``QUEUE_DEPTH`` 37)
+     - 27,353
    * - cell area with scan (um²)
-     - 2,782
-     - 6,438
+     - 2,845
+     - 6,404
    * - macros (um²)
      - 1,264
      - 0
    * - outline (um)
      - 95.904 x 88.560
-     - 175.392 x 88.560
+     - 173.664 x 88.560
    * - routed cells, utilization
-     - 19,672, 52.7%
-     - 40,283, 49.3%
+     - 19,157, 52.97%
+     - 39,045, 50.61%
+
+At RTL freeze, before the layout's cells were reduced, depth 36 filled the
+channel's row at 52.7% with 19,672 cells as routed, and the port partition
+held 40,283 cells at 49.3% in 175.392 um.
 
 The first plan had partitions 86.4 um tall, a channel 106 um and a port
 partition 78 um wide, and a strip of about 550 um by 102 um. The port
@@ -1378,9 +1387,9 @@ setup uncertainty.
    * - ``dmc_port``
      - ``host*``
      - ``core_clk``
-     - 700 (inputs), 670 (outputs)
+     - 720 (inputs), 670 (outputs)
      - 0
-     - 441 (inputs), 471 (outputs)
+     - 421 (inputs), 471 (outputs)
    * - ``dmc_port``
      - ``xb*``, ``core_rst``, ``ring_hold``
      - ``core_clk``
@@ -1433,12 +1442,14 @@ balanced on the partitions' mean (hold-budget-2), the top's registers come
 latest read data reach a channel pin 500.5 ps after its mean at SS. The
 budget stays at 550 ps. The host output budget of
 the port partition is the top's 640 ps plus about 30 ps for the gate and
-buffer on ``hostN_ready``. Its input budget is 700 ps, the top's 640 ps
+buffer on ``hostN_ready``. Its input budget is 720 ps, the top's 640 ps
 plus the west port buffer and wire and up to 17 ps by which the top's
-registers come after the port's at SS. Flat timing found the host inputs
-at the port's pins 700.6 ps after its mean at SS on a strip where hold
-repair at the top had made three of those port buffers 42 ps hold cells
-(``runs/hold-budget.rst``). The ring and scan
+registers come after the port's at SS. The top's hold repair turns some of
+those port buffers into hold cells of 42 ps. Flat timing found the host
+inputs at the port's pins 700.6 ps after its mean at SS in
+``runs/hold-budget.rst`` and 709.1 ps on the layouts of this release
+(``runs/outline-1.rst``), against a budget of 700 ps that was then
+raised. The ring and scan
 budgets are half the 10 ns period. The paths that start at the reset ports
 and reach ``hostN_ready`` and ``ring_out_ready`` without a register are
 bounded to one period of their clock.

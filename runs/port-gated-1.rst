@@ -163,3 +163,12 @@ come from the derates above, which a least external delay of 0 ps against
 the mean leaves to the port. The route and finish scripts are shared with
 the channel, whose layout was not run again here. The layout checks
 (``drc``, ``lvs``) and the rest of sign-off were not run on this layout.
+
+Not taken
+---------
+
+On the integrated layouts of release 1.1, with least delays of 15 ps and
+the queue depth of 37, the same change gave the port partition 3,100 hold
+cells against 2,863 without it, and the channel 904 against 893
+(``runs/outline-1.rst``). The flow keeps reading the constraints where it
+did.

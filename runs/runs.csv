@@ -68,3 +68,10 @@ hold-budget-2,dmc_port,sign-off (timing groups),39469,175.392 x 88.560,49.0,106.
 hold-budget-2,dmc_top,sign-off (timing groups),8897,608.688 x 106.920,78.0,69.0,0.0,9.5,,0,hold-budget.rst
 partition-hold-1,dmc_channel,sign-off,19015,95.904 x 88.560,52.2,147.4,0.0,11.0,,router 0 (sign-off drc not run),partition-hold-1.rst
 partition-hold-1,dmc_port,sign-off,39165,175.392 x 88.560,48.9,101.9,0.0,12.0,,router 0 (sign-off drc not run),partition-hold-1.rst
+outline-1-A,dmc_channel,final,18217,95.904 x 88.560,51.7,142.8,0.0,10.3,,router 0,outline-1.rst
+outline-1-B,dmc_channel,detailed route,,92.448 x 88.560,,,,,,137 left; 60 shorts at extraction,outline-1.rst
+outline-1-C,dmc_channel,detailed route (stopped),18288,95.904 x 85.320,53.3,32.2,0.0,10.5,1149,16 to 46 after 25 min,outline-1.rst
+outline-1-D,dmc_channel,detailed route (stopped),18313,95.904 x 86.400,52.7,101.3,0.0,11.3,1351,not finished,outline-1.rst
+outline-1-E,dmc_channel,final,19157,95.904 x 88.560,53.0,95.9,0.0,7.8,506,router 0,outline-1.rst
+outline-1-G,dmc_port,final,39045,173.664 x 88.560,50.6,39.4,0.0,11.9,216,router 0,outline-1.rst
+outline-1-G,dmc_top,final,9159,606.960 x 106.920,78.0,49.6,0.0,9.5,2,router 0,outline-1.rst
