@@ -21,7 +21,9 @@ foreach view $::env(SYNTH_BLOCK_LIBS) {
 read_lef [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeregfile_128x64.lef]
 
-# DFFHQx4 has no scan twin, and the rest follows the platform's own list.
+# DFFHQx4 has no scan twin, and scan comes with the layout. The cells of
+# fractional drive stay barred because freeing them gave more cells after
+# layout (run inverters-1).
 set_dont_use {*DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
 
 # layout estimate
