@@ -10,6 +10,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tie_high TIEHIx1_ASAP7_75t_L
 set tie_low TIELOx1_ASAP7_75t_L
+# Freeing the cells of fractional drive here as well as in synthesis gave
+# the channel 74 more cells than freeing them in synthesis alone
+# (run inverters-1).
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICGx*DC_*}
 
 # partition grid and the stack points the top lands on
