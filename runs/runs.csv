@@ -59,3 +59,10 @@ signoff-strip-2,dmc_top,sign-off,9443,608.688 x 106.920,78.0,68.3,0.0,6.1,,0,sig
 signoff-strip-3,dmc_channel,sign-off,19727,95.904 x 88.560,52.7,147.1,0.0,10.7,,0,signoff-strip-3.rst
 signoff-strip-3,dmc_port,sign-off,40283,175.392 x 88.560,49.3,81.9,0.0,11.3,,0,signoff-strip-3.rst
 signoff-strip-3,dmc_top,sign-off,9443,608.688 x 106.920,78.0,68.3,0.0,6.1,,0,signoff-strip-3.rst
+inverters-1,dmc_channel,eco,19674,95.904 x 88.560,52.5,175.1,0.0,10.9,,not checked,inverters-1.rst
+inverters-1,dmc_channel,eco,20909,95.904 x 88.560,50.6,140.9,0.0,10.4,,not checked,inverters-1.rst
+inverters-1,dmc_channel,eco,20835,95.904 x 88.560,50.7,176.2,0.0,10.1,,not checked,inverters-1.rst
+inverters-1,dmc_channel,eco,20745,95.904 x 88.560,50.6,186.2,0.0,10.2,,not checked,inverters-1.rst
+inverters-1,dmc_channel,eco,20508,95.904 x 88.560,50.6,176.4,0.0,9.8,,not checked,inverters-1.rst
+inverters-1,dmc_port,eco,45183,165.888 x 88.560,51.5,36.0,0.0,12.2,,not checked,inverters-1.rst
+inverters-1,dmc_top,eco,9586,599.184 x 106.920,78.0,69.8,0.0,4.2,,not checked,inverters-1.rst
