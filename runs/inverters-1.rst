@@ -292,8 +292,8 @@ The run table lists these layouts in the order of this table, the
 complemented channel first.
 
 With the gates freed in both lists, ``signoff run --only
-slack,electrical`` passed on both partitions, with less setup slack at
-the port:
+slack,electrical`` passed on every level, with less setup slack at the
+port and less hold slack at the top (timed on the partitions' views):
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +313,11 @@ the port:
      - 0.043 ns
      - 0.011 ns
      - 0.012 ns
+   * - ``dmc_top``
+     - 0.068 ns
+     - 0.062 ns
+     - 0.006 ns
+     - 0.003 ns
 
 On that build the equivalence checker proved the placed channel equal to
 the RTL (``make equiv``, exit 0), and the scan-shift bench passed on all
