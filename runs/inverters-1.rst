@@ -58,7 +58,7 @@ synthesis. In 1,448 of them one or both inverters were put in by the
 repair inside timing-driven global placement, which added 2,333
 inverters and 3,002 buffers to the port, spread over 2,468 nets, and 364
 inverters and 720 buffers to the channel. Only 21 such pairs come from
-synthesis.
+synthesis. Run inverters-2 lays the partitions out without that repair.
 
 Registers in the complement
 ---------------------------

@@ -66,3 +66,7 @@ inverters-1,dmc_channel,eco,20745,95.904 x 88.560,50.6,186.2,0.0,10.2,,not check
 inverters-1,dmc_channel,eco,20508,95.904 x 88.560,50.6,176.4,0.0,9.8,,not checked,inverters-1.rst
 inverters-1,dmc_port,eco,45183,165.888 x 88.560,51.5,36.0,0.0,12.2,,not checked,inverters-1.rst
 inverters-1,dmc_top,eco,9586,599.184 x 106.920,78.0,69.8,0.0,4.2,,not checked,inverters-1.rst
+inverters-2,dmc_channel,eco,19584,95.904 x 88.560,52.4,149.9,0.0,10.7,,not checked,inverters-2.rst
+inverters-2,dmc_port,eco,39114,175.392 x 88.560,48.7,79.4,0.0,12.1,,not checked,inverters-2.rst
+inverters-2,dmc_top,eco,9797,608.688 x 106.920,78.1,19.1,0.0,5.2,,not checked,inverters-2.rst
+inverters-2,dmc_top,eco,10614,608.688 x 106.920,78.2,3.3,0.0,10.3,,not checked,inverters-2.rst
