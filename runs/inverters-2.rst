@@ -77,6 +77,12 @@ slack and hold from the finish stage's log:
      - 3,647
      - 10,614
      - 3.3 / 10.3
+   * - top, 5 ps in the shift-mode repair only
+     - 4,485
+     - 1,371
+     - 2,825
+     - 10,085
+     - 1.6 / 6.4
 
 Flops, logic, clock gates and ties are those of release 1.0 in every
 row. The strip would hold 127,247 cells against 128,634, and 16,868
@@ -102,8 +108,9 @@ slower input cones also took the top's setup slack from 0.068 to 0.018
 ns (``host3_wdata_valid`` into ``u_port``, whose view asks 52.8 ps of
 setup at that pin against 10.1 ps in release 1.0). A routed
 hold margin of 5 ps at the top closed hold in the stage log but took
-1,188 more hold cells and left 3.3 ps of setup, so it was not checked
-further.
+1,188 more hold cells and left 3.3 ps of setup. The same margin in the
+shift-mode repair alone took 366 more hold cells and left 1.6 ps. Neither
+was checked further.
 
 Not run
 -------

@@ -70,3 +70,4 @@ inverters-2,dmc_channel,eco,19584,95.904 x 88.560,52.4,149.9,0.0,10.7,,not check
 inverters-2,dmc_port,eco,39114,175.392 x 88.560,48.7,79.4,0.0,12.1,,not checked,inverters-2.rst
 inverters-2,dmc_top,eco,9797,608.688 x 106.920,78.1,19.1,0.0,5.2,,not checked,inverters-2.rst
 inverters-2,dmc_top,eco,10614,608.688 x 106.920,78.2,3.3,0.0,10.3,,not checked,inverters-2.rst
+inverters-2,dmc_top,eco,10085,608.688 x 106.920,78.1,1.6,0.0,6.4,,not checked,inverters-2.rst
