@@ -103,9 +103,9 @@ same way, and in further channel layouts it barred all fractional cells
 (as before), only ``INVxp*``, or, together with synthesis, the sizes
 ``xp33``, ``xp25`` and ``xp2``.
 
-Synthesis replaced AO and OA gates with inverters by inverting gates and
-took 822 of the channel's inverters and 492 of the port's, for 5 to 6%
-less area, but it built the logic of many more, smaller gates (678
+Synthesis put inverting gates where an AO or OA gate and an inverter
+had stood, and took 822 of the channel's inverters and 492 of the
+port's, for 5 to 6% less area, but it built the logic of many more, smaller gates (678
 NAND2xp33 and 761 NOR2xp33 in the channel). Global placement's repair
 then buffered the weaker gates with inverter pairs: 1,257 inverters in
 the channel against 364, and 5,444 in the port against 2,333. With the

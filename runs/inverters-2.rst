@@ -8,8 +8,9 @@ changing the netlist (``global_placement -timing_driven
 -keep_resize_below_overflow 0`` in the partitions' placement step), so
 that ``repair_design`` after placement buffers the nets alone. The change
 is not kept: the partitions and flat timing pass, but sign-off's slack
-check at the top failed on one hold path, and the margin that closes it
-costs more hold cells than the partitions save.
+check at the top failed on one hold path, and the margins that closed
+it in the stage log took most of the gain and nearly all the top's setup
+slack.
 
 Cause and effect
 ----------------
@@ -18,8 +19,8 @@ The placer's repair had rebuilt 2,468 nets of the port as chains of
 inverter pairs and buffers (2,333 inverters and 3,002 buffers), and put
 364 inverters and 720 buffers into the channel. Without it the
 partitions keep the inverters of synthesis only, and ``repair_design``
-buffers the same nets for slew and load with buffers (923 in the channel,
-2,982 in the port). Inverter pairs in the port fell from 1,469 to 232.
+buffers the same nets for slew and load with plain buffers (923 in the
+channel, 2,982 in the port). Inverter pairs in the port fell from 1,469 to 232.
 The slack after placement fell (channel 168.5 to 68.5 ps, port 120.8 to
 70.3 ps in the stage logs), and repair after the clock tree made it up.
 
