@@ -75,3 +75,15 @@ outline-1-D,dmc_channel,detailed route (stopped),18313,95.904 x 86.400,52.7,101.
 outline-1-E,dmc_channel,final,19157,95.904 x 88.560,53.0,95.9,0.0,7.8,506,router 0,outline-1.rst
 outline-1-G,dmc_port,final,39045,173.664 x 88.560,50.6,39.4,0.0,11.9,216,router 0,outline-1.rst
 outline-1-G,dmc_top,final,9159,606.960 x 106.920,78.0,49.6,0.0,9.5,2,router 0,outline-1.rst
+inverters-1,dmc_channel,eco,19674,95.904 x 88.560,52.5,175.1,0.0,10.9,,not checked,inverters-1.rst
+inverters-1,dmc_channel,eco,20909,95.904 x 88.560,50.6,140.9,0.0,10.4,,not checked,inverters-1.rst
+inverters-1,dmc_channel,eco,20835,95.904 x 88.560,50.7,176.2,0.0,10.1,,not checked,inverters-1.rst
+inverters-1,dmc_channel,eco,20745,95.904 x 88.560,50.6,186.2,0.0,10.2,,not checked,inverters-1.rst
+inverters-1,dmc_channel,eco,20508,95.904 x 88.560,50.6,176.4,0.0,9.8,,not checked,inverters-1.rst
+inverters-1,dmc_port,eco,45183,165.888 x 88.560,51.5,36.0,0.0,12.2,,not checked,inverters-1.rst
+inverters-1,dmc_top,eco,9586,599.184 x 106.920,78.0,69.8,0.0,4.2,,not checked,inverters-1.rst
+inverters-2,dmc_channel,eco,19584,95.904 x 88.560,52.4,149.9,0.0,10.7,,not checked,inverters-2.rst
+inverters-2,dmc_port,eco,39114,175.392 x 88.560,48.7,79.4,0.0,12.1,,not checked,inverters-2.rst
+inverters-2,dmc_top,eco,9797,608.688 x 106.920,78.1,19.1,0.0,5.2,,not checked,inverters-2.rst
+inverters-2,dmc_top,eco,10614,608.688 x 106.920,78.2,3.3,0.0,10.3,,not checked,inverters-2.rst
+inverters-2,dmc_top,eco,10085,608.688 x 106.920,78.1,1.6,0.0,6.4,,not checked,inverters-2.rst
