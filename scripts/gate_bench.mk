@@ -8,13 +8,14 @@ LATENCY_FAULTS := "BENCH FAIL .*request path of 7 cycles on ch2" "BENCH FAIL .*r
 
 .PHONY: gate-latency gate-latency-fault
 
-# Per channel, the longest request path of the bench's four reads and the
-# probe's response paths, held to the bounds. Every channel must show four
-# reads, 16 beats returned, none left over, and the bench's figures must
-# equal the largest of them.
+# Per channel, the longest request path of the bench's four latency reads
+# and the probe's response paths, held to the bounds. Every channel must
+# show four latency reads, at least their 16 beats returned (the run's
+# same-line sweep reads more), none left over, and the bench's figures
+# must equal the largest of them.
 define latency_summary
 	awk -v request_bound=$(REQUEST_BOUND) -v response_bound=$(RESPONSE_BOUND) ' \
-	  /^ch[0-3] alignment [0-3]: .*request path [0-9]+$$/ { c = substr($$1, 3); reads[c]++; \
+	  /^ch[0-3] alignment [0-3], a latency read: .*request path [0-9]+$$/ { c = substr($$1, 3); reads[c]++; \
 	    if (!(c in request) || $$NF + 0 > request[c]) request[c] = $$NF + 0 } \
 	  /^LATENCY ch[0-3] response / { c = substr($$2, 3); shortest[c] = $$4; longest[c] = $$6 + 0; \
 	    beats[c] = $$8; left[c] = $$10 } \
@@ -29,8 +30,8 @@ define latency_summary
 	      if (reads[c] != 4) { print "ch" c ": " reads[c] + 0 " latency reads, 4 expected"; bad = 1 } \
 	      else if (request[c] > request_bound) { \
 	        print "ch" c " request path of " request[c] " cycles, above the bound of " request_bound; bad = 1 } \
-	      if (!(c in longest) || beats[c] != 16 || left[c] != 0) { \
-	        print "ch" c ": " beats[c] + 0 " beats timed and " left[c] + 0 " not returned, 16 and 0 expected"; bad = 1 } \
+	      if (!(c in longest) || beats[c] < 16 || left[c] != 0) { \
+	        print "ch" c ": " beats[c] + 0 " beats timed and " left[c] + 0 " not returned, at least 16 and 0 expected"; bad = 1 } \
 	      else if (longest[c] > response_bound) { \
 	        print "ch" c " response path of " longest[c] " cycles, above the bound of " response_bound; bad = 1 } \
 	      if (request[c] > most_request) most_request = request[c]; \
