@@ -467,4 +467,6 @@ These were noted in the review without a failing case.
    * - With one more entry, the channel's pick and head search may lose
        setup slack at SS.
      - The channel's sign-off at depth 37.
-     - Measured in ``runs/signoff-strip-4.rst``.
+     - Setup holds at +103.2 ps at SS. The least slack runs from
+       ``core_rst`` to the command registers, not through the pick
+       (``runs/signoff-strip-4.rst``).

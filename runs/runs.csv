@@ -87,3 +87,6 @@ inverters-2,dmc_port,eco,39114,175.392 x 88.560,48.7,79.4,0.0,12.1,,not checked,
 inverters-2,dmc_top,eco,9797,608.688 x 106.920,78.1,19.1,0.0,5.2,,not checked,inverters-2.rst
 inverters-2,dmc_top,eco,10614,608.688 x 106.920,78.2,3.3,0.0,10.3,,not checked,inverters-2.rst
 inverters-2,dmc_top,eco,10085,608.688 x 106.920,78.1,1.6,0.0,6.4,,not checked,inverters-2.rst
+signoff-strip-4,dmc_channel,sign-off,19157,95.904 x 88.560,53.0,103.2,0.0,10.6,,0 (sampled windows),signoff-strip-4.rst
+signoff-strip-4,dmc_port,sign-off,39045,173.664 x 88.560,50.6,40.7,0.0,11.6,,0 (sampled windows),signoff-strip-4.rst
+signoff-strip-4,dmc_top,sign-off,9053,606.960 x 106.920,78.0,45.4,0.0,8.0,,0 (sampled windows),signoff-strip-4.rst
