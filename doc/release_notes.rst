@@ -1,6 +1,163 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with fewer cells. The RTL differs only in the
+queue depth, 37 entries where 1.0 had 36. The buffers, hold cells and
+ties that the layout added were reduced at their causes, and the outline
+and depth were set again from the result. Every target of the
+specification holds as in 1.0, and no function was removed.
+
+Release 1.1 is commit ``2506847``. One ``make signoff`` from a clean
+checkout of that commit, with an empty ``build/``, built every level and
+gave SIGNOFF PASS for the channel, the port partition and the top, and the
+project's checks passed in the same run. ``make handoff`` followed in the
+same checkout, and ``make gate-latency`` passed on the same build once its
+reading of the bench's log was mended at ``8394395``
+(``runs/signoff-strip-4.rst``).
+
+Changes against 1.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause it removes
+     - Run
+   * - The register files' constant pins share a tie cell in runs of 16
+       neighbours, kept from repair.
+     - One tie cell a pin, 369 a channel.
+     - ``buffers-1``
+   * - Hold repair may use the HB3 and HB4 delay cells.
+     - Strings of up to four HB1 or HB2 cells on one input.
+     - ``buffers-1``
+   * - The port partition has no fanout limit, BUFx4 input buffers and no
+       BUFx2 or BUFx3 repeaters.
+     - Fanout buffers that slew did not need, and weak repeaters that
+       global routing then found over the slew limit.
+     - ``buffers-1``
+   * - Each register file's clock buffer is fed one level above its leaf.
+     - Register files clocked 17 ps after the registers that feed them.
+     - ``partition-hold-1``
+   * - Scan chains are stitched in the order of the clock tree.
+     - Scan links between leaves clocked apart, 845 hold cells in the port.
+     - ``partition-hold-1``
+   * - Link, reset and ring inputs of the partitions have a least external
+       delay of 15 ps, and ring outputs must arrive 40 ps after their mean.
+     - Hold padding for a 0 ps context that no placement gives.
+     - ``hold-budget``, design review R3
+   * - The top's clock tree is balanced on the partitions' mean register
+       arrival.
+     - The top's registers clocked up to 40 ps after the channels'.
+     - ``hold-budget``
+   * - The port partition's host input budget is 720 ps.
+     - Host inputs reaching the port after its budget at SS.
+     - ``outline-1``
+   * - Queue depth 37, and the partitions' growth measured again.
+     - A channel at 51.7% of its outline at depth 36 once the cells were
+       reduced.
+     - ``outline-1``, design review R4
+
+Tried and not taken: registers stored in the complement (sign-off's RTL
+check cannot pair them), the inverting gates of fractional drive (more
+cells once routed), placement without its own repair (more hold cells at
+the top), a narrower or shorter channel (did not route) and the
+constraints read again after global routing (more hold cells). Runs
+``inverters-1``, ``inverters-2``, ``outline-1`` and ``port-gated-1`` record
+them.
+
+Cells and power
+~~~~~~~~~~~~~~~
+
+Counted by ``make cell-census`` on the routed layouts of each release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Strip, 1.0
+     - Strip, 1.1
+   * - flops
+     - 32,260
+     - 32,592
+   * - logic
+     - 42,584
+     - 43,315
+   * - clock gates
+     - 780
+     - 788
+   * - buffers
+     - 18,275
+     - 20,551
+   * - inverters
+     - 19,580
+     - 19,102
+   * - hold cells
+     - 13,658
+     - 8,261
+   * - ties
+     - 1,497
+     - 117
+   * - all
+     - 128,634
+     - 124,726
+
+At depth 36 the recovered strip held 120,463 cells. Depth 37, which
+fills the channel's outline at 53%, adds about 940 cells to each channel
+copy (``runs/outline-1.rst``). The tables of each level are in
+``runs/signoff-strip-4.rst``.
+
+Sign-off's power at SS with the activity of ``test=workload``, an
+estimate because the register files' power is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1.0
+     - 1.1
+   * - ``dmc_channel``
+     - 35.2 mW
+     - 35.3 mW
+   * - ``dmc_port``
+     - 4.1 mW
+     - 4.1 mW
+   * - ``dmc_top``
+     - 147.3 mW
+     - 147.7 mW
+
+Setup slack at SS fell with the cells removed (channel +147.1 to
++103.2 ps, port +81.9 to +40.7 ps, top +68.3 to +45.4 ps), and hold held
+(+10.6, +11.6 and +8.0 ps at FF).
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. Outside the checks:
+
+- **Cells.** 124,726 as placed, 5.7% over the specification's estimate.
+  The depth that comes nearest 118,000, 35, leaves the channel at about
+  51% in the smallest outline that routes.
+- **Cells not recovered.** The inverters behind the flops' ``QN``
+  outputs, since sign-off's RTL check cannot pair registers stored in the
+  complement, and the port's repeaters and host-input hold cells.
+- **Host input budget.** 720 ps, because the top's hold repair makes some
+  host port buffers hold cells for a cause not yet found.
+- **Surviving mutants.** Top 92 and port 102 have neither a test nor a
+  proof, and channel mutant 95 rests on the read buffer's lemmas.
+- **A ring reset soon after a core reset** can leave every ``hostN_ready``
+  low until the host commits its configuration again.
+- **Sampled DRC.** The deck runs on a sample of each die's windows.
+- **Not run.** A testbench run that counts the 37 queue credits, the
+  release bars (``signoff run --release``) on the release build, and DRC
+  with another seed.
+
+The estimates of release 1.0 stand: timing and power through the register
+files rest on their typical-only views and fixed power.
+
 Release 1.0
 -----------
 
