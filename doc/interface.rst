@@ -669,8 +669,9 @@ contents and may have been in any state:
    a reset starts.
 
 The reload waits 16 core cycles after the release, so that a ring reset
-released with the core reset has settled first. The channel then returns
-its credits and reports ready as at start-up.
+released with the core reset has settled first, and it is never copied
+while a ring reset is under way (see `A ring reset near a core reset`_).
+The channel then returns its credits and reports ready as at start-up.
 
 If ``CTRL.init`` reads 0 after the reload, the channel waits. A later
 commit that sets ``init`` runs the recovery if the channel has finished a
@@ -695,22 +696,99 @@ Ring reset alone
   low until new words come out.
 - Ring-side registers return to their reset values. The core sides keep
   their committed values, so traffic, refresh and ``hostN_ready`` go on
-  unchanged.
+  unchanged. A ring reset that falls shortly after a core reset is the
+  one exception, see `A ring reset near a core reset`_.
 - A commit that is in flight when ``ring_rst_n`` is asserted may take
-  effect in some nodes and not in others. It never loads reset values
-  into a core side. The host repeats it after the ring has left reset.
+  effect in some nodes and not in others. A node drops a commit that
+  reaches its core side while the ring reset is under way there. A commit
+  never loads reset values into a core side. The host repeats it after
+  the ring has left reset.
 - A commit, or a core reset, after a ring reset alone loads the ring-side
   values into the core side. The host rewrites the registers before either.
 
+A pulse of any width acts so. Both domains take ``ring_rst_n`` through
+synchronizers that are set asynchronously, so a pulse shorter than a
+period of either clock is seen in full by both: the core side sees it from
+the second ``core_clk`` edge after the fall, the ring-side registers are
+reset from the fourth ``ring_clk`` edge after the fall (the fifth in a
+channel) until the seventh after the rise (the sixth in a channel), and
+``ring_out_ready`` stays low until the eighth ``ring_clk`` edge after the
+rise.
+
 The first word presented in the first cycle after ``ring_out_ready`` rises
 is taken.
+
+A ring reset near a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset each node copies its ring side to its core side once,
+at the reload (see `Core reset alone`_). A node never copies, for a reload
+or for a commit, while a ring reset is under way at it: from the second
+``core_clk`` edge after ``ring_rst_n`` falls until its ring-side registers
+have left reset and the core side has seen them do so. A reload that falls
+in that time waits, and then copies the ring side's reset values. What a
+ring reset alone does therefore depends only on the ``core_clk`` edge at
+which ``ring_rst_n`` falls, and not on the pulse's width.
+
+Edges are counted from edge 0, the last ``core_clk`` edge before
+``core_rst_n`` rises, and a fall counts at the first edge that samples
+``ring_rst_n`` low. The release of ``core_rst_n`` passes a synchronizer
+that may take it one edge later, so each boundary below may move one edge
+later, too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_rst_n`` falls
+     - Core sides after the reload
+     - ``hostN_ready``
+   * - While ``core_rst_n`` is low, or up to edge 2
+     - Reset values in every node. The two resets act as both resets (see
+       `Both resets`_): ``phy_phase`` restarts and ``cke`` goes low.
+     - Low until the host's commit, then the start-up sequence.
+   * - From edge 3 to edge 22, during the 16-cycle wait and in the
+       channels' reload cycle
+     - Reset values in every node. The channels keep ``phy_phase`` and
+       ``cke``.
+     - Low until the host's commit, then the recovery.
+   * - Edge 23, in the port partition's reload cycle
+     - The channels keep their reloaded values and recover. The port
+       partition waits and takes its reset values.
+     - Low until the host's commit, which enables the port partition.
+   * - Edge 24 or later
+     - The reloaded values in every node.
+     - Rises after the recovery, as after a core reset alone.
+
+In the first two rows the committed values are left in neither domain: the
+ring side holds its reset values and so does every core side, so the port
+partition is disabled and every channel waits with ``CTRL.init`` = 0, as
+after a reload that reads ``init`` = 0. In the third row the channels keep
+them, and only the port partition has lost them. In every row
+``ring_out_ready`` falls and rises as for any ring reset alone, and the
+ring takes words again from then on. The requests, credits and tags of the
+core reset are already lost, and no credit is returned until a channel has
+recovered.
+
+The host, after any ring reset alone that falls before ``hostN_ready`` has
+risen after a core reset, waits for ``ring_out_ready``, rewrites every
+ring-side register and commits ``CTRL.init`` = 1 with ``CTRL.enable`` = 1.
+That commit runs the recovery, or the start-up after both resets, in every
+channel that waits; the channels then return their credits and
+``hostN_ready`` rises as after a core reset. In a node that had already
+reloaded, the commit copies the values that the node already holds and
+changes nothing, so the host need not know which row applied. The host
+sends no request until ``hostN_ready`` rises, and the first request in the
+first cycle after it rises is taken.
 
 Both resets
 ~~~~~~~~~~~
 
 Both resets asserted at once act as at power-up. ``phy_phase`` restarts at
 0, every channel takes ``cke`` low and waits for the start-up commit, and
-the next commit that sets ``CTRL.init`` runs the start-up sequence.
+the next commit that sets ``CTRL.init`` runs the start-up sequence. The
+two resets count as asserted at once when they are low together for any
+time, or when ``ring_rst_n`` falls within two ``core_clk`` edges after
+``core_rst_n`` rises (see `A ring reset near a core reset`_).
 
 Scheduling
 ----------

@@ -82,8 +82,21 @@ The margin is therefore 30 ns minus two core periods, 10 ns at the 10 ns
 period of ``shift`` (20 ns in a channel). A commit whose copy is held off
 does not happen in that node, so a commit in flight at a ring reset can
 take effect in some nodes and not in others, and never loads reset values.
-The host repeats it. A reload after a core reset that meets ``ring_hold``
-is retried until it has been copied.
+The host repeats it.
+
+After a short pulse ``ring_hold`` falls before the ring-side registers are
+reset. From release 1.2 each node therefore keeps ``ring_busy``:
+``ring_hold``, or ``ring_landing``, which ``ring_hold`` sets and the
+synchronized ``ring_live`` clears once it shows the ring side in reset, or
+``ring_live`` seen low. It spans the whole ring-side reset whatever the
+pulse's width. No copy is requested while ``ring_busy`` is set: a commit
+seen in that time is dropped, and a reload after a core reset waits and
+then copies the ring side's reset values. ``ring_landing`` has no reset of
+its own; ``ring_hold`` falls four core edges after ``ring_rst_n`` rises,
+well before any ring side leaves reset, so it is always cleared by the
+ring reset that set it. A state that a scan shift leaves in it is cleared
+by the resets of both domains that follow a test, and a core reset alone
+after a scan shift with no ring reset could leave a reload waiting.
 
 The reload after a core reset waits 16 core cycles (``SETTLE_CYCLES`` in
 ``dmc_ring_node``), so that a ring reset released together with the core
