@@ -6,7 +6,10 @@ the channel's queue and scheduler RTL is trusted. ``model/murphi/links.m``
 follows the messages between the host ports, the port partition and the
 channels. ``model/murphi/channel.m`` follows one channel's queue and
 scheduler core cycle by core cycle. Both are explicit-state models at the
-smallest size at which requests collide. A transaction-level reference
+smallest size at which requests collide. A third model,
+``model/murphi/reload.m``, follows the commit and the reload of the
+register ring across the two clock domains when a ring reset alone meets a
+core reset. A transaction-level reference
 model in Python (``model/dmc_ref.py``) gives the testbench the visible
 behaviour: address map, credits, data candidates, the timing-parameter
 checker, latency edges, the start-up and recovery sequences and the
@@ -247,6 +250,150 @@ credits, which are reduced to the one-step drain. Refresh is checked with
 two queue entries (``channel_refresh``), the full queue with refresh off
 (``channel_queue``).
 
+Reload model
+------------
+
+The reload model follows the ring nodes of the port partition and of one
+channel through one core reset and one ring reset alone, in any order and
+overlap except both resets. Each node has a ring side and a core side
+that hold one register. The value 0 is the reset value, 1 is committed at
+the start, 2 is written by the host before the ring reset and 3 is the
+rewrite after it. The host may write 2 to every node (node 7) and commit
+before the ring reset, and it rewrites 3 and commits once
+``ring_out_ready`` has risen again, as the Interface page requires in its
+section A ring reset near a core reset.
+
+Two nodes are the smallest size at which the two resets collide in every
+way that the interface names. The port partition leaves core reset a
+cycle after the channels, so its reload comes a cycle later, and a ring
+reset can reach the channel after its reload and the port partition
+before its own. A ring word reaches the port partition before the channel
+and can be lost between them. The channels are alike, so a second channel
+adds nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Nodes
+     - 2 (port partition, one channel)
+     - 5
+   * - Registers per node
+     - 1, with values 0 to 3
+     - up to 24
+   * - Core resets, ring resets alone
+     - 1, 1
+     - any
+   * - Host words
+     - a write and a commit before the ring reset, a rewrite and a commit
+       after it
+     - any
+
+Time is reduced to the order of events. Each step of the two synchronizers
+is a rule of its own, and the model keeps only the orders that the RTL
+guarantees at a ``core_clk`` of 850 MHz and a ``ring_clk`` of 100 MHz:
+
+- ``ring_hold`` rises two core edges after ``ring_rst_n`` falls, before
+  the ring-side reset reaches any node (the fourth ``ring_clk`` edge at
+  the port partition, the fifth in a channel). The fall of ``ring_hold``
+  and the arrival of the ring-side reset may come in either order, which
+  stands for every pulse width.
+- The ring-side reset reaches the port partition before the channel.
+- ``ring_hold`` falls four core edges after ``ring_rst_n`` rises, before
+  any ring side leaves reset.
+- ``ring_live`` stays low for at least two ring cycles, so the core side
+  sees it low before the ring side leaves reset and high again after.
+- A commit crosses into ``core_clk`` within six core cycles of passing a
+  node. Its copy, or its loss to ``ring_hold``, therefore comes before the
+  ring-side reset reaches that node, and before the end of the 16-cycle
+  wait unless it passed the node during the wait.
+- The toggle of a commit after a ring reset changes a ring cycle after
+  ``ring_live`` rises, so the core side sees the commit only with
+  ``ring_live`` high.
+- A ring word that has not passed a node when its ring-side reset arrives
+  is lost.
+
+The checks are:
+
+- No copy, by a commit or by the reload, takes place while the node's
+  ring-side registers are in reset. A copy in the cycle in which they are
+  reset is one of these, so no copy mixes values from before and after.
+- After a core reset, the reload copies the committed values (1 or 2) if
+  ``ring_hold`` has not risen before it, and otherwise the reset values or
+  the host's rewrite.
+- A commit never loads reset values into a core side.
+- Every reload happens, and every run ends with the host's rewrite in the
+  ring side and the core side of both nodes. A state in which no rule can
+  fire before that is a deadlock.
+- ``ring_landing`` is clear in every node whose ring side has left reset
+  and has been seen live by the core side.
+
+Left out: the clock ratio and the cycle counts themselves, both resets at
+once (``cold_rst``), the commit toggle's own values (its clearing by the
+ring reset is taken as unseen, which the RTL ensures with ``ring_live``),
+more than one register per node, ring reads, the channels' recovery, the
+credits and ``hostN_ready``, and scan.
+
+``RELOAD_WAITS_FOR_LANDING`` selects the reload of release 1.2, which
+waits while ``ring_busy`` (``ring_hold``, ``ring_landing`` or ``ring_live``
+seen low) is set. Cleared, the model has the reload of release 1.1, which
+waits only while ``ring_hold`` is high and is retried once it falls.
+``COMMIT_GATED_BY_RING_BUSY`` drops a commit while ``ring_busy`` is set,
+as release 1.2's RTL does, instead of only while ``ring_hold`` is high.
+
+With release 1.1's reload the checker gives, in 9 steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Event
+   * - 1, 2
+     - ``core_rst_n`` falls and rises.
+   * - 3, 4
+     - The channel leaves core reset and ends its 16-cycle wait.
+   * - 5, 6
+     - ``ring_rst_n`` falls and rises again (a short pulse).
+   * - 7, 8
+     - ``ring_hold`` rises and falls before the ring-side reset reaches
+       any node.
+   * - 9
+     - The channel reloads the committed value 1, although the ring reset
+       reached it first (``reload keeps the committed values although a
+       ring reset reached the node first``).
+
+The ring-side reset arrives after the reload, so the channel is left with
+its committed values and a ring side at its reset values. With a long
+pulse ``ring_hold`` is still high when the ring-side reset arrives, and
+the reload copies the reset values after it falls, while the ring side is
+still in reset. Release 1.1's outcome thus depends on the pulse's width.
+Release 1.2's reload waits for ``ring_landing`` in the first case and for
+``ring_live`` in the second, and copies the reset values once the ring
+side has left reset.
+
+The model also found a second case in the first form of release 1.2's
+change, in which the commit term of ``load_request`` was gated by
+``ring_hold`` alone. A commit passes the channel during its 16-cycle wait,
+just before ``ring_rst_n`` falls, and reaches the core side after the wait,
+after ``ring_hold`` of a short pulse has fallen, and before the ring-side
+reset arrives. The channel then copies the committed values and clears
+``reload_pending``, while with a long pulse ``ring_hold`` drops the same
+commit and the reload copies the reset values. The outcome again depended
+on the pulse's width. With ``COMMIT_GATED_BY_RING_BUSY`` cleared the
+checker gives that 16-step counterexample; release 1.2 gates the commit
+term with ``ring_busy``, and the model passes with 10,557 states.
+
+``ring_landing`` is cleared only while ``ring_hold`` is low and
+``ring_live`` is seen low. With the order "``ring_hold`` falls before a
+ring side leaves reset" taken out, the checker finds a node whose
+``ring_landing`` stays set after the ring reset (the invariant above),
+and its next reload would wait without bound. The order holds with a wide
+margin at both clock rates (the fourth core edge after the rise against
+the seventh ``ring_clk`` edge at the earliest), and ``ring_landing`` has no
+reset of its own.
+
 Rules found by the models
 -------------------------
 
@@ -331,6 +478,22 @@ here on.
        refresh is forced. Each WR re-arms tWR, the precharge never comes,
        and a third refresh falls due (``refresh owed beyond the forced
        limit``).
+   * - ``RELOAD_WAITS_FOR_LANDING``
+     - The reload after a core reset is never copied while a ring reset
+       is under way at the node, from the rise of ``ring_hold`` until the
+       ring side has left reset and is seen live.
+     - A short ``ring_rst_n`` pulse during the channel's 16-cycle wait.
+       ``ring_hold`` falls before the ring-side reset arrives and the
+       channel reloads its committed values (``reload keeps the committed
+       values although a ring reset reached the node first``).
+   * - ``COMMIT_GATED_BY_RING_BUSY``
+     - No commit is copied while a ring reset is under way at the node; a
+       commit seen in that time is dropped, and the host repeats it.
+     - The host writes 2 and commits. The commit passes the channel
+       during its 16-cycle wait, ``ring_rst_n`` gives a short pulse, and
+       the commit reaches the core side after ``ring_hold`` has fallen and
+       before the ring-side reset (``reload keeps the committed values
+       although a ring reset reached the node first``).
 
 Runs and results
 ----------------
@@ -348,32 +511,41 @@ Runs and results
      - ``links.m``
      - 7,230,302
      - 39,261,879
-     - 180 s
+     - 178 s
      - pass
    * - ``links_disable``
      - ``links.m``, C = 1, no reset, one disable and enable
      - 1,703,869
      - 7,382,401
-     - 24 s
+     - 23 s
      - pass
    * - ``channel_queue``
      - ``channel.m``, refresh off
      - 2,279,461
      - 6,695,428
-     - 45 s
+     - 47 s
      - pass
    * - ``channel_refresh``
      - ``channel.m``, two queue entries
      - 1,168,787
      - 2,858,587
-     - 16 s
+     - 18 s
+     - pass
+   * - ``reload``
+     - ``reload.m``
+     - 10,557
+     - 29,634
+     - under 1 s
      - pass
 
 Figures are from one ``make model`` run with rumur 2025.02.02 on two
-threads, which took 8 minutes in all with the compiling of the generated
+threads, which took 8.5 minutes in all with the compiling of the generated
 checkers. Times vary with the load on the machine by about 10%. ``make
-model-bad`` makes each of the ten runs in the rules table fail with the
-message given there, the slowest (``PICK_BYPASS``) after 130 s.
+model-bad`` makes each of the twelve runs in the rules table fail with the
+message given there, the slowest (``PICK_BYPASS``) after 143 s. The two
+``reload`` runs fail in under a second, after 666 states
+(``RELOAD_WAITS_FOR_LANDING``) and 4,583 states
+(``COMMIT_GATED_BY_RING_BUSY``).
 The longest wait of the oldest request in ``channel_queue`` is 11 DRAM
 clocks. A bound of 10 gives a counterexample that is a legal schedule
 (a batch of writes after a full read return buffer), so 11 is the
@@ -528,6 +700,19 @@ except where a case says otherwise.
        channel 0 on every credit for 20,000 cycles.
      - The DRAM model never sees more than eight refreshes owed, and the
        writes continue after every refresh.
+   * - Short ring reset during the reload wait
+       (``RELOAD_WAITS_FOR_LANDING``)
+     - Start up with ``CTRL.init`` = 1 and ``CTRL.enable`` = 1 committed,
+       with no ring word in flight. Hold ``core_rst_n`` low for 8 cycles.
+       ``ring_rst_n`` falls 0.3 ns after the 19th ``core_clk`` edge after
+       ``core_rst_n`` rises (edge 20) and rises 0.5 ns later. Repeat with
+       the same fall and a 200 ns pulse. In both runs, wait 3 us before the
+       host rewrites the registers and commits.
+     - In both runs ``hostN_ready`` stays low, and no PREA or REF reaches
+       the PHY, until the host's commit. The recovery then runs and
+       ``hostN_ready`` rises. With release 1.1's reload the short pulse
+       leaves the committed values in every core side, so the recovery
+       runs and ``hostN_ready`` rises before the host's commit.
    * - One-cycle delay in the request path
      - The latency run with a fault that delays the request path by one
        cycle.

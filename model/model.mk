@@ -11,7 +11,8 @@ MODEL_RUNS := \
 	links_reset:links: \
 	links_disable:links:CREDITS=1,RESETS=0,DISABLES=1 \
 	channel_queue:channel:REFRESH=false \
-	channel_refresh:channel:QUEUE_DEPTH=2
+	channel_refresh:channel:QUEUE_DEPTH=2 \
+	reload:reload:
 
 # each switch undone must make its run fail
 MODEL_BAD := \
@@ -24,7 +25,9 @@ MODEL_BAD := \
 	channel_queue:PRECHARGE_WAITS_FOR_OLDER_ONLY \
 	channel_queue:RRB_STALL \
 	channel_refresh:REFRESH_CLEARS_ROW_OPENED \
-	channel_refresh:FORCED_REFRESH_STOPS_COLUMNS
+	channel_refresh:FORCED_REFRESH_STOPS_COLUMNS \
+	reload:RELOAD_WAITS_FOR_LANDING \
+	reload:COMMIT_GATED_BY_RING_BUSY
 
 .PHONY: model model-bad model-ref
 
