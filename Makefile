@@ -16,6 +16,7 @@ all: place
 -include scripts/picture.mk
 -include scripts/census.mk
 -include tests/proofs/proofs.mk
+-include scripts/eco.mk
 
 # constraints of every level before routing, on the placed DEF where there is one
 EARLY_LEVELS := dmc_channel dmc_port dmc_top
@@ -32,21 +33,44 @@ early: synth
 ci:
 	CI_TOP_CHECKS=,coverage,mutants scripts/ci.sh
 
-# every level from a clean checkout to GDS, then one whole sign-off run at a
-# time, partitions first because the top's levels check reads their runs
+# Every level from a clean checkout to GDS, then one whole sign-off run at a
+# time, partitions first because the top's levels check reads their runs.
+# RELEASE=1.2, the default, is release 1.1's layouts with the ECO of eco/
+# applied and signed off with the project's checks on it; RELEASE=1.1 signs
+# off the released layouts as they are.
+RELEASE ?= 1.2
 SIGNOFF_JOBS ?= 8
+ifeq ($(RELEASE),1.1)
 SIGNOFF_LEVELS := dmc_channel dmc_port dmc_top
+SIGNOFF_LAYOUTS := final views final-dmc_top
 PROJECT_CHECKS := check-targets flat-timing scan-shift xstate
+check_make = $(MAKE) --no-print-directory
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_LEVELS := dmc_channel_eco dmc_port_eco dmc_top_eco
+SIGNOFF_LAYOUTS := eco-layout eco-views
+PROJECT_CHECKS := check-targets flat-timing scan-shift xstate gate-latency bench-credits
+check_make = $(eco_make)
+else
+$(error RELEASE is 1.1 or 1.2)
+endif
 
-signoff: final views final-dmc_top
+.PHONY: handoff
+signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p $(BUILD)/signoff
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$level.txt 2>&1; \
 		tail -1 $(BUILD)/signoff/$$level.txt; \
 		grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.txt || status=1; \
 	done; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(PROJECT_CHECKS); do $(check_make) $$check || status=1; done; \
 	exit $$status
+
+ifeq ($(RELEASE),1.1)
+handoff: handoff-release
+else
+handoff: eco-layout eco-views
+	$(eco_make) handoff-release
+endif
 
 clean:
 	rm -rf $(BUILD)/*

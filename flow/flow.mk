@@ -15,6 +15,34 @@ stage_env = LEVEL=$(1) OUT=$(PNR_DIR)/$(1) PNR_DIR=$(PNR_DIR) FLOW_DIR=flow PNR_
 run_stage = mkdir -p $(PNR_DIR)/$(1) && $(call stage_env,$(1)) $(PNR) $(3) \
   > $(PNR_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
 
+# partitions
+abstract_stage = $(if $(wildcard $(PNR_DIR)/$(1)/final.odb),final,place)
+
+# clock tree, routing, stream and timing views of the partitions
+# Repair times setup at the slow corner and hold at the slow and fast ones.
+# Each view has a session of its own, because a session with several
+# corners gives every view the slow clock-to-output.
+REPAIR_CORNERS := slow fast
+REPORT_CORNERS := slow typical fast
+VIEW_CORNERS := slow typical fast
+FLOW_LAYOUT := flow/common/setup_corners.tcl flow/common/settings.tcl flow/common/procs.tcl
+run_corner_stage = mkdir -p $(PNR_DIR)/$(1) && CORNERS="$(4)" $(call stage_env,$(1)) $(PNR) $(3) \
+  > $(PNR_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
+
+# top, on the partitions' abstracts
+TOP_ABSTRACTS := $(foreach level,$(PARTITIONS),$(PNR_DIR)/$(level)/$(level).lef $(PNR_DIR)/$(level)/$(level).lib)
+
+TOP_FLOORPLAN := $(addprefix flow/dmc_top/,settings.tcl floorplan.tcl pins.tcl pdn.tcl) flow/dmc_channel/phy_pins.txt
+
+# The top's clock tree and routing read each partition's view of each corner.
+TOP_VIEWS := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(level)/$(level)_$(corner).lib))
+TOP_LAYOUT := $(FLOW_LAYOUT) flow/dmc_top/corners.tcl flow/dmc_top/settings.tcl
+
+# Every layout rule, unless the layouts are frozen: the checks and the
+# hand-off of a layout that an ECO made are run with LAYOUT_FROZEN=1 on its
+# own build folder, where no layout may be rebuilt.
+ifeq ($(LAYOUT_FROZEN),)
+
 .PHONY: place floorplan abstracts pictures $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix picture-,$(LEVELS)) cts-dmc_top route-dmc_top final-dmc_top cts route final views $(addprefix cts-,$(PARTITIONS)) \
   $(addprefix route-,$(PARTITIONS)) $(addprefix final-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS))
@@ -27,9 +55,6 @@ pictures: $(addprefix picture-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(PNR_DIR)/$(level)/floorplan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(PNR_DIR)/$(level)/place.odb))
 $(foreach level,$(LEVELS),$(eval picture-$(level): $(PNR_DIR)/$(level)/place.png))
-
-# partitions
-abstract_stage = $(if $(wildcard $(PNR_DIR)/$(1)/final.odb),final,place)
 
 define partition_rules
 $(PNR_DIR)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_COMMON) flow/common/partition_floorplan.tcl \
@@ -47,17 +72,6 @@ $(PNR_DIR)/$(1)/$(1).lef $(PNR_DIR)/$(1)/$(1).lib &: $(PNR_DIR)/$(1)/$(call abst
 	export ABSTRACT_STAGE=$(call abstract_stage,$(1)) && $$(call run_stage,$(1),abstract,flow/common/abstract.tcl)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
-
-# clock tree, routing, stream and timing views of the partitions
-# Repair times setup at the slow corner and hold at the slow and fast ones.
-# Each view has a session of its own, because a session with several
-# corners gives every view the slow clock-to-output.
-REPAIR_CORNERS := slow fast
-REPORT_CORNERS := slow typical fast
-VIEW_CORNERS := slow typical fast
-FLOW_LAYOUT := flow/common/setup_corners.tcl flow/common/settings.tcl flow/common/procs.tcl
-run_corner_stage = mkdir -p $(PNR_DIR)/$(1) && CORNERS="$(4)" $(call stage_env,$(1)) $(PNR) $(3) \
-  > $(PNR_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
 
 cts: $(addprefix cts-,$(PARTITIONS))
 route: $(addprefix route-,$(PARTITIONS))
@@ -93,21 +107,12 @@ $(PNR_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/final.odb $(FLOW_LAYOUT) flow/common
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_layout_rules,$(level))))
 
-# top, on the partitions' abstracts
-TOP_ABSTRACTS := $(foreach level,$(PARTITIONS),$(PNR_DIR)/$(level)/$(level).lef $(PNR_DIR)/$(level)/$(level).lib)
-
-TOP_FLOORPLAN := $(addprefix flow/dmc_top/,settings.tcl floorplan.tcl pins.tcl pdn.tcl) flow/dmc_channel/phy_pins.txt
-
 $(PNR_DIR)/dmc_top/floorplan.odb: $(NETLIST_dmc_top) $(SDC_dmc_top) $(TOP_ABSTRACTS) $(FLOW_COMMON) $(TOP_FLOORPLAN)
 	$(call run_stage,dmc_top,floorplan,flow/dmc_top/floorplan.tcl)
 
 $(PNR_DIR)/dmc_top/place.odb $(PNR_DIR)/dmc_top/place.def &: $(PNR_DIR)/dmc_top/floorplan.odb $(FLOW_COMMON) \
   flow/dmc_top/settings.tcl flow/dmc_top/place.tcl
 	$(call run_stage,dmc_top,place,flow/dmc_top/place.tcl)
-
-# The top's clock tree and routing read each partition's view of each corner.
-TOP_VIEWS := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(level)/$(level)_$(corner).lib))
-TOP_LAYOUT := $(FLOW_LAYOUT) flow/dmc_top/corners.tcl flow/dmc_top/settings.tcl
 
 $(PNR_DIR)/dmc_top/cts.odb: $(PNR_DIR)/dmc_top/place.odb $(TOP_VIEWS) $(TOP_LAYOUT) flow/dmc_top/cts.tcl
 	$(call run_corner_stage,dmc_top,cts,flow/dmc_top/cts.tcl,$(REPAIR_CORNERS))
@@ -135,3 +140,9 @@ $(PNR_DIR)/%/place.png: $(PNR_DIR)/%/place.odb flow/common/picture.tcl
 $(PNR_DIR)/%/final.png: $(PNR_DIR)/%/final.def flow/common/picture.tcl
 	STAGE=final LEVEL=$* OUT=$(PNR_DIR)/$* PNR_DIR=$(PNR_DIR) FLOW_DIR=flow $(VIEWER) flow/common/picture.tcl \
 	  > $(PNR_DIR)/$*/picture_final.log 2>&1
+
+else
+.PHONY: place final views final-dmc_top
+place final views final-dmc_top:
+	@echo "$@: the layouts of $(BUILD) are frozen"
+endif

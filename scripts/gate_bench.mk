@@ -1,5 +1,7 @@
 LATENCY_DIR := $(H_SIM)/latency
-LATENCY_BENCH := tb/dmc_tb_pkg.sv tb/dmc_dram.sv tb/dmc_host.sv tb/dmc_ring.sv tb/dmc_tb.sv \
+# the bench's folder: tb, or the patched copy of a release made by ECO
+BENCH_TB ?= tb
+LATENCY_BENCH := $(addprefix $(BENCH_TB)/,dmc_tb_pkg.sv dmc_dram.sv dmc_host.sv dmc_ring.sv dmc_tb.sv) \
 	tb/gate/latency_probe.sv +test=latency
 REQUEST_BOUND := 6
 RESPONSE_BOUND := 8

@@ -12,7 +12,7 @@ CLOCK_FAULT_CASE := tests/cases/handoff_bad/clocks/dmc_top_slow.lib
 MANIFEST_FAULT_CASE := tests/cases/handoff_bad/manifest
 MANIFEST_FAULTS := "differs dmc_top/dmc_top.gds" "only in b dmc_top/dmc_top_fast.lib" "FAIL unparsed"
 
-.PHONY: handoff top-views handoff-fault handoff-phy-fault handoff-scan-fault handoff-clock-fault handoff-manifest-fault \
+.PHONY: handoff-release top-views handoff-fault handoff-phy-fault handoff-scan-fault handoff-clock-fault handoff-manifest-fault \
   handoff-compare
 
 # top abstract and one timing model a corner, each in a session of its own
@@ -30,7 +30,7 @@ $(PNR_DIR)/dmc_top/dmc_top_%.lib: $(TOP_VIEW_INPUTS)
 
 # The constraints of each mode are written as the timer resolves them on
 # the routed layout, so that they need none of this project's files.
-handoff: final views final-dmc_top top-views
+handoff-release: final views final-dmc_top top-views
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF)/budgets $(HANDOFF)/tables $(HANDOFF_LOGS)
 
 	for level in $(HANDOFF_LEVELS); do \

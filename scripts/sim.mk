@@ -94,6 +94,7 @@ xstate-fault:
 # sign-off runs the same bench in its own
 BENCH_DIR := $(H_SIM)/bench
 BENCH_TOP := dmc_tb
+BENCH_DESIGN ?= designs/dmc_top.json
 BENCH_FAULT_PATCH := tests/faults/same_line_sweep_late.patch
 BENCH_FAULT_TEST := latency
 
@@ -101,7 +102,7 @@ BENCH_FAULT_TEST := latency
 
 bench-rtl:
 	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
-	@python3 scripts/bench_runs.py --design designs/dmc_top.json --out $(BENCH_DIR)
+	@python3 scripts/bench_runs.py --design $(BENCH_DESIGN) --out $(BENCH_DIR)
 	@status=0; for args in $(BENCH_DIR)/run*.f; do run=$$(basename $$args .f); \
 	  $(call sim_bench,$(BENCH_TOP),rtl,$(RTL_BENCH_FILES) $$(cat $(BENCH_DIR)/sources.txt),$$args,$(BENCH_DIR)/$$run.log); \
 	  result=$$?; \
