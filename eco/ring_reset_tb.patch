@@ -330,7 +330,24 @@
      if (scan_en === 1'b1)
 --- a/tb/dmc_tb.sv
 +++ b/tb/dmc_tb.sv
-@@ -1436,6 +1436,420 @@
+@@ -477,6 +477,7 @@
+ 
+   // both resets at once, registers, commit, ready
+   task automatic power_up(bit finish = 1);
++    longint first_ring_cycle = ring_cycle;
+     ready_fall_allowed = 1;
+     ring_rst_n = 0;
+     core_rst_n = 0;
+@@ -488,7 +489,7 @@
+     armed = 1;
+     while (ring_out_ready !== 1'b1) begin
+       @(posedge ring_clk);
+-      if (ring_cycle > 200) begin
++      if (ring_cycle - first_ring_cycle > 200) begin
+         fail("ring_out_ready not high after power-up");
+         break;
+       end
+@@ -1436,6 +1437,420 @@
      ready_fall_allowed = 0;
    endtask
  
@@ -751,7 +768,7 @@
    task automatic run_scan();
      build_pool(16, 3, 4);
      power_up();
-@@ -1469,11 +1883,16 @@
+@@ -1469,11 +1884,16 @@
        "random":     run_random();
        "refresh":    run_refresh();
        "core_reset": run_core_reset();
