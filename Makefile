@@ -36,18 +36,21 @@ ci:
 # Every level from a clean checkout to GDS, then one whole sign-off run at a
 # time, partitions first because the top's levels check reads their runs.
 # RELEASE=1.2, the default, is release 1.1's layouts with the ECO of eco/
-# applied and signed off with the project's checks on it; RELEASE=1.1 signs
-# off the released layouts as they are.
+# applied, signed off with the release bars and the project's checks on it;
+# RELEASE=1.1 signs off the released layouts as they are. DRC_SEED draws
+# other DRC windows on the same build (make drc-draw).
 RELEASE ?= 1.2
 SIGNOFF_JOBS ?= 8
 ifeq ($(RELEASE),1.1)
 SIGNOFF_LEVELS := dmc_channel dmc_port dmc_top
 SIGNOFF_LAYOUTS := final views final-dmc_top
+SIGNOFF_FLAGS :=
 PROJECT_CHECKS := check-targets flat-timing scan-shift xstate
 check_make = $(MAKE) --no-print-directory
 else ifeq ($(RELEASE),1.2)
 SIGNOFF_LEVELS := dmc_channel_eco dmc_port_eco dmc_top_eco
 SIGNOFF_LAYOUTS := eco-layout eco-views
+SIGNOFF_FLAGS := --release
 PROJECT_CHECKS := check-targets flat-timing scan-shift xstate gate-latency bench-credits
 check_make = $(eco_make)
 else
@@ -58,12 +61,22 @@ endif
 signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p $(BUILD)/signoff
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$level.txt 2>&1; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$level.txt 2>&1; \
 		tail -1 $(BUILD)/signoff/$$level.txt; \
 		grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.txt || status=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do $(check_make) $$check || status=1; done; \
 	exit $$status
+
+DRC_SEED ?= 1
+.PHONY: drc-draw
+drc-draw:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only drc --seed $(DRC_SEED) \
+		  --out $(BUILD)/signoff/$${level}_drc_seed$(DRC_SEED) > $(BUILD)/signoff/$${level}_drc_seed$(DRC_SEED).txt 2>&1; \
+		grep -E '^(PASS|FAIL|ERROR) +drc' $(BUILD)/signoff/$${level}_drc_seed$(DRC_SEED).txt || status=1; \
+		grep -qE '^PASS +drc' $(BUILD)/signoff/$${level}_drc_seed$(DRC_SEED).txt || status=1; \
+	done; exit $$status
 
 ifeq ($(RELEASE),1.1)
 handoff: handoff-release
