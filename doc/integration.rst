@@ -341,10 +341,18 @@ domain").
        release it reloads each channel's registers and recovers the DRAM,
        then raises ``hostN_ready``.
    * - ring reset alone
-     - Asserts ``ring_rst_n``, writes the ring registers again before the
-       next commit or core reset, and repeats a commit that was in flight.
+     - Asserts ``ring_rst_n``, for any time, writes the ring registers
+       again before the next commit or core reset, and repeats a commit
+       that was in flight.
      - Lowers ``ring_out_ready`` in the cycle of assertion. Traffic goes
        on with the committed values.
+   * - ring reset alone soon after a core reset
+     - As for a ring reset alone, and then commits ``CTRL.init`` = 1 with
+       ``CTRL.enable`` = 1 if ``hostN_ready`` has not risen since the core
+       reset.
+     - A node that has not reloaded by the ring reset keeps its reset
+       values, so ``hostN_ready`` stays low until that commit (the
+       interface, section A ring reset near a core reset).
    * - after scan
      - Asserts both resets as at power-up.
      - Starts from reset, and the DRAM is initialized again.
