@@ -733,8 +733,9 @@ which ``ring_rst_n`` falls, and not on the pulse's width.
 Edges are counted from edge 0, the last ``core_clk`` edge before
 ``core_rst_n`` rises, and a fall counts at the first edge that samples
 ``ring_rst_n`` low. The release of ``core_rst_n`` passes a synchronizer
-that may take it one edge later, so each boundary below may move one edge
-later, too.
+that may take it one edge later, and the first register behind the ring
+reset's synchronizer in the ``core_clk`` domain may see the fall one edge
+late, so each boundary below may move by one edge either way.
 
 .. list-table::
    :header-rows: 1
@@ -771,12 +772,16 @@ recovered.
 
 The host, after any ring reset alone that falls before ``hostN_ready`` has
 risen after a core reset, waits for ``ring_out_ready``, rewrites every
-ring-side register and commits ``CTRL.init`` = 1 with ``CTRL.enable`` = 1.
-That commit runs the recovery, or the start-up after both resets, in every
-channel that waits; the channels then return their credits and
-``hostN_ready`` rises as after a core reset. In a node that had already
-reloaded, the commit copies the values that the node already holds and
-changes nothing, so the host need not know which row applied. The host
+ring-side register with the values that it last committed and commits
+``CTRL.init`` = 1 with ``CTRL.enable`` = 1. That commit runs the recovery,
+or the start-up after both resets, in every channel that waits; the
+channels then return their credits and ``hostN_ready`` rises as after a
+core reset. In a node that had already reloaded, the commit copies the
+values that the node already holds and changes nothing, so the host need
+not know which row applied. The channels issue no refresh until that
+commit, and its recovery issues eight REF, as many as may be owed, so the
+host makes the commit without delay, within one tREFI of ``ring_out_ready``
+rising. The host
 sends no request until ``hostN_ready`` rises, and the first request in the
 first cycle after it rises is taken.
 
@@ -787,8 +792,8 @@ Both resets asserted at once act as at power-up. ``phy_phase`` restarts at
 0, every channel takes ``cke`` low and waits for the start-up commit, and
 the next commit that sets ``CTRL.init`` runs the start-up sequence. The
 two resets count as asserted at once when they are low together for any
-time, or when ``ring_rst_n`` falls within two ``core_clk`` edges after
-``core_rst_n`` rises (see `A ring reset near a core reset`_).
+time, or when one of them falls within about two ``core_clk`` edges after
+the other rises (see `A ring reset near a core reset`_).
 
 Scheduling
 ----------

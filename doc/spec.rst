@@ -542,8 +542,12 @@ The copy is gated by ``ring_hold`` while a ring reset is under way, so a
 commit word that passed the node just before the reset never copies reset
 values (`Partitions and links <partitions.rst>`__, "Ring hold"). After a
 core reset the core side reloads after 16 core cycles, so that a ring
-reset released with it has settled first, and a reload held off by
-``ring_hold`` is retried until it has been copied.
+reset released with it has settled first. From release 1.2 no copy is
+requested while ``ring_busy`` is set, from ``ring_hold`` until the ring
+side has left its reset and the core side has seen it live: a commit in
+that time is dropped, and a reload waits and then copies the ring side's
+reset values (`Interface <interface.rst>`__, "A ring reset near a core
+reset").
 
 Port partition
 --------------
@@ -717,8 +721,9 @@ Crossings
      - Held stable from the commit until the core copy, which follows the
        synchronized toggle, because the host sends no ring write until the
        commit word has come out of ``ring_out``. ``ring_hold`` blocks the
-       copy during a ring reset. Bounded to one ``core_clk`` period with no
-       hold check.
+       copy during a ring reset, and from release 1.2 ``ring_busy`` keeps
+       it blocked until the ring side has left that reset. Bounded to one
+       ``core_clk`` period with no hold check.
    * - ``core_rst_n``, ``ring_rst_n``
      - the clock of the reset
      - ``dmc_reset_sync``, asserted asynchronously, released after two
