@@ -470,3 +470,351 @@ These were noted in the review without a failing case.
      - Setup holds at +103.2 ps at SS. The least slack runs from
        ``core_rst`` to the command registers, not through the pick
        (``runs/signoff-strip-4.rst``).
+
+Review of the ring reset near a core reset
+------------------------------------------
+
+The change to the reset scheme was reviewed on the specification and the
+change alone: the new text in Interface ("Core reset alone", "Ring reset
+alone", "A ring reset near a core reset", "Both resets") and the new
+``ring_landing`` and ``ring_busy`` logic of ``dmc_ring_node``, in the
+first form of the change, before the commit gating and the change to
+``top_ring``. The reset pipeline was taken from Partitions and links
+("Resets inside the strip", "Ring hold") and the Specification
+("Crossings", "Resets"), since the top's reset logic was not part of the
+change. The cases were derived from the documents and enumerated over the
+phases of ``core_clk`` and ``ring_clk`` against the documented pipeline,
+with each synchronizer stage allowed to resolve one edge late when its
+input changes close to the edge. Nothing was simulated
+and no layout was run. Edge counts follow the new table, so "edge k" is a
+fall after edge k − 1 and no later than edge k, counted from the rise of
+``core_rst_n``. With the documented pipeline the ring node of a channel
+leaves core reset at edge 7 and that of the port partition at edge 8, so
+the channel copies at edge 24 under ``ring_hold`` of edge 23, and the port
+partition one edge later.
+
+Severity is given as defect, question or clarification. The fixes are
+the review's proposals; the last two columns say what covers each row now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 26 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R5-1
+     - defect
+     - A commit in flight still loads reset values after a short pulse
+       when ``core_clk`` is slow. The text now says that a pulse of any
+       width never loads reset values into a core side, but the commit
+       copy is still gated by ``ring_hold`` alone (``assign core_load =
+       load_request && !ring_hold;``), and the commit term of
+       ``load_request`` ignores ``ring_busy``. At the 10 ns period of
+       ``shift``, a commit word that passes node 0 at the third
+       ``ring_clk`` edge after the fall (a channel at the fourth) has its
+       copy 20 to 30 ns after the ring-side registers were reset, because
+       ``live_sync`` still reads 1 when the toggle change is seen. After
+       a pulse shorter than 10 ns ``ring_hold`` has fallen by then, so the
+       core side takes the reset values in every phase enumerated. Wider
+       pulses do so in part of the phases, up to about 25 ns in node 0
+       and 35 ns in a channel. At a 2.5 ns core period it happens in about
+       5% of the phases. At 1.176 ns and
+       1.7 ns the copy lands before the reset. The new comment in the RTL
+       names exactly this gap ("later than ring_hold falls after a short
+       pulse") but closes it for the reload only. For the same reason the
+       RTL does not do what the new section says, that a node never copies
+       from the second edge after the fall until its ring side has left
+       reset. At 850 MHz a commit copy still passes between the fall of
+       ``ring_hold`` and the fall of ``live_sync``, although it then takes
+       the values from before the reset.
+     - Gate the commit copy with ``ring_landing`` as well, for example
+       ``core_load = load_request && !ring_hold && !ring_landing``. In the
+       same enumeration no phase then copies reset values. Commits that
+       would have copied the old values before the reset landed are then
+       lost, which the commit rule already allows.
+     - Fixed in the patch: the commit term of ``load_request`` is
+       gated by ``ring_busy``, which ``ring_landing`` keeps set
+       until the ring side has been seen in reset, so no commit is
+       copied from ``ring_hold`` until the ring side has left its
+       reset. The reload model's rule
+       ``COMMIT_GATED_BY_RING_BUSY`` fails without it
+       (``doc/protocol_models.rst``), and the ring window of
+       ``test=ring_reset`` passes on the RTL and the netlists at
+       850 MHz. Not run: a testbench run at the 10 ns core period
+       of ``shift``.
+     - closed
+   * - R5-2
+     - defect
+     - ``ring_landing`` can stay set for good, and the next reload then
+       never happens. It is cleared only at a ``core_clk`` edge that sees
+       ``ring_hold`` low and ``live_sync`` low, so it relies on the core
+       side seeing ``ring_live`` low. Three cases break that. (1) At the
+       10 ns ``shift`` period, a pulse shorter than a ``ring_clk`` period
+       whose assertion is resolved one edge late by the first plain
+       register of the ring-side reset resets the ring side at one edge
+       only, so ``ring_live`` is low for one period. The core samples it
+       at one edge, and if that sample resolves to 1, ``live_sync`` never
+       falls (found in the enumeration for node 0 and for a channel). (2)
+       A pulse narrower than the set pulse width of one of the two
+       ``dmc_reset_sync`` cells reaches one domain only. (3) A ring reset
+       with ``ring_clk`` stopped. Before this change none of these could
+       block a reload. Now the next core reset alone leaves every affected
+       node with ``reload_pending`` set, the channel sequencer waits in
+       RELOAD, no refresh is issued and ``hostN_ready`` never rises,
+       unless the host happens to commit.
+     - Bound ``ring_landing``, for example by clearing it after a count
+       of ``core_clk`` cycles that covers the latest ring-side reset at
+       the fastest ``core_clk``, and keep ``ring_live`` low for at least
+       two ``ring_clk`` cycles after any ring-side reset so that the core
+       side always sees it. State a minimum width for ``ring_rst_n`` in
+       the interface and in the integration notes, and drop "any width".
+     - Not fixed. ``ring_landing`` has no bound of its own; at the
+       clocks of ``func`` the ring side stays in reset for at
+       least two ``ring_clk`` periods and ``ring_hold`` falls long
+       before it leaves it, so the core side sees ``ring_live``
+       low (the reload model's invariant on ``ring_landing``). The
+       cases at the 1:1 ratio of ``shift``, a pulse seen by one
+       domain only and a stopped ``ring_clk`` are listed as a
+       weakness in ``doc/partitions.rst`` (Ring hold) and in the
+       README. No proof with delayed synchronizer stages was made.
+     - open
+   * - R5-3
+     - defect
+     - The new table still holds the unfilled fields ``{CH_WAIT}``,
+       ``{PORT_EDGE}`` and ``{PORT_AFTER}``. With the documented pipeline
+       and a clean release they are 22, 23 and 24. The words "in the
+       reload's own cycle" do not fit these figures, because a fall in the
+       channel's reload cycle (after edge 23) no longer stops the channel's
+       copy, as ``ring_hold`` comes two edges after the fall.
+     - Put in the figures with their derivation from the reset pipeline
+       and ``SETTLE_CYCLES``, and describe the last blocking fall by its
+       edge instead of "the reload's own cycle".
+     - The table gives 22, 23 and 24, which the patched bench
+       measured (``tb/README.rst`` of the patch, Ring reset near a
+       core reset), with the last row described by its edge.
+     - closed
+   * - R5-4
+     - defect
+     - The new paragraph says the ring-side registers are reset "from the
+       fourth ``ring_clk`` edge after the fall ... until the third after
+       the rise". For a pulse inside one ``ring_clk`` period, the edges
+       after the fall and after the rise are the same edges, so the
+       interval is empty and the registers would never be reset. A
+       two-stage synchronizer followed by the assertion pipeline releases
+       at least two edges later than it asserts, which with the fourth
+       edge at assertion gives the fifth edge after the rise in node 0
+       (the sixth in a channel). The margins of R5-1 and R5-2 depend on
+       this figure.
+     - Derive both counts from the ring-side reset pipeline and state
+       them once, for a long pulse and for a pulse within one period.
+     - The text now gives the fourth ``ring_clk`` edge after the
+       fall (the fifth in a channel) until the seventh after the
+       rise (the sixth in a channel), read from ``top_reset``'s
+       pipeline. Not measured in a testbench run.
+     - closed
+   * - R5-5
+     - defect
+     - Every row boundary of the new table carries one edge of
+       uncertainty, not only the port partition's. The release of
+       ``core_rst_n`` through ``dmc_reset_sync`` can take one more edge,
+       which moves every reload one edge later, and the first plain
+       register behind the asynchronously set ``ring_rst_n`` synchronizer
+       samples an asynchronous change, which can put ``ring_hold`` at the
+       third edge after the fall. With both effects, a fall at edge 22
+       can leave the channels reloaded (against row 2), a fall at edge 23
+       can leave every node at reset values (against row 3, "The channels
+       keep the reloaded values"), and a fall at edge 24 can leave the
+       port partition at reset values (against row 4). A fall at edge 2
+       or 3 can act as both resets or not, which decides between a
+       start-up (``phy_phase`` restarts and ``cke`` goes low) and a
+       recovery. The statement that the outcome "depends only on when
+       ``ring_rst_n`` falls" holds only to within these edges, and
+       "from the second ``core_clk`` edge" is the second or the third.
+     - Give each boundary as a range of two edges and say which outcomes
+       are possible inside it. Attribute the port partition's row to its
+       release one cycle after the channels, not to the synchronizer.
+     - The text now says that each boundary may move by one edge
+       either way. The bench places each fall inside a cycle and
+       accepts either outcome only at edge 23, where the RTL's own
+       outcome lies; the other boundaries are not tested for the
+       band.
+     - closed
+   * - R5-6
+     - defect
+     - Three documents still state the old rule. Integration ("Resets")
+       says for a ring reset alone that traffic goes on with the
+       committed values and that the chip rewrites the registers before
+       the next commit or core reset, with no exception near a core
+       reset and no commit of ``CTRL.init`` and ``CTRL.enable``.
+       Partitions and links ("Ring hold") and the Specification ("Ring
+       node") say that a reload held off by ``ring_hold`` is retried until
+       it has been copied. It now waits for ``ring_busy`` and copies reset
+       values. The exception list in Partitions and links says that
+       ``ring_hold`` gates the copy without a register, but it now also
+       feeds ``load_request`` and ``ring_landing``. Integration
+       ("Start-up and recovery") gives 16 core cycles before the reload,
+       which is now a least figure.
+     - Bring the three documents in line with Interface and describe
+       ``ring_landing`` and ``ring_busy`` in "Ring hold" with their
+       margin at the 10 ns period.
+     - The Integration resets table has a row for a ring reset
+       soon after a core reset, and the Specification's Ring node
+       section and ``doc/partitions.rst`` (Ring hold) describe
+       ``ring_busy``.
+     - closed
+   * - R5-7
+     - question
+     - In the first three rows the channels wait with ``CTRL.init`` = 0
+       until the host's commit, and no refresh is issued meanwhile, since
+       refreshes fall due only from the end of the recovery. The
+       interface allows up to eight owed refreshes when a reset starts,
+       so the DRAM can miss its refresh once the wait exceeds about one
+       tREFI (828 DRAM clocks, 3.9 us at the reset values) less the time
+       to the recovery's first REF. The host's rewrite of every register
+       and commit must fit in that time, or the data is lost, and the
+       text says neither.
+     - State a deadline for the host's commit after a ring reset in these
+       rows, or state that DRAM contents are undefined after them, or let
+       a waiting channel keep refreshing.
+     - The text now has the host commit within one tREFI of
+       ``ring_out_ready`` rising, since the commit's recovery
+       issues eight REF. Not tested against a late commit.
+     - closed
+   * - R5-8
+     - question
+     - A reload held by ``ring_busy`` copies two ``core_clk`` edges after
+       ``live_sync`` returns, which is 30 to 50 ns after the ring side
+       leaves reset at the 10 ns period and about 4 to 6 ns at 850 MHz.
+       The host may write from the first cycle after ``ring_out_ready``
+       rises. If ``ring_out_ready`` rises no later than
+       the ring side of node 0 leaves reset, the first words can land
+       before the copy, which then takes a mix of rewritten and reset
+       values, not the reset values that the text states. If ``CTRL`` is
+       written first, a node can take ``enable`` or ``init`` = 1 with reset
+       timing parameters or ``CH_SHIFT`` = 0, and the port could raise
+       ``hostN_ready`` before the host's commit.
+     - State the order of ``ring_out_ready`` against the last node's
+       reload, or require the host to write ``CTRL`` last (as the
+       programming order in Integration does) and say that the copy may
+       take the first words.
+     - At 850 MHz and 100 MHz the delayed reload copies about 5 ns
+       after the port's ring side is seen live, and the host's
+       first write reaches a node two ring edges later, so no
+       rewrite is copied; at the 10 ns period of ``shift`` the
+       design has no function. Reasoned from the RTL, not
+       simulated.
+     - closed
+   * - R5-9
+     - clarification
+     - "Both resets" now counts a fall of ``ring_rst_n`` within two edges
+       after ``core_rst_n`` rises, but ``cold_rst`` is ``ring_hold``
+       ANDed with ``core_rst_sync``, and ``ring_hold`` stays high for about
+       four edges after ``ring_rst_n`` rises. A core reset that falls
+       within about two edges after ``ring_rst_n`` rises therefore also
+       acts as both resets, although the two were never low together.
+       The text does not say so.
+     - State the mirror case, or state that the host rule (rewrite before
+       a core reset) excludes it.
+     - The text now counts a ring reset that ends within about two
+       edges before a core reset as both resets, too. Not tested.
+     - closed
+   * - R5-10
+     - clarification
+     - The host's recovery commit is said to change nothing in a node that
+       had already reloaded. That holds only if the host rewrites the same
+       values. In row 3 the commit also changes the port partition's
+       ``CH_SHIFT`` from its reset value while every channel is enabled,
+       which the reconfiguration rule in Interface ("Registers") forbids.
+       It is harmless only because no request has been taken since the
+       core reset.
+     - Say that the host rewrites the values that it had committed, and
+       name this commit as allowed because ``hostN_ready`` has been low
+       since the core reset.
+     - The text now has the host rewrite the values it last
+       committed, so the commit changes nothing in a node that had
+       reloaded.
+     - closed
+   * - R5-11
+     - question
+     - The reload after a core reset can now wait for the whole ring reset
+       and up to about seven ``ring_clk`` cycles after it. If the channel
+       sequencer leaves RELOAD on a count instead of on ``core_load``, it
+       starts the recovery with pre-reload values. If it waits for
+       ``core_load``, R5-2 leaves it there for good. The change does not
+       show which.
+     - State in the Specification ("Start-up and recovery") that RELOAD
+       ends on the reload's ``core_load`` and has no bound of its own, or
+       give it one.
+     - The channel's sequencer leaves RELOAD on the first copy;
+       every reload now comes once ``ring_busy`` clears, and the
+       reload model checks that every reload happens. R5-2 remains
+       the case in which it does not.
+     - closed
+   * - R5-12
+     - question
+     - ``ring_landing`` and ``ring_busy`` combine ``ring_hold`` and
+       ``live_sync``, two separate synchronizations of one ``ring_rst_n``
+       event whose order is not fixed. This is a reconvergence that the
+       crossing check should report, and its correctness rests on the
+       margin between the release of ``ring_hold`` and the return of
+       ``live_sync``. At the 10 ns period node 0 has two ``core_clk``
+       edges at which ``ring_landing`` can clear when no stage resolves
+       late, none in the case of R5-2, and none at all with the counts
+       that the text gives (R5-4). There is no written reason for it.
+     - Add the crossing to the Specification ("Crossings") with its
+       margin at both periods, and give the sign-off crossing check a
+       written reason once R5-2 is fixed.
+     - Sign-off's crossings check passes with ``ring_landing`` fed
+       by the synchronized ``ring_live`` and by ``ring_hold``, a
+       ``core_clk`` input of the partition. The margin at the
+       clocks of ``func`` is the two ``ring_clk`` periods of R5-2;
+       no written reason beyond ``doc/partitions.rst`` (Ring
+       hold).
+     - open
+   * - R5-13
+     - question
+     - ``ring_landing`` is a new ``core_clk`` scan flop in each of the five
+       nodes. One chain in each partition grows by one flop, so the chain
+       table and figures of the hand-off are stale. In an engineering
+       change on the routed database the flop must be added as a scan flop
+       and stitched, or it is the only functional flop out of scan. In
+       capture its clear input comes from ``live_sync``, a synchronizer
+       stage outside scan.
+     - Stitch the new flop in the change script, keep the four channels'
+       chains alike, and regenerate the chain table.
+     - ``ring_landing`` is stitched into its neighbour's chain by
+       the ECO stage, and ``early_seen`` at the top likewise;
+       ``make scan-shift`` passes on the ECO's netlists in the
+       release run (``runs/signoff-strip-5.rst``).
+     - closed
+   * - R5-14
+     - question
+     - ``ring_hold`` enters each partition without a register and now
+       feeds two more cones (``ring_busy`` into ``load_request``, and
+       ``ring_landing``) besides the ``core_load`` gating of every core-side
+       register. The path into ``ring_landing`` is short, with a least
+       external delay of 15 ps at FF, so it may need hold repair. The added
+       load on the ``ring_hold`` net adds delay to the existing gating path
+       inside its 441 ps.
+     - None expected beyond hold repair.
+     - Sign-off of every level and ``make flat-timing`` on the
+       ECO's layouts (``runs/signoff-strip-5.rst``).
+     - closed
+   * - R5-15
+     - clarification
+     - ``ring_landing`` has no reset and is defined only once ``ring_hold``
+       has been high. After power-up with both resets held for four cycles
+       this is so well before the first reload. Without a ring reset since
+       power-up it stays unknown while ``live_sync`` is 1, and in a
+       four-state simulation the reload then never happens or takes
+       unknown values.
+     - State that the reload after a core reset needs a ring reset since
+       power-up, which the power-up and after-scan sequences already give.
+     - ``make xstate`` passes on the patched RTL and the ECO's
+       netlists; a state left by a scan shift followed by a core
+       reset alone is part of R5-2.
+     - open
