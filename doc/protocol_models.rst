@@ -314,8 +314,11 @@ guarantees at a ``core_clk`` of 850 MHz and a ``ring_clk`` of 100 MHz:
   ``ring_live`` high.
 - A ring word that has not passed a node when its ring-side reset arrives
   is lost.
-
-The checks are:
+- The core side sees ``ring_live`` high again two core cycles after it
+  rises, and a reload that was held off copies a few core cycles after
+  that, while the host's first write after the ring reset reaches a node
+  two ring edges after ``ring_out_ready`` rises at the earliest. Both come
+  before that write.
 
 - No copy, by a commit or by the reload, takes place while the node's
   ring-side registers are in reset. A copy in the cycle in which they are
@@ -329,6 +332,21 @@ The checks are:
   fire before that is a deadlock.
 - ``ring_landing`` is clear in every node whose ring side has left reset
   and has been seen live by the core side.
+- A reload that found a ring reset under way at the end of its wait, and
+  is retried once ``ring_busy`` clears, copies the reset values.
+
+The last check settles port mutant 103 of release 1.2 (``reload_pending``
+stuck at 0, which was mutant 102 of release 1.1). The mutant drops the
+retry, so a reload held off at the end of its wait never copies. The core
+reset has already loaded the reset values into the core side, and the
+retry would copy the same values, so in the port partition, whose core
+side holds only the copied registers, the mutant's core values equal the
+design's at every step that the model covers. The argument rests on the
+model's abstractions and on the ordering above; it is not a proof on the
+RTL. In a channel the retry also ends the sequencer's RELOAD state, and no
+such mutant was drawn there. With ``COMMIT_GATED_BY_RING_BUSY`` cleared,
+this check is the one that fails first in one order of the rules (``a
+retried reload copies other than the reset values``).
 
 Left out: the clock ratio and the cycle counts themselves, both resets at
 once (``cold_rst``), the commit toggle's own values (its clearing by the
@@ -383,7 +401,7 @@ reset arrives. The channel then copies the committed values and clears
 commit and the reload copies the reset values. The outcome again depended
 on the pulse's width. With ``COMMIT_GATED_BY_RING_BUSY`` cleared the
 checker gives that 16-step counterexample; release 1.2 gates the commit
-term with ``ring_busy``, and the model passes with 10,557 states.
+term with ``ring_busy``, and the model passes with 12,421 states.
 
 ``ring_landing`` is cleared only while ``ring_hold`` is low and
 ``ring_live`` is seen low. With the order "``ring_hold`` falls before a
@@ -533,8 +551,8 @@ Runs and results
      - pass
    * - ``reload``
      - ``reload.m``
-     - 10,557
-     - 29,634
+     - 12,421
+     - 33,630
      - under 1 s
      - pass
 

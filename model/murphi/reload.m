@@ -38,6 +38,9 @@ type
     ring_landing: boolean;
     core_state: core_state_t;
     core_value: value_t;
+    -- the reload found a ring reset under way at the end of its wait and
+    -- is retried once ring_busy clears
+    retry: boolean;
   end;
 
 var
@@ -77,6 +80,10 @@ begin
   node[n].core_value := node[n].ring_value;
 
   if reload then
+    if node[n].retry & node[n].ring_value != RESET_VALUE then
+      error "a retried reload copies other than the reset values";
+    end;
+    node[n].retry := false;
     node[n].core_state := core_running;
     if hold_rose then
       if node[n].ring_value != RESET_VALUE & node[n].ring_value != REWRITTEN_VALUE then
@@ -104,6 +111,7 @@ begin
     node[n].ring_landing := false;
     node[n].core_state := core_running;
     node[n].core_value := COMMITTED_VALUE;
+    node[n].retry := false;
   end;
   write_word.alive := false;
   write_word.position := 0;
@@ -172,8 +180,14 @@ end;
 -- ring words
 
 ruleset n: node_t do
+  -- The core side sees ring_live high two core cycles after it rises, and
+  -- a retried reload copies a few core cycles later, while the host's first
+  -- write after the ring reset reaches a node two ring edges after
+  -- ring_out_ready rises at the earliest. So both come first.
   rule "write passes a node"
     write_word.alive & write_word.position = n
+    & !(write_value = REWRITTEN_VALUE
+        & (!node[n].live_sync | (node[n].retry & node[n].core_state = core_reload_pending)))
   ==>
   begin
     assert !node[n].ring_in_reset "word taken by a node in ring reset";
@@ -252,6 +266,7 @@ ruleset n: node_t do
   ==>
   begin
     node[n].core_state := core_reload_pending;
+    node[n].retry := ring_busy(n);
   end;
 
   rule "reload"
