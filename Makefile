@@ -36,21 +36,23 @@ ci:
 # Every level from a clean checkout to GDS, then one whole sign-off run at a
 # time, partitions first because the top's levels check reads their runs.
 # RELEASE=1.2, the default, is release 1.1's layouts with the ECO of eco/
-# applied and signed off with the project's checks on it; RELEASE=1.1 signs
-# off the released layouts as they are. On the same build, make
-# signoff-release runs every level again with the release bars, against the
-# figures that make signoff recorded, and make drc-draw draws other DRC
-# windows with DRC_SEED.
+# applied and signed off with the release bars against the figures in
+# runs/signoff.csv, and with the project's checks on it; SIGNOFF_RECORD=1
+# writes those figures instead, after a change that moves them (a run with
+# the release bars can't). RELEASE=1.1 signs off the released layouts as
+# they are. make drc-draw draws other DRC windows on the same build.
 RELEASE ?= 1.2
 SIGNOFF_JOBS ?= 14
 ifeq ($(RELEASE),1.1)
 SIGNOFF_LEVELS := dmc_channel dmc_port dmc_top
 SIGNOFF_LAYOUTS := final views final-dmc_top
+SIGNOFF_FLAGS := --record
 PROJECT_CHECKS := check-targets flat-timing scan-shift xstate
 check_make = $(MAKE) --no-print-directory
 else ifeq ($(RELEASE),1.2)
 SIGNOFF_LEVELS := dmc_channel_eco dmc_port_eco dmc_top_eco
 SIGNOFF_LAYOUTS := eco-layout eco-views
+SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record,--release)
 PROJECT_CHECKS := check-targets flat-timing scan-shift xstate gate-latency bench-credits
 check_make = $(eco_make)
 else
@@ -61,21 +63,12 @@ endif
 signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p $(BUILD)/signoff
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$level.txt 2>&1; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$level.txt 2>&1; \
 		tail -1 $(BUILD)/signoff/$$level.txt; \
 		grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.txt || status=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do $(check_make) $$check || status=1; done; \
 	exit $$status
-
-.PHONY: signoff-release
-signoff-release:
-	@status=0; for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$${level}_release \
-		  > $(BUILD)/signoff/$${level}_release.txt 2>&1; \
-		tail -1 $(BUILD)/signoff/$${level}_release.txt; \
-		grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$${level}_release.txt || status=1; \
-	done; exit $$status
 
 DRC_SEED ?= 1
 .PHONY: drc-draw
