@@ -90,3 +90,6 @@ inverters-2,dmc_top,eco,10085,608.688 x 106.920,78.1,1.6,0.0,6.4,,not checked,in
 signoff-strip-4,dmc_channel,sign-off,19157,95.904 x 88.560,53.0,103.2,0.0,10.6,,0 (sampled windows),signoff-strip-4.rst
 signoff-strip-4,dmc_port,sign-off,39045,173.664 x 88.560,50.6,40.7,0.0,11.6,,0 (sampled windows),signoff-strip-4.rst
 signoff-strip-4,dmc_top,sign-off,9053,606.960 x 106.920,78.0,45.4,0.0,8.0,,0 (sampled windows),signoff-strip-4.rst
+signoff-strip-5,dmc_channel,sign-off,19178,95.904 x 88.560,53.0,41.1,0.0,10.6,,0 (sampled windows),signoff-strip-5.rst
+signoff-strip-5,dmc_port,sign-off,39053,173.664 x 88.560,50.6,41.5,0.0,11.6,,0 (sampled windows),signoff-strip-5.rst
+signoff-strip-5,dmc_top,sign-off,9056,606.960 x 106.920,78.0,45.4,0.0,7.0,,0 (sampled windows),signoff-strip-5.rst
