@@ -1,6 +1,130 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on
+release 1.1's routed layouts. A ring reset alone that falls near the
+release of a core reset had an outcome that depended on the pulse's width:
+after a long pulse the reloads copied the ring side's reset values, after
+a 3 ns pulse falling 19 to 22 cycles after the release they copied the old
+values. The interface now states the outcome by the ``core_clk`` edge at
+which ``ring_rst_n`` falls, for every pulse width, and the design follows
+it.
+
+Release 1.2 is commit ``a829670``. One ``make signoff`` from a clean
+checkout of that commit, with an empty ``build/``, rebuilt release 1.1's
+layouts byte for byte, applied the ECO to every level, gave SIGNOFF PASS
+with the release bars for the channel, the port partition and the top,
+and the project's checks passed in the same run. ``make handoff`` followed
+on the same build, and a second draw of DRC windows passed on the build of
+a first run whose layouts are the same file for file
+(``runs/signoff-strip-5.rst``).
+
+The rule
+~~~~~~~~
+
+``doc/interface.rst``, A ring reset near a core reset: a fall up to edge 2
+acts as both resets, from edge 3 to edge 22 every node keeps its reset
+values, at edge 23 only the port partition does, and from edge 24 the
+reloaded values stand, each boundary with one edge of band. Where the
+committed values are left in neither domain, every ``hostN_ready`` stays
+low and the host rewrites and commits. ``ring_out_ready`` stays low from
+the assertion until the eighth ring edge after the release, for any width.
+The rule was model-checked first (``doc/protocol_models.rst``, Reload
+model: release 1.1's reload fails it in 9 steps), and the change was
+reviewed on the specification and the change alone
+(``doc/design_review.rst``, R5-1 to R5-15).
+
+The patch
+~~~~~~~~~
+
+``eco/ring_reset_rtl.patch`` and ``eco/ring_reset_tb.patch``, applied by
+make to a copy of ``rtl/``, ``tb/`` and ``model/``:
+
+- The ring node keeps ``ring_busy`` from ``ring_hold`` until its ring side
+  has left the reset and is seen live (a new register, ``ring_landing``,
+  spans the gap after a short pulse). A reload in that time waits and
+  copies the reset values; a commit in that time is dropped.
+- ``top_ring`` holds its ready register low while the early ring reset, or
+  its copy one ring edge later (a new register, ``early_seen``), is high:
+  after a pulse shorter than a ring period, ``ring_out_ready`` had risen
+  for two ring cycles in the middle of the reset.
+- The bench's ``test=ring_reset`` run goes on with the ring window: a
+  ring reset alone at every edge from −4 to 33 after a core reset, with
+  3 ns and 35 ns pulses, 70 cases, each checking ``hostN_ready``,
+  ``ring_out_ready``, the read-back and traffic, with an access in the first
+  cycle after each reset. It fails on release 1.1's node (a sign-off fault
+  of the top). A credits run counts the 37 queue and 32 write-buffer credits
+  of every channel after a start-up and a core reset and fills one queue to
+  its depth (``make eco-credits``).
+
+The ECO
+~~~~~~~
+
+``scripts/eco_plan.py`` finds the changed registers by simulating both
+synthesized netlists on the same random values, and writes their cones as
+edits; ``flow/common/partition_functional_eco.tcl`` builds them on each
+routed database with every start cell locked, stitches each new register
+into its neighbour's scan chain, and routes only the changed nets, the
+others held as special wires (``runs/eco-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Cells removed
+     - Cells moved
+     - Nets rerouted
+     - Goals (added, removed, moved, rerouted)
+   * - ``dmc_channel``
+     - 26
+     - 5
+     - 0
+     - 52
+     - 26, 24, 0, 74
+   * - ``dmc_port``
+     - 13
+     - 5
+     - 0
+     - 37
+     - 13, 9, 0, 44
+   * - ``dmc_top``
+     - 3
+     - 0
+     - 0
+     - 10
+     - 3, 0, 0, 13
+
+Ports, pins, pin order, outline, placement and clock tree are kept at
+every level (sign-off's ``frozen`` check). Setup at SS: channel +41.1 ps
+(+103.2 ps in 1.1), port +41.5 ps (+40.7), top +45.4 ps (+45.4); hold at
+FF +10.6, +11.6 and +7.0 ps (+10.6, +11.6, +8.0); across the levels +52.9 ps
+of setup and +10.8 ps of hold, as in 1.1. Power at SS with the workload's
+activity: channel 35.35 mW (35.34 in 1.1), port 4.107 mW (4.106), top
+147.75 mW (147.73). Cells as placed: 124,821 (124,726 in 1.1).
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. Outside the checks (the README's Open):
+
+- **Mutants** at the port level (16 of 20 in control logic, 17 in 1.1) and
+  the channel level (27 of 30, 28 in 1.1) are one below release 1.1's,
+  each from a survivor in the changed ring node, with neither a test nor
+  a proof; port mutant 103 (1.1's 102) is settled within the reload model
+  only.
+- **Ring reset:** ``ring_landing`` has no bound of its own (design review
+  R5-2); the table's boundaries other than edge 23 are not tested for
+  their band; no run at the ``core_clk`` of ``shift``.
+- **Channel setup** at SS fell to +41.1 ps, on the new path from
+  ``ring_hold``.
+- The items of release 1.1 stand: cells over the estimate, the inverters
+  and hold cells not recovered, the host input budget of 720 ps, and the
+  estimates through the register files' views.
+
 Release 1.1
 -----------
 
