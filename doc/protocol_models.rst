@@ -558,12 +558,17 @@ Runs and results
 
 Figures are from one ``make model`` run with rumur 2025.02.02 on two
 threads, which took 8.5 minutes in all with the compiling of the generated
-checkers. Times vary with the load on the machine by about 10%. ``make
-model-bad`` makes each of the twelve runs in the rules table fail with the
-message given there, the slowest (``PICK_BYPASS``) after 143 s. The two
-``reload`` runs fail in under a second, after 666 states
-(``RELOAD_WAITS_FOR_LANDING``) and 4,583 states
-(``COMMIT_GATED_BY_RING_BUSY``).
+checkers, except the ``reload`` row, which comes from a run of that model
+alone once its check of retried reloads had been added. Times vary with the
+load on the machine by about 10%. ``make model-bad`` makes each of the
+twelve runs in the rules table fail with the message given there, the
+slowest (``PICK_BYPASS``) after 143 s. The two ``reload`` runs, again run
+alone with the final model, fail in under a second, after 153 states
+(``RELOAD_WAITS_FOR_LANDING``, with the message of the rules table) and
+6,595 states (``COMMIT_GATED_BY_RING_BUSY``, first on the retried reload,
+``a retried reload copies other than the reset values``). ``make model``
+and ``make model-bad`` were not run as a whole after that check was
+added.
 The longest wait of the oldest request in ``channel_queue`` is 11 DRAM
 clocks. A bound of 10 gives a counterexample that is a legal schedule
 (a batch of writes after a full read return buffer), so 11 is the
