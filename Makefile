@@ -16,7 +16,6 @@ all: place
 -include scripts/picture.mk
 -include scripts/census.mk
 -include tests/proofs/proofs.mk
--include scripts/eco.mk
 
 # constraints of every level before routing, on the placed DEF where there is one
 EARLY_LEVELS := dmc_channel dmc_port dmc_top
@@ -34,30 +33,17 @@ ci:
 	CI_TOP_CHECKS=,coverage,mutants scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then one whole sign-off run at a
-# time, partitions first because the top's levels check reads their runs.
-# RELEASE=1.2, the default, is release 1.1's layouts with the ECO of eco/
-# applied and signed off with the release bars against the figures in
-# runs/signoff.csv, and with the project's checks on it; SIGNOFF_RECORD=1
+# time, partitions first because the top's levels check reads their runs,
+# and the project's checks on the same build. The runs hold each level to the
+# release bars against the figures in runs/signoff.csv; SIGNOFF_RECORD=1
 # writes those figures instead, after a change that moves them (a run with
-# the release bars can't). RELEASE=1.1 signs off the released layouts as
-# they are. make drc-draw draws other DRC windows on the same build.
-RELEASE ?= 1.2
+# the release bars can't). make drc-draw draws other DRC windows on the same
+# build. Earlier releases build from their own commits (README).
 SIGNOFF_JOBS ?= 14
-ifeq ($(RELEASE),1.1)
 SIGNOFF_LEVELS := dmc_channel dmc_port dmc_top
 SIGNOFF_LAYOUTS := final views final-dmc_top
-SIGNOFF_FLAGS := --record
-PROJECT_CHECKS := check-targets flat-timing scan-shift xstate
-check_make = $(MAKE) --no-print-directory
-else ifeq ($(RELEASE),1.2)
-SIGNOFF_LEVELS := dmc_channel_eco dmc_port_eco dmc_top_eco
-SIGNOFF_LAYOUTS := eco-layout eco-views
 SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record,--release)
 PROJECT_CHECKS := check-targets flat-timing scan-shift xstate gate-latency bench-credits
-check_make = $(eco_make)
-else
-$(error RELEASE is 1.1 or 1.2)
-endif
 
 .PHONY: handoff
 signoff: $(SIGNOFF_LAYOUTS)
@@ -67,7 +53,7 @@ signoff: $(SIGNOFF_LAYOUTS)
 		tail -1 $(BUILD)/signoff/$$level.txt; \
 		grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.txt || status=1; \
 	done; \
-	for check in $(PROJECT_CHECKS); do $(check_make) $$check || status=1; done; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 DRC_SEED ?= 1
@@ -80,12 +66,7 @@ drc-draw:
 		grep -qE '^PASS +drc' $(BUILD)/signoff/$${level}_drc_seed$(DRC_SEED).txt || status=1; \
 	done; exit $$status
 
-ifeq ($(RELEASE),1.1)
 handoff: handoff-release
-else
-handoff: eco-layout eco-views
-	$(eco_make) handoff-release
-endif
 
 clean:
 	rm -rf $(BUILD)/*

@@ -7,7 +7,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # clocks
-set core_period [dict get {func 1176 shift 10000} $mode]
+set core_period [dict get {func 1000 shift 10000} $mode]
 set ring_period 10000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -103,6 +103,6 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[6]}]
 # (u_config.u_node.u_sync) and core-side registers that load only on a
 # synchronized commit, so these paths get a bound of one core_clk period and
 # no hold check.
-set crossing_bound 1176
+set crossing_bound 1000
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $crossing_bound
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -7,7 +7,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # clocks
-set core_period [dict get {func 1176 shift 10000} $mode]
+set core_period [dict get {func 1000 shift 10000} $mode]
 set ring_period 10000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

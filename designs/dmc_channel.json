@@ -13,8 +13,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "ring_clk",
@@ -57,18 +57,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +profile=alt",
-      "+test=refresh +seed=3",
-      "+test=core_reset +profile=ref +seed=4",
-      "+test=core_reset +profile=act +seed=5",
-      "+test=ring_reset +seed=6",
-      "+test=reconfig +seed=7",
-      "+test=mixed +seed=8",
-      "+test=scan +seed=9",
-      "+test=startup +seed=10"
+      "+test=workload +period_ns=1.0",
+      "+test=latency +period_ns=1.0",
+      "+test=random +seed=1 +period_ns=1.0",
+      "+test=random +seed=2 +profile=alt +period_ns=1.0",
+      "+test=refresh +seed=3 +period_ns=1.0",
+      "+test=core_reset +profile=ref +seed=4 +period_ns=1.0",
+      "+test=core_reset +profile=act +seed=5 +period_ns=1.0",
+      "+test=ring_reset +seed=6 +period_ns=1.0",
+      "+test=reconfig +seed=7 +period_ns=1.0",
+      "+test=mixed +seed=8 +period_ns=1.0",
+      "+test=scan +seed=9 +period_ns=1.0",
+      "+test=startup +seed=10 +period_ns=1.0"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_ch0"

@@ -14,10 +14,17 @@ module top_ring (
 );
 
   logic ready;
+  logic early_seen;
 
   // ready follows the port ring reset, which ends last
+  // A pulse shorter than a ring_clk period lets ring_rst_early fall at the
+  // second ring edge, before the port ring reset has risen at the third.
+  // ready therefore also stays low while ring_rst_early, or its copy one edge
+  // later, is high, so that ring_out_ready stays low from the assertion until
+  // the port has left its reset, whatever the pulse's width.
   always_ff @(posedge ring_clk) begin
-    ready <= !port_ring_rst;
+    early_seen <= ring_rst_early;
+    ready <= !port_ring_rst && !ring_rst_early && !early_seen;
   end
 
   assign ring_out_ready = ready && !ring_rst_early;

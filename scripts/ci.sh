@@ -37,20 +37,14 @@ signoff_step() {
 
 step lock signoff lock
 
-# release 1.1 as released, and release 1.2, its ECO, on the patched copy of
-# the sources; coverage and mutants on the top of the current release
-for level in dmc_top dmc_port dmc_channel; do
+# the bench on every level, coverage and mutants on the top
+for level in dmc_port dmc_channel; do
   step "bench-$level" signoff_step "$log_dir/bench-$level" "signoff/$level.toml" --only lock,design,bench
 done
-step eco-sources make eco-src
-step bench-dmc_top_eco signoff_step "$log_dir/bench-dmc_top_eco" signoff/dmc_top_eco.toml \
+step bench-dmc_top signoff_step "$log_dir/bench-dmc_top" signoff/dmc_top.toml \
   --only "lock,design,bench${CI_TOP_CHECKS:-}"
-for level in dmc_port dmc_channel; do
-  step "design-${level}_eco" signoff_step "$log_dir/design-${level}_eco" "signoff/${level}_eco.toml" --only lock,design
-done
-step eco-credits make eco-credits
-step eco-credits-fault make eco-credits-fault
-step eco-plan-fault make eco-plan-fault
+step bench-credits make bench-credits
+step bench-credits-fault make bench-credits-fault
 
 step reference-model python3 model/test_ref.py
 step synthesis make synth

@@ -154,7 +154,7 @@ set_propagated_clock [all_clocks]
 set register_file_cells [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $register_file_cells
 set_timing_derate -late -cell_delay 1.10 $register_file_cells
-set crossing_bound 1176
+set crossing_bound 1000
 set core_ends [all_registers -clock core_clk -data_pins]
 foreach {instance level} $instances {
   set ends {}

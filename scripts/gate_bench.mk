@@ -1,8 +1,6 @@
 LATENCY_DIR := $(H_SIM)/latency
-# the bench's folder: tb, or the patched copy of a release made by ECO
-BENCH_TB ?= tb
-LATENCY_BENCH := $(addprefix $(BENCH_TB)/,dmc_tb_pkg.sv dmc_dram.sv dmc_host.sv dmc_ring.sv dmc_tb.sv) \
-	tb/gate/latency_probe.sv +test=latency
+LATENCY_BENCH := $(addprefix tb/,dmc_tb_pkg.sv dmc_dram.sv dmc_host.sv dmc_ring.sv dmc_tb.sv) \
+	tb/gate/latency_probe.sv +test=latency +period_ns=$(BENCH_PERIOD_NS)
 REQUEST_BOUND := 6
 RESPONSE_BOUND := 8
 LATENCY_FAULTS := "BENCH FAIL .*request path of 7 cycles on ch2" "BENCH FAIL .*response path of 9 cycles" \

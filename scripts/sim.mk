@@ -8,6 +8,9 @@ SCAN_CHAINS := 15
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(H_SIM)/cells/asap7.v
 GATE_MODELS := $(CELL_MODELS) tests/models/icg_cell.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv
+# the grade's core_clk period, which the bench takes as a plusarg
+BENCH_PERIOD_NS := 1.0
+
 RTL_BENCH_FILES = $(RTL_FILES) rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv tests/models/icg_cell.sv
 
 # the top's routed netlist once the layout has one, its placed one until then
@@ -122,3 +125,24 @@ bench-rtl-fault:
 	  if [ $$result -ne 0 ] || grep -q '^BENCH FAIL' $(BENCH_DIR)/fault/run.log; then \
 	    echo "bench-rtl-fault: $(BENCH_FAULT_PATCH) fails the $(BENCH_FAULT_TEST) run as it must"; \
 	  else echo "bench-rtl-fault: the faulty bench passed"; exit 1; fi
+
+# The credits run reads the channels' link ports through its probe, which
+# sign-off's runs of the bench go without, so it runs here. The fault case is
+# the same run without the probe, which must fail on it.
+CREDITS_BENCH := $(addprefix tb/,dmc_tb_pkg.sv dmc_dram.sv dmc_host.sv dmc_ring.sv dmc_tb.sv) \
+	+test=credits +seed=12 +period_ns=$(BENCH_PERIOD_NS)
+
+.PHONY: bench-credits bench-credits-fault
+
+bench-credits:
+	@mkdir -p $(BENCH_DIR)
+	@$(call sim_bench,$(BENCH_TOP),rtl,$(RTL_BENCH_FILES) $(CREDITS_BENCH) tb/gate/credit_probe.sv,,$(BENCH_DIR)/credits.log); \
+	  $(call bench_result,BENCH,$(BENCH_DIR)/credits.log,bench-credits)
+
+bench-credits-fault:
+	@mkdir -p $(BENCH_DIR)
+	@$(call sim_bench,$(BENCH_TOP),rtl,$(RTL_BENCH_FILES) $(CREDITS_BENCH),,$(BENCH_DIR)/credits_fault.log); \
+	  status=$$?; grep -m 3 '^BENCH FAIL' $(BENCH_DIR)/credits_fault.log; \
+	  if grep -q '^BENCH FAIL.*needs the link probe' $(BENCH_DIR)/credits_fault.log && ! grep -qx 'BENCH PASS' $(BENCH_DIR)/credits_fault.log; then \
+	    echo "bench-credits-fault: the run without its probe fails as it must"; \
+	  else echo "bench-credits-fault: the run without its probe went undetected (exit $$status)"; exit 1; fi

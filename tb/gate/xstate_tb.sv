@@ -2,7 +2,7 @@
 
 module xstate_tb;
 
-  localparam realtime CORE_PERIOD = 1.176ns;
+  localparam realtime CORE_PERIOD = 1.0ns;
   localparam realtime RING_PERIOD = 10ns;
   localparam realtime RESET_HOLD = 100ns;
   localparam int IDLE_CYCLES = 200;
