@@ -40,7 +40,7 @@ set ring [at_mean_arrival ring_clk]
 # The least external delay of an input driven from a register of the top or
 # of another partition is that register's clock-to-output and the top's wire
 # at FF, less the skew between the trees.
-set link_budget 700
+set link_budget 595
 set link_least 15
 set link_in [get_ports {xb_req_valid xb_req[*] xb_wdata_valid xb_wdata[*] xb_rsp_credit}]
 set link_out [get_ports {xb_rsp_valid xb_rsp_data[*] xb_rsp_tag[*] xb_rsp_beat[*] xb_rsp_port[*] xb_req_credit xb_wb_credit xb_ready}]

@@ -55,7 +55,7 @@ set_output_delay {*}$core -min 0 $host_out
 # The least external delay of an input driven from a register of the top or
 # of another partition is that register's clock-to-output and the top's wire
 # at FF, less the skew between the trees.
-set link_budget 700
+set link_budget 595
 set link_least 15
 set link_in [get_ports {xb*_rsp_valid xb*_rsp_data[*] xb*_rsp_tag[*] xb*_rsp_beat[*] xb*_rsp_port[*] xb*_req_credit xb*_wb_credit xb*_ready}]
 set link_out [get_ports {xb*_req_valid xb*_req[*] xb*_wdata_valid xb*_wdata[*] xb*_rsp_credit}]

@@ -270,13 +270,13 @@ foreach clock {core_clk ring_clk} {
 # least external delay first. node_id is tied at the top, so its pins carry
 # no arrival and are only listed.
 set budgets {
-  dmc_channel xb core_clk 700 15 {xb_*}
+  dmc_channel xb core_clk 595 15 {xb_*}
   dmc_channel phy core_clk 550 0 {phy_*}
-  dmc_channel reset core_clk 700 15 {core_rst cold_rst ring_hold}
+  dmc_channel reset core_clk 595 15 {core_rst cold_rst ring_hold}
   dmc_channel ring ring_clk 5000 15 {ring_in_* ring_rst}
   dmc_port host core_clk 720 0 {host*}
-  dmc_port xb core_clk 700 15 {xb*}
-  dmc_port reset core_clk 700 15 {core_rst ring_hold}
+  dmc_port xb core_clk 595 15 {xb*}
+  dmc_port reset core_clk 595 15 {core_rst ring_hold}
   dmc_port ring ring_clk 5000 15 {ring_in_* ring_rst}
 }
 

@@ -9,8 +9,8 @@ gds = "build/pnr/dmc_channel/final.gds"
 # budgets of the partition's ports, the same for all four placed copies
 [[timing.port]]
 name = "xb_*"
-input_ns = [0.015, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [0.015, 0.595]
+output_ns = [0.0, 0.595]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
@@ -28,19 +28,19 @@ load_ff = 5
 
 [[timing.port]]
 name = "core_rst"
-input_ns = [0.015, 0.7]
+input_ns = [0.015, 0.595]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_hold"
-input_ns = [0.015, 0.7]
+input_ns = [0.015, 0.595]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "cold_rst"
-input_ns = [0.015, 0.7]
+input_ns = [0.015, 0.595]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

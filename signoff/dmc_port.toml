@@ -16,20 +16,20 @@ load_ff = 5
 
 [[timing.port]]
 name = "xb*"
-input_ns = [0.015, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [0.015, 0.595]
+output_ns = [0.0, 0.595]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "core_rst"
-input_ns = [0.015, 0.7]
+input_ns = [0.015, 0.595]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_hold"
-input_ns = [0.015, 0.7]
+input_ns = [0.015, 0.595]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

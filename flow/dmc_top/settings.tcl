@@ -15,7 +15,7 @@ set north_rows_cut {u_port}
 # joins the first region that names it
 # Channel 3's stations stand in the spine under u_ch1, halfway between the
 # port and u_ch3. Left to the whole spine, xb_req reached u_ch3 at 710 ps
-# against the channel's 700 ps input budget.
+# against the channel's input budget of release 1.1 (700 ps).
 set top_regions {
   west   {u_reset.u_core_sync. u_reset.u_cold_sync. u_reset.u_ring_sync.}
   gap0   {g_link[0]. g_link[1].}
