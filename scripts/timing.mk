@@ -63,3 +63,32 @@ flat-timing-fault:
 	    grep 'setup within u_ch[02] ' $(FLAT_FAULT_DIR)/summary.txt; \
 	    echo "flat-timing-fault: the raised resistances of u_ch2 fail its own paths"; \
 	  else cat $(FLAT_FAULT_DIR)/summary.txt; echo "flat-timing-fault: the fault went undetected"; exit 1; fi
+
+# Worst setup paths of every level by class of the timing plan, on the
+# routed layout with its parasitics once there is one, on the placed one
+# with estimated wires until then.
+PATH_DIR := $(BUILD)/timing/paths
+PATH_COUNT := 3000
+PATH_LEVELS := dmc_channel dmc_port dmc_top
+
+.PHONY: path-classes path-classes-fault
+
+path-classes:
+	@mkdir -p $(PATH_DIR)
+	@status=0; for level in $(PATH_LEVELS); do \
+	  if [ -f $(BUILD)/pnr/$$level/final.odb ]; then db=final.odb spef=$(BUILD)/pnr/$$level/final.spef; \
+	  else db=place.odb spef=; fi; \
+	  LEVEL=$$level OUT=$(BUILD)/pnr/$$level PNR_DIR=$(BUILD)/pnr FLOW_DIR=flow PNR_THREADS=$(PNR_THREADS) \
+	    PATH_DB=$(BUILD)/pnr/$$level/$$db PATH_SPEF=$$spef SDC=constraints/$$level.sdc PATH_COUNT=$(PATH_COUNT) \
+	    PATH_OUT=$(PATH_DIR)/$$level.tsv $(PNR) scripts/path_classes.tcl > $(PATH_DIR)/$$level.log 2>&1 \
+	    || { echo "$$level: path report failed ($(PATH_DIR)/$$level.log)"; status=1; continue; }; \
+	  echo "$$level, $$db"; python3 scripts/path_classes.py --level $$level $(PATH_DIR)/$$level.tsv || status=1; \
+	done; exit $$status
+
+# a path that no class takes and a line without a slack must each fail it
+path-classes-fault:
+	@python3 scripts/path_classes.py --level dmc_channel tests/cases/path_classes_bad/dmc_channel.tsv \
+	  > $(BUILD)/path_classes_fault.log 2>&1; status=$$?; cat $(BUILD)/path_classes_fault.log; \
+	  if [ $$status -ne 0 ] && grep -q "no class for somewhere_new" $(BUILD)/path_classes_fault.log \
+	    && grep -q "unreadable line" $(BUILD)/path_classes_fault.log; then echo "path-classes-fault: both faults found"; \
+	  else echo "path-classes-fault: a fault went undetected"; exit 1; fi
