@@ -818,3 +818,170 @@ the review's proposals; the last two columns say what covers each row now.
        netlists; a state left by a scan shift followed by a core
        reset alone is part of R5-2.
      - open
+
+Review of release 2.0
+---------------------
+
+The plan of release 2.0 (``core_clk`` at 1.000 ns in ``func``, the
+partitions' budgets at that period, one change of the write-data queue in
+the host ingress, a hold cell at each host write-data pin of the port
+partition and its setup margin after the tree) was reviewed on the
+Specification, the Interface and the plan alone, before the RTL change
+landed. No RTL, test or run record was read for the review, and nothing
+was run for it. The change of the write-data queue comes from the routed
+1.0 ns trial of release 1.2's RTL (``runs/grade-1.rst``, trial 1), where
+the host's ``wdata_valid`` reached 16 clock gate enables and failed by
+96.8 ps. Severity is given as must fix, should fix or note. A row is
+covered when the named run or proof checks its case and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 26 25 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R6-1
+     - must fix
+     - The Interface still gives ``core_clk`` at 850 MHz and says that the
+       reset values of the timing registers suit the DRAM at 212.5 MHz.
+     - State both grades in the Interface ("Clocks and resets", "Timing
+       parameters").
+     - The Interface's text.
+     - open
+   * - R6-2
+     - must fix
+     - At 250 MHz every minimum time of the reset values is 15% short
+       (tRFC 112 ns against 131.8 ns, ``T_INIT`` 170 us against 200 us).
+       A host that commits ``init`` without programming the registers
+       drives the DRAM out of its timing.
+     - No RTL change. The Interface states that at 1 GHz the reset values
+       are no operating point, and that the host writes every timing
+       register and ``T_INIT`` with the values of the integration notes
+       before the first commit of ``init``.
+     - The Interface's text. No run drives a DRAM model that checks its
+       timing in ns, so the rule is not simulated.
+     - partly covered
+   * - R6-3
+     - must fix
+     - The plan gives no RL, WL, tRTW, tCCD or ``MODE`` at 250 MHz and
+       does not say that the DRAM is rated for tCK 4.0 ns. ``T_INIT`` of
+       50,000 must count DRAM clocks.
+     - The integration notes give every register at 250 MHz, with RL, WL,
+       tRTW and ``MODE`` marked as resting on the DRAM's figures, which
+       the documents don't give, and ``T_INIT`` in DRAM clocks.
+     - The integration notes' table.
+     - open (DRAM figures at tCK 4.0 ns not given)
+   * - R6-4
+     - should fix
+     - Rules counted in core cycles meet the unchanged ``ring_clk`` at a
+       ratio of 10 instead of 8.5 (the 16-cycle reload wait, the commit
+       within 8 core and 3 ring cycles, the table of a ring reset near a
+       core reset), and those cases were not run at that ratio.
+     - None in the design. The bench runs at the grade's period.
+     - Sign-off's bench check at ``+period_ns=1.0`` runs the reset cases
+       at the one phase that the bench uses. The phase of ``ring_clk`` is
+       not swept.
+     - partly covered
+   * - R6-5
+     - must fix
+     - The host input budget of 690 ps rested on one arrival (683.7 ps)
+       with 6.3 ps to spare, not known to be taken after the top's hold
+       repair.
+     - The budget is the top's own path in flat timing after all of the
+       top's repair, with no hold cell of the top on a host input.
+     - ``make flat-timing`` on the routed strip: latest host input 680.8 ps
+       after the port's mean at SS, earliest 22.7 ps at FF, no hold cell
+       on the top's host inputs (``runs/grade-1.rst``, trial 12).
+     - covered
+   * - R6-6
+     - must fix
+     - The host inputs' hold was repaired in the partition and again at
+       the top.
+     - The top no longer moves the port partition's clock pin, whose host
+       budgets count from the mean arrival that the top's tree sets.
+     - Cell census of the host inputs at the top: no hold cell
+       (``runs/grade-1.rst``, trial 12); flat timing hold at FF +8.1 ps.
+     - covered
+   * - R6-7
+     - should fix
+     - The hold cell at each host pin costs setup and area, and it was not
+       said which pins get one.
+     - One HB2 at each of the 512 ``hostN_wdata`` pins, none on the valid
+       or request pins, whose fan-out is small.
+     - Routed port: host inputs +29.0 ps at SS, 39,604 cells at 50.4%
+       (``runs/grade-1.rst``, trial 10).
+     - covered
+   * - R6-8
+     - must fix
+     - The queue change keeps the function only if the pointers, count
+       and flags are unchanged, the gate enable keeps "not full", no slot
+       is read unless it holds a pushed beat, and no output depends on
+       the free slot.
+     - The push stays ``ready && host_wdata_valid``, and the enable keeps
+       ``!full``.
+     - The proof ``wdata_free_slot`` in ``make proofs``, and the locked
+       bench at every level.
+     - open until the proof holds
+   * - R6-9
+     - must fix
+     - Equivalence with matched registers cannot pass on the change, so it
+       needs an unbounded proof against release 1.2's ingress, seen to fail
+       on a copy without "not full".
+     - A sequential proof with a fault case.
+     - ``make proof-wdata_free_slot``.
+     - open until the proof holds
+   * - R6-10
+     - must fix
+     - The host outputs failed in the trial (−7.5 ps in the port, −15.8 ps
+       at the top), and the ready gating met by 7.7 ps behind a hold cell.
+     - The top's shift-mode hold pass no longer touches func paths with
+       less than 150 ps of setup, and the port's clock pin is not delayed.
+     - Routed: port host outputs +17.3 ps, top +3.2 ps, ``hostN_ready``
+       +13.0 ps (``runs/grade-1.rst``, trial 12).
+     - covered
+   * - R6-11
+     - should fix
+     - A setup margin of 0 after the tree leaves nothing for the loss from
+       placement to routing.
+     - The margin goes to 0 only where routing closes with it.
+     - Routed port with margins of 10 and 0 ps: +23.9 and +22.9 ps, 41,045
+       and 39,776 cells (``runs/grade-1.rst``, trials 4 and 6).
+     - covered
+   * - R6-12
+     - must fix
+     - The link, reset and ring-hold budget of 595 ps holds only on release
+       1.2's layout, and the longest legs exceed the derivation's 230 um.
+     - Flat timing of the 2.0 strip at every copy.
+     - ``make flat-timing``: every link and reset input within 595 ps
+       (``ring_hold`` at ``u_ch3`` 468.4 ps) (``runs/grade-1.rst``,
+       trial 12).
+     - covered
+   * - R6-13
+     - must fix
+     - Power and static drop at 1 GHz are not planned, and the queue change
+       clocks each host's free slot in every cycle that the queue is not
+       full.
+     - Power and drop at the workload for every level at 1.0 ns.
+     - Sign-off's power and drop checks of release 2.0.
+     - open until the release run
+   * - R6-14
+     - note
+     - Latency and the peak of 4.00 cycles a line hold in core cycles.
+       Figures that depend on the programmed values change (write-to-read
+       turnaround 5 DRAM clocks, mixed row hits 89% of the peak).
+     - None.
+     - The bench's latency and workload runs at ``+period_ns=1.0`` run
+       with the reset values, not the 250 MHz ones.
+     - partly covered
+   * - R6-15
+     - note
+     - The top's port delays at 1 GHz rest on the PHY's and the fabric's
+       figures, and the paths through the register files are estimates,
+       since their views are typical only.
+     - None.
+     - Nothing.
+     - open
