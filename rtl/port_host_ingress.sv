@@ -109,14 +109,16 @@ module port_host_ingress (
 
   // write-data queue
   // Beats go from the host pins straight into the free slot, which serves as
-  // the input register of the write data.
+  // the input register of the write data. The free slot is written every
+  // cycle and kept only on a push, so the host's valid does not reach the
+  // clock gate enables, whose clock comes ahead of the registers'.
   assign wdata_write = ready && host_wdata_valid;
 
   port_fifo #(.WIDTH(128), .DEPTH(16)) u_wdata (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
-    .write      (wdata_write),
+    .write      (1'b1),
     .push       (wdata_write),
     .write_data (host_wdata),
     .pop        (beat_pop),
