@@ -1,15 +1,24 @@
 # worst setup paths of a placed or routed level at the slow corner, one line
 # each, for scripts/path_classes.py to sort into classes
-source $::env(FLOW_DIR)/common/setup.tcl
-read_db $::env(PATH_DB)
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-if {[info exists ::env(PATH_SPEF)] && $::env(PATH_SPEF) ne ""} {
+if {$::env(PATH_SPEF) ne ""} {
+  # routed: the stage's own corner setup, the slow corner alone
+  set ::env(CORNERS) slow
+  if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/corners.tcl]} {
+    source $::env(FLOW_DIR)/$::env(LEVEL)/corners.tcl
+  } else {
+    source $::env(FLOW_DIR)/common/setup_corners.tcl
+  }
+  read_db $::env(PATH_DB)
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(PATH_SPEF)
 } else {
+  # placed: ideal clocks and estimated wires, as the placement stage
+  source $::env(FLOW_DIR)/common/setup.tcl
+  read_db $::env(PATH_DB)
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
   if {$level eq "dmc_top"} {
     set_wire_rc -signal -layers {M6 M7}
   }
