@@ -36,13 +36,12 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # host ports
-# The top adds its port buffer and wire ahead of the inputs, and its
-# registers may come up to 17 ps after this partition's at SS. Its hold
-# repair makes some of those buffers hold cells of 42 ps, so the input
-# budget is 80 ps above the top's, and the output budget 30 ps.
-# The least delay stays at the top's 0 ps: the top's buffer and wire are
-# about what its tree may lead this partition's by, so hold is repaired here.
-set host_input_budget 720
+# The input budget is the top's own path: its port buffer and wire bring the
+# latest host input to these pins 680.8 ps after this partition's mean clock
+# arrival at SS in flat timing, so 690 ps. The least delay stays at the top's
+# 0 ps: the earliest input comes 22.7 ps after the mean at FF, and its hold is
+# repaired here alone. The output budget keeps 30 ps for the top's buffer.
+set host_input_budget 690
 set host_output_budget 670
 set host_in [get_ports {host*_req_valid host*_req[*] host*_wdata_valid host*_wdata[*]}]
 set host_out [get_ports {host*_ready host*_req_credit host*_rsp_valid host*_rsp_tag[*] host*_rsp_beat[*] host*_rsp_data[*]}]

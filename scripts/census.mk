@@ -71,3 +71,8 @@ $(CENSUS_DIR)/ties.log: scripts/census_ties.tcl
 	  CENSUS_DB=$(CENSUS_PNR_DIR)/dmc_channel/floorplan.odb $(PNR) scripts/census_ties.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 
 census: $(CENSUS_DIR)/ties.log
+
+# hold cells, buffers and inverters on the host inputs of the port and the top
+.PHONY: host-census
+host-census:
+	BUILD=$(BUILD) python3 scripts/host_census.py $(CENSUS_PNR_DIR)/dmc_port/final.def $(CENSUS_PNR_DIR)/dmc_top/final.def

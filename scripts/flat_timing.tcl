@@ -274,7 +274,7 @@ set budgets {
   dmc_channel phy core_clk 550 0 {phy_*}
   dmc_channel reset core_clk 595 15 {core_rst cold_rst ring_hold}
   dmc_channel ring ring_clk 5000 15 {ring_in_* ring_rst}
-  dmc_port host core_clk 720 0 {host*}
+  dmc_port host core_clk 690 0 {host*}
   dmc_port xb core_clk 595 15 {xb*}
   dmc_port reset core_clk 595 15 {core_rst ring_hold}
   dmc_port ring ring_clk 5000 15 {ring_in_* ring_rst}

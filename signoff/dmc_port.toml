@@ -9,7 +9,7 @@ gds = "build/pnr/dmc_port/final.gds"
 # budgets of the partition's ports
 [[timing.port]]
 name = "host*"
-input_ns = [0.0, 0.72]
+input_ns = [0.0, 0.69]
 output_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5

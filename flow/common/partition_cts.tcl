@@ -178,6 +178,20 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_rem
 # The delay cells are barred elsewhere, but on the scan chains' direct
 # links they give hold repair the most delay for their area.
 unset_dont_use $hold_delay_cells
+# Inputs that fan out to many registers, each behind its own clock gate,
+# get one delay cell at the pin, ahead of the port buffer, so that hold
+# repair pads the whole fan-out once instead of each branch.
+if {[info exists hold_root_inputs]} {
+  set hold_root_count 0
+  foreach port [get_ports $hold_root_inputs] {
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $hold_root_cell -net [get_full_name [get_nets -of_objects $port]] \
+      -buffer_name hold_root -net_name hold_root_net
+    incr hold_root_count
+  }
+  puts "hold cells at input pins: $hold_root_count"
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
 detailed_placement

@@ -660,11 +660,12 @@ proc with_kept_open {script} {
   }
 }
 
-# hold repair on nets that are otherwise kept from repair
-proc repair_hold_with_kept {margin buffer_percent delay_cells} {
+# hold repair on nets that are otherwise kept from repair, except those in
+# the dict closed
+proc repair_hold_with_kept {margin buffer_percent delay_cells {closed {}}} {
   set kept {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
+    if {[$net isDoNotTouch] && ![dict exists $closed [$net getName]]} {
       lappend kept $net
       $net setDoNotTouch 0
     }

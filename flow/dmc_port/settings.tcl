@@ -54,15 +54,21 @@ set case_held_ports {scan_en}
 set case_held_slew_margin 30
 
 # repair after the tree, in ps
-# Setup keeps 20 ps for the routed wires. Hold keeps 10 ps on top of the
-# 8 ps of hold uncertainty, because sign-off reads hold inside a block a few
-# ps worse than the tree's estimate.
-set setup_margin 20
+# Setup is repaired to zero here and to route_setup_margin on the global
+# routes: a margin of 10 ps added about 1,000 repair cells at 1.0 ns and
+# routed to the same slack. Hold keeps 10 ps on top of the 8 ps of hold uncertainty,
+# because sign-off reads hold inside a block a few ps worse than the tree's
+# estimate.
+set setup_margin 0
 set hold_margin 10
 set hold_buffer_percent 40
 # Host inputs reach their FIFO entries about 45 ps before the entries'
-# gated clocks at SS, and took four HB1 or HB2 cells each.
+# gated clocks at SS. Each write-data pin feeds 16 entries, so it gets one
+# HB2 ahead of its port buffer before hold repair, which then pads the
+# branches less: 2,784 hold cells on the write data without it, 1,679 with.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_root_inputs {host*_wdata[*]}
+set hold_root_cell HB2xp67_ASAP7_75t_L
 
 # routing
 set route_adjustment 0.25

@@ -161,6 +161,31 @@ set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
 repair_hold_with_kept $routed_hold_margin $hold_buffer_percent $hold_delay_cells
 
+# The shift pass times setup at 10 ns, so it could pad func paths: a hold
+# cell and a port buffer resized to another took hostN_ready from +102 ps at
+# SS to -32 ps. Cells and nets on func paths with less setup slack than
+# shift_hold_setup_guard are kept from that pass.
+set guarded_nets {}
+set guarded_cells {}
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack >= $shift_hold_setup_guard} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    dict set guarded_nets [$net getName] $net
+    $net setDoNotTouch 1
+  }
+  set inst [$iterm getInst]
+  if {![$inst isDoNotTouch]} {
+    dict set guarded_cells [$inst getName] $inst
+    $inst setDoNotTouch 1
+  }
+}
+puts "shift hold guard: [dict size $guarded_nets] nets, [dict size $guarded_cells] cells under $shift_hold_setup_guard ps"
+
 # In func the scan ports are false paths, so their hold into the first and
 # out of the last flop of each chain is repaired in shift. Reading the SDC
 # again keeps the false paths of func, so they are taken off first: sign-off
@@ -170,7 +195,13 @@ unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-repair_hold_with_kept $routed_hold_margin $hold_buffer_percent $hold_delay_cells
+repair_hold_with_kept $routed_hold_margin $hold_buffer_percent $hold_delay_cells $guarded_nets
+dict for {name net} $guarded_nets {
+  $net setDoNotTouch 0
+}
+dict for {name inst} $guarded_cells {
+  $inst setDoNotTouch 0
+}
 unset ::SIGNOFF_MODE
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

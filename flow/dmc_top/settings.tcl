@@ -101,7 +101,11 @@ set cts_max_skew 30
 set cts_max_sink_slew 60
 set case_held_ports {scan_en}
 set case_held_slew_margin 30
-set clock_pin_windows {u_ch0 core_clk u_ch1 core_clk u_ch2 core_clk u_ch3 core_clk u_port core_clk u_port ring_clk}
+# The port partition's core_clk pin is left where the tree puts it. Its host
+# budgets count from its registers' mean arrival, which must stay at the
+# top's reference: a later pin took the host inputs' hold to the top, which
+# padded them a second time, and cost the host outputs its delay in setup.
+set clock_pin_windows {u_ch0 core_clk u_ch1 core_clk u_ch2 core_clk u_ch3 core_clk u_port ring_clk}
 set partition_clock_delay_cell BUFx4_ASAP7_75t_L
 
 # repair after the tree, in ps
@@ -117,6 +121,8 @@ set route_setup_margin 40
 # the partitions' views in sign-off as here, so its hold margin is smaller
 # than the partitions'.
 set routed_hold_margin 2
+# a hold cell and a resize on one path, at SS
+set shift_hold_setup_guard 150
 set droute_iterations 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set stream_allow_empty {fakeregfile_.*}
