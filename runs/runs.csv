@@ -93,3 +93,13 @@ signoff-strip-4,dmc_top,sign-off,9053,606.960 x 106.920,78.0,45.4,0.0,8.0,,0 (sa
 signoff-strip-5,dmc_channel,sign-off,19178,95.904 x 88.560,53.0,41.1,0.0,10.6,,0 (sampled windows),signoff-strip-5.rst
 signoff-strip-5,dmc_port,sign-off,39053,173.664 x 88.560,50.6,41.5,0.0,11.6,,0 (sampled windows),signoff-strip-5.rst
 signoff-strip-5,dmc_top,sign-off,9056,606.960 x 106.920,78.0,45.4,0.0,7.0,,0 (sampled windows),signoff-strip-5.rst
+grade-1-trial-1,dmc_channel,final,19071,95.904 x 88.560,52.8,66.3,0.0,11.2,,0,grade-1.rst
+grade-1-trial-1,dmc_port,final,42552,,51.7,-97.3,-5590.0,10.1,,0,grade-1.rst
+grade-1-trial-1,dmc_top,final,9998,,78.1,-96.6,-557.0,9.5,,0,grade-1.rst
+grade-1-trial-2,dmc_port,final,42281,,,4.7,0.0,9.8,,0,grade-1.rst
+grade-1-trial-2,dmc_top,final,9259,,,18.1,0.0,10.4,,0,grade-1.rst
+grade-1-trial-10,dmc_channel,final,19071,95.904 x 88.560,52.8,66.3,0.0,11.2,,0,grade-1.rst
+grade-1-trial-10,dmc_port,final,39604,174.096 x 88.560,50.4,21.0,0.0,10.4,,0,grade-1.rst
+grade-1-trial-10,dmc_top,final,9504,607.392 x 106.920,78.0,-32.0,-74.1,8.2,,0,grade-1.rst
+grade-1-trial-11,dmc_top,final,9926,607.392 x 106.920,78.1,-32.2,-63.5,8.1,,0,grade-1.rst
+grade-1-trial-12,dmc_top,final,9762,607.392 x 106.920,78.1,3.2,0.0,8.1,,0,grade-1.rst
