@@ -851,7 +851,7 @@ covered when the named run or proof checks its case and passes.
      - State both grades in the Interface ("Clocks and resets", "Timing
        parameters").
      - The Interface's text.
-     - open
+     - closed
    * - R6-2
      - must fix
      - At 250 MHz every minimum time of the reset values is 15% short

@@ -17,6 +17,70 @@ README.
 Every figure names the run that measured it, and those runs are recorded
 in ``runs/``. The 1.0 figures come from ``signoff-strip-3``.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade of the strip. ``core_clk`` runs at
+1.000 ns in ``func``, so the DRAM clock, which the PHY makes by dividing
+``core_clk`` by four, runs at 250 MHz. The timing plan is in the
+`Specification <spec.rst>`__ ("Timing budgets"). Figures of the 2.0
+layout come from its trial 12 (``runs/grade-1.rst``) and from its sign-off
+run (``runs/signoff-grade-1.rst``).
+
+.. list-table:: What changes for the chip against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - ``core_clk`` in ``func``
+     - 1.176 ns (850 MHz)
+     - 1.000 ns (1 GHz)
+   * - DRAM clock
+     - 212.5 MHz
+     - 250 MHz. The timing registers must be written with the values of
+       `Timing parameters at 250 MHz`_ before the start-up commit.
+   * - ``ring_clk``, and both clocks in ``shift``
+     - 10 ns
+     - unchanged
+   * - external delays at the strip's pins (`Timing at the pins`_)
+     - host 640 ps, PHY 420 ps, ring 5,000 ps, scan 5,000 ps in
+       ``shift``, least delays 0 ps
+     - unchanged
+   * - bound from ``core_rst_n`` to ``hostN_ready``
+     - one period, 1,176 ps
+     - one period, 1,000 ps
+   * - partition budgets of the hand-off's ``budgets/``
+     - link, reset and ring-hold pins 700 ps, host inputs 720 ps
+     - link, reset and ring-hold pins 595 ps, host inputs 690 ps; PHY,
+       host output and ring budgets unchanged
+   * - insertion delay of ``core_clk`` at the top's registers, SS
+     - 573.8 ps mean in the top's sign-off, 555.8 ps in flat timing
+       (``signoff-strip-5``)
+     - 552.0 ps mean over the top's own registers in flat timing
+       (``grade-1``, trial 12)
+   * - outline
+     - 606.96 um by 106.92 um
+     - 607.392 um by 106.92 um (64,942 um², 5.68:1), the port partition
+       0.432 um wider than in release 1.2
+   * - pin positions (``tables/phy_pins.csv``)
+     - those of the 1.2 hand-off
+     - those of the 2.0 hand-off, which ``make handoff`` writes from the
+       release build. The pin names, edges, layers and the PHY pin order
+       stay. The positions were not compared with release 1.2's.
+   * - power and static drop
+     - 147.8 mW at the workload (``signoff-strip-5``)
+     - not measured at 1.0 ns
+
+The strip's share of a host or PHY path keeps its figure in ps, so at the
+shorter period the chip's share of the period grows and the strip's
+shrinks. At 1.0 ns the strip keeps 325 ps of a host path and 545 ps of a
+PHY path after the chip's delay and the 35 ps setup uncertainty, against
+501 ps and 721 ps at 1.176 ns. The insertion delay is more than half the
+period at SS, and the chip's tree must still deliver ``core_clk`` to the
+registers on the host and PHY paths at the strip's mean arrival
+(`Skew at the port registers`_).
+
 Outline and layers
 ------------------
 
@@ -189,7 +253,8 @@ Clocks
      - Period in ``shift``
      - Source
    * - ``core_clk``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz) up to release 1.2, 1.000 ns (1 GHz) from
+       release 2.0
      - 10 ns
      - the chip's clock generator, shared with the fabric's registers at
        the host ports and with the PHY
@@ -436,6 +501,173 @@ credits, commits ``CTRL.enable`` = 0 in every node, writes the new values
 and commits ``CTRL.enable`` = 1. A disable flushes nothing, so it is
 committed only once the hosts have stopped.
 
+Timing parameters at 250 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset values of the timing registers suit the DRAM at 212.5 MHz
+(tCK 4.706 ns), as `Interface <interface.rst>`__ ("Timing parameters")
+states. The documents give no figure of the DRAM in ns. The values below
+therefore cover at 250 MHz (tCK 4.000 ns) at least the time that each
+reset value covers at 212.5 MHz, rounded up to whole DRAM clocks, and for
+tREFI, which is the longest average interval, at most that time, rounded
+down. They rest on the reset values suiting the DRAM, and the DRAM's own
+figures may allow smaller values. RL, WL, tRTW and ``MODE`` are counts of
+DRAM clocks that the DRAM must support at 250 MHz, which the documents
+don't give, so their values are marked as resting on a parameter not
+given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Register
+     - Reset value
+     - Time at 212.5 MHz (ns)
+     - Value at 250 MHz
+     - Time at 250 MHz (ns)
+     - Ring word, every channel
+   * - 0x10
+     - RL
+     - 3
+     -
+     - 3, rests on a parameter not given
+     -
+     - reset value
+   * - 0x11
+     - WL
+     - 1
+     -
+     - 1, rests on a parameter not given
+     -
+     - reset value
+   * - 0x12
+     - tRCD
+     - 4
+     - 18.8
+     - 5
+     - 20
+     - ``0x071200000005``
+   * - 0x13
+     - tRP
+     - 4
+     - 18.8
+     - 5
+     - 20
+     - ``0x071300000005``
+   * - 0x14
+     - tRAS
+     - 9
+     - 42.4
+     - 11
+     - 44
+     - ``0x07140000000B``
+   * - 0x15
+     - tRC
+     - 13
+     - 61.2
+     - 16
+     - 64
+     - ``0x071500000010``
+   * - 0x16
+     - tWR
+     - 4
+     - 18.8
+     - 5
+     - 20
+     - ``0x071600000005``
+   * - 0x17
+     - tRTP
+     - 2
+     - 9.4
+     - 3
+     - 12
+     - ``0x071700000003``
+   * - 0x18
+     - tRRD
+     - 3
+     - 14.1
+     - 4
+     - 16
+     - ``0x071800000004``
+   * - 0x19
+     - tWTR
+     - 4
+     - 18.8
+     - 5
+     - 20
+     - ``0x071900000005``
+   * - 0x1A
+     - tRTW
+     - 7
+     -
+     - 7, rests on a parameter not given
+     -
+     - reset value
+   * - 0x1B
+     - tCCD
+     - 4
+     -
+     - 4, the burst
+     -
+     - reset value
+   * - 0x1C
+     - tRFC
+     - 28
+     - 131.8
+     - 33
+     - 132
+     - ``0x071C00000021``
+   * - 0x1D
+     - tREFI
+     - 828
+     - 3,896.5
+     - 974
+     - 3,896
+     - ``0x071D000003CE``
+   * - 0x1E
+     - tXP
+     - 3
+     - 14.1
+     - 4
+     - 16
+     - ``0x071E00000004``
+   * - 0x1F
+     - tMRD
+     - 2
+     - 9.4
+     - 3
+     - 12
+     - ``0x071F00000003``
+   * - 0x20
+     - ``T_INIT``
+     - 42,500
+     - 200,000
+     - 50,000
+     - 200,000
+     - ``0x07200000C350``
+   * - 0x21
+     - ``MODE``
+     - 0x0032
+     -
+     - 0x0032, rests on a parameter not given
+     -
+     - reset value
+
+Every value fits its register, and the set meets the validity rules of
+the interface: tRC = 16 is tRAS + tRP, tRTW = 7 is at least RL + 4 − WL
+= 6, and tREFI = 974 is at least 2 × tRFC + tRC = 82. RL 3 and WL 1 keep
+tRTW at its reset value, and the gap that it leaves on the data bus
+between a read's last beat and a write's first is one DRAM clock, 4.0 ns
+instead of 4.7 ns.
+
+With these values the start-up takes 50,078 DRAM clocks (``T_INIT`` +
+tXP + tRP + 2 tRFC + tMRD), 200,312 core cycles or about 200.3 us, and the
+recovery after a core reset alone waits W = tRFC = 33 DRAM clocks and
+takes 306 DRAM clocks in all, about 1,240 core cycles or 1.24 us with the
+16-cycle wait, before ``hostN_ready`` rises. Left at the reset values at
+250 MHz, every minimum time above would be 15% shorter than the reset
+values give at 212.5 MHz.
+
 Test
 ----
 
@@ -456,7 +688,7 @@ chains are given in the `Specification <spec.rst>`__ ("Test").
      - ``ring_clk``
    * - ``func``
      - 0
-     - 1.176 ns
+     - 1.176 ns, 1.000 ns from release 2.0
      - 10 ns
    * - ``shift``
      - 1

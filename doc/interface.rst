@@ -19,8 +19,9 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - 850 MHz (1.176 ns) in ``func``, 100 MHz in ``shift``. Every host,
-       crossbar, scheduler and PHY register.
+     - 1 GHz (1.000 ns) in ``func`` from release 2.0, 850 MHz (1.176 ns)
+       up to release 1.2, and 100 MHz in ``shift``. Every host, crossbar,
+       scheduler and PHY register.
    * - ``ring_clk``
      - in
      - 100 MHz in both modes, asynchronous to ``core_clk``. Ring registers only.
@@ -364,7 +365,14 @@ Timing parameters
 
 All are ring registers of each channel, in DRAM clocks, measured from the
 DRAM clock of the first command to the earliest DRAM clock of the second.
-The reset values suit the DRAM at 212.5 MHz (tCK 4.706 ns).
+The reset values suit the DRAM at 212.5 MHz (tCK 4.706 ns), the DRAM
+clock of the 850 MHz grade. At the 1 GHz grade (250 MHz, tCK 4.0 ns) every
+minimum time that they give is 15% short, so there they are no operating
+point: the host must write every timing register and ``T_INIT`` with
+values for 250 MHz before its first commit of ``CTRL.init``, and again
+after any ring reset, which returns the ring sides to their reset values.
+The integration notes give such a set, derived from the reset values. The
+DRAM's own figures at tCK 4.0 ns decide RL, WL, tRTW and ``MODE``.
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,8 @@ sits on the logic die under a stacked Wide I/O DRAM and drives the four SDR
 channels of that DRAM, each 128 bits wide with four banks and a burst of
 four. Four host ports from the system fabric enter at the west end of a long
 strip, and the PHY pins of each channel lie on the north edge under that
-channel's microbump field. The design is built in ASAP7 for 850 MHz and holds
-about 118,000 cells and 20 register-file macros.
+channel's microbump field. The design is built in ASAP7 for 1 GHz from release 2.0 (850 MHz up to
+release 1.2) and holds about 118,000 cells and 20 register-file macros.
 
 The ports, registers and the outcome of each case in which requests meet
 are specified in `Interface <interface.rst>`__. The partition ports, the
@@ -563,7 +563,9 @@ Port partition
      - Host request register, ingress request FIFO of 4 entries and
        write-data FIFO of 16 beats, both sized by the host's 4 credits.
        Beats are written straight into the free slot of the write-data
-       FIFO. Returns host credits.
+       FIFO, which is written in every cycle in which the FIFO is not full
+       and kept only on a push, so the host's valid gates no clock. Returns
+       host credits.
    * - address map
      - 4
      - Takes the channel bits at ``CH_SHIFT`` and forms the channel-local
@@ -662,7 +664,7 @@ Clocks, modes and resets
      - Drives
    * - ``core_clk``
      - west edge port
-     - 1.176 ns
+     - 1.000 ns (1.176 ns up to release 1.2)
      - 10 ns
      - host, crossbar, queue, scheduler, PHY and macro registers
    * - ``ring_clk``
@@ -1185,6 +1187,285 @@ uncertainty is 35 ps and the hold uncertainty 8 ps, with 5% derates on
 cells and nets, early and late, and 10% on the macros. Cells are LVT, and
 SLVT is used on at most 32% of the cells of each level.
 
+From release 2.0 ``core_clk`` runs at 1.000 ns in ``func`` (1.176 ns up to
+release 1.2), so the DRAM clock is 250 MHz. The budgets below are set for
+that period. Latency and throughput are counted in core cycles and do not
+change with it. The top's port delays, the ring and the ``shift`` mode are
+those of release 1.2.
+
+Figures at 1.0 ns come from the 1.0 ns trial, in which every level was
+synthesized, placed and routed from release 1.2's RTL with the budgets of
+this section. ``make path-classes`` sorted its worst setup paths at SS into
+classes, on the placed levels with ideal clocks and estimated wires and on
+the routed levels with propagated clocks and extracted parasitics.
+The trial is trial 1 of ``runs/grade-1.rst``, and the figures of release
+2.0's layout come from trial 12 of the same record. Figures at 1.176 ns are release
+1.2's sign-off timing at SS on its routed levels, sorted the same way, and
+its flat timing (``runs/signoff-strip-5.rst``).
+
+Where the cycle goes
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Worst setup slack of each class of path at SS, in ps
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Release 1.2, routed, 1.176 ns
+     - Trial, placed, 1.0 ns
+     - Trial, routed, 1.0 ns
+   * - ``dmc_channel``
+     - scheduler pick
+     - +210.6
+     - +163.0
+     - +112.5
+   * - ``dmc_channel``
+     - queue head search
+     - +183.9
+     - +128.1
+     - +72.0
+   * - ``dmc_channel``
+     - reset fan-out (``core_rst`` to the output registers)
+     - +100.8
+     - +106.8
+     - +62.4
+   * - ``dmc_channel``
+     - ring-hold gating
+     - +41.1
+     - +146.0
+     - +115.8
+   * - ``dmc_channel``
+     - link inputs
+     - +169.8
+     - +242.3
+     - +190.7
+   * - ``dmc_channel``
+     - link outputs
+     - +224.9
+     - +164.1
+     - +138.8
+   * - ``dmc_channel``
+     - PHY inputs
+     - +303.2
+     - +269.5
+     - +155.3
+   * - ``dmc_channel``
+     - PHY outputs
+     - +218.6
+     - +324.4
+     - +276.9
+   * - ``dmc_port``
+     - arbitration and crossbar
+     - +172.1
+     - +45.4
+     - +69.4
+   * - ``dmc_port``
+     - host inputs
+     - +41.5
+     - +22.3
+     - −96.8
+   * - ``dmc_port``
+     - host outputs
+     - +170.3
+     - +69.2
+     - −7.5
+   * - ``dmc_port``
+     - link inputs
+     - +54.6
+     - +101.7
+     - +55.9
+   * - ``dmc_port``
+     - link outputs
+     - +159.1
+     - above +104.6
+     - +54.6
+   * - ``dmc_port``
+     - ring-hold gating
+     - +206.6
+     - above +104.6
+     - +93.7
+   * - ``dmc_top``
+     - link stations
+     - +403.8
+     - +368.2
+     - +193.4
+   * - ``dmc_top``
+     - ``ring_hold`` to ``u_ch3``
+     - +131.6
+     - +351.5
+     - +238.9
+   * - ``dmc_top``
+     - reset to ``hostN_ready``, without a register
+     - above +160.4
+     - −11.1
+     - +7.7
+   * - ``dmc_top``
+     - host inputs
+     - +45.4
+     - +69.9
+     - −96.6
+   * - ``dmc_top``
+     - host outputs
+     - +160.4
+     - +60.8
+     - −15.8
+   * - ``dmc_top``
+     - PHY inputs and outputs
+     - +356.6 and +207.8
+     - +373.1 and +325.0
+     - +197.1 and +266.2
+
+``make path-classes`` keeps the 3,000 worst paths of each clock. At the
+routed port these are all host paths, up to +45.2 ps, so the port's other
+routed figures, and the breakdowns below, come from path reports on the
+same databases and constraints. A figure given as "above" lies outside the
+3,000 worst. The link stations leave out the scan joins through station
+flops, which the class also takes. The top's paths end at the partitions'
+timing models, which include each partition's own part of the path.
+
+.. list-table:: Where the 1,000 ps go on the worst routed path of each class (trial, SS, ps)
+   :header-rows: 1
+
+   * - Class
+     - Path
+     - External
+     - Inside, register or pin to endpoint
+     - Capture clock against the launch or the mean, less pessimism removal
+     - Setup and uncertainty
+     - Slack
+   * - pick
+     - ``u_pick.column_enable_q`` to ``u_pick.column_grant_q[0]``
+     -
+     - 816.2 (clock to output 77.5, 18 cells)
+     - 12.6
+     - 58.7
+     - +112.5
+   * - queue
+     - ``u_queue.valid_q[5]`` to ``u_queue.head_pre_q``
+     -
+     - 863.9 (clock to output 103.9, 19 cells)
+     - 5.6
+     - 58.5
+     - +72.0
+   * - arbitration
+     - ``g_egress[1].u_egress.queue_available`` to itself, through the
+       channel arbiter's grant and the queue credit count
+     -
+     - 875.8 (clock to output 60.0, 28 cells)
+     - 0
+     - 54.8
+     - +69.4
+   * - reset fan-out
+     - ``core_rst`` to ``u_command.ba_q[0]``
+     - 595
+     - 254.9 (8 cells)
+     - 33.3
+     - 54.4
+     - +62.4
+   * - ring-hold gating
+     - ``ring_hold`` to the clock gate of the channel's core-side
+       registers
+     - 595
+     - 84.7 (3 cells)
+     - 121.9
+     - 82.6
+     - +115.8
+   * - channel link input
+     - ``xb_wdata[79]`` to ``u_write_buffer.wdata_q[79]``
+     - 595
+     - 121.5
+     - 33.3
+     - 59.5
+     - +190.7
+   * - channel link output
+     - ``u_read_buffer.xb_rsp_data[119]`` to its pin
+     - 595
+     - 219.4 (clock to output 67.9, 6 cells)
+     - 11.8
+     - 35.0
+     - +138.8
+   * - port link input
+     - ``xb2_wb_credit`` to ``buffer_credit[2]``
+     - 595
+     - 244.4 (7 cells)
+     - 52.5
+     - 52.2
+     - +55.9
+   * - port link output
+     - ``g_egress[3].u_egress.xb_wdata[20]`` to its pin
+     - 595
+     - 277.8 (clock to output 69.7, 7 cells)
+     - 37.5
+     - 35.0
+     - +54.6
+   * - host input
+     - ``host0_wdata_valid`` to the clock gate of a write-data FIFO slot
+     - 720
+     - 154.3 (8 cells)
+     - 142.9
+     - 79.7
+     - −96.8
+   * - host output
+     - ``g_host_response[1].u_response.host_rsp_data[99]`` to its pin
+     - 670
+     - 282.2 (clock to output 68.1, 7 cells)
+     - 20.3
+     - 35.0
+     - −7.5
+   * - PHY input
+     - ``phy_rddata_valid`` to the clock gate of the capture registers
+     - 550
+     - 95.0 (2 cells)
+     - 120.9
+     - 78.8
+     - +155.3
+   * - PHY output
+     - ``u_command.wrdata_q[95]`` to its pin
+     - 450
+     - 211.3 (clock to output 122.1, 2 cells)
+     - 26.8
+     - 35.0
+     - +276.9
+
+Three kinds of path share the cycle at 1.0 ns:
+
+- Paths inside a level (pick, queue head search, arbitration) take 816
+  to 876 ps of register and logic and close with 69 to 113 ps to spare.
+  Synthesis at 1.0 ns made them shorter than release 1.2's, whose pick
+  took 965 ps of the 1,176.
+- An input that ends at a clock gate's enable loses 121 to 143 ps, because
+  the gate sits higher in the tree than the registers whose mean sets the
+  port budget, and about 45 ps of gate setup. This decides the host inputs
+  (the write-data FIFO slots), the ring-hold gating and the PHY inputs.
+  The host inputs fail by 96.8 ps on it.
+- A register-to-pin output takes 211 to 282 ps inside, most of it the
+  scan flop's clock to output, its inverter and repair buffers before the
+  output buffer. The host outputs fail by 7.5 ps against the 295 ps that
+  their budget leaves.
+
+At the top of the routed trial, ``ring_hold`` leaves an upsized register
+in the west margin (clock to output 60.7 ps) and reaches the pin of
+``u_ch3`` through ten cells, seven buffers and three inverters
+(394.6 ps). The leg from ``u_port``'s ``xb3_wdata`` pin to station 3 takes
+seven repeaters (422.2 ps), and the leg from station 3 to ``u_port``'s
+``xb3_rsp_data`` pin takes 465.2 ps from the station's clock edge. The
+ready gating runs from ``u_reset.core_rst_delay`` through three AND gates
+and the port buffer to ``host3_ready`` in 269.2 ps from its clock edge.
+With that register clocked 48.1 ps after the reference, derate included,
+it keeps 7.7 ps of the 325 ps that the top's 640 ps leave. At placement
+its weak drivers were not yet repaired (−11.1 ps). After the top's hold
+repair the port buffer on ``hostN_ready`` is a hold cell (``HB1xp67``,
+60.1 ps), as on the host inputs.
+
+Release 2.0 closes these classes with one RTL change and the hold changes
+of `Budgets per partition`_. The write-data queue's free slot is written
+every cycle and kept only on a push, so ``hostN_wdata_valid`` reaches only
+the queue's pointer and count and no clock gate. On release 2.0's routed
+layout (trial 12) the port's host inputs meet by +29.0 ps and its host
+outputs by +17.3 ps, the top's host outputs by +3.2 ps, its host inputs
+by +15.7 ps and ``hostN_ready`` by +13.0 ps, with no hold cell of the top
+on a host input.
+
 Link budget
 ~~~~~~~~~~~
 
@@ -1218,33 +1499,80 @@ pin to the station, and the external delay on that port covers the leg.
 
 The plan put the stations of channels 0 and 1 in the gap west of ``u_ch0``
 and legs of at most about 230 um, which the derivation below assumes. As
-placed, the legs of channels 2 and 3 are longer. One channel budget still
-holds in all four contexts as far as measured: at placement in
-top-route-4, on ideal clocks, every link path of the top meets timing
-except two bits of link 3, at −1.0 ps (``runs/top-route.rst``). Channels 1 to 3 set the budget for setup,
-and channel 0, whose legs are shortest, sets it for hold.
+placed, the legs of channels 2 and 3 are longer. ``ring_hold`` has no
+station and runs from the west margin to every partition, about 500 um to
+``u_ch3`` (read from the outline, an estimate). Channels 1 to 3 set the
+budget for setup, and channel 0, whose legs are shortest, sets it for
+hold.
 
-.. list-table:: Derivation of the 700 ps external delay
+The external delay keeps its share of the period, 59.5%: 700 ps of 1.176
+ns, 595 ps of 1.0 ns. The top's clock-to-output, wire and skew do not
+shrink with the period, so the whole cut comes out of the reserve.
+
+.. list-table:: Derivation of the external delay on link, reset and ring-hold pins
    :header-rows: 1
 
    * - Item
-     - ps
+     - 1.176 ns (ps)
+     - 1.0 ns (ps)
    * - station clock-to-output at SS (estimate)
+     - 60
      - 60
    * - top leg of up to 230 um, repeated, at 1.5 ps/um (estimate)
      - 345
+     - 345
    * - skew between station and partition port register (estimate)
+     - 100
      - 100
    * - 5% derate on the above
      - 25
+     - 25
    * - reserve
      - 170
+     - 65
    * - external delay
      - 700
+     - 595
    * - setup uncertainty
+     - 35
      - 35
    * - left inside the partition, pin to register with setup
      - 441
+     - 370
+
+The estimates were checked against release 1.2's flat timing, which gives
+the latest arrival at every partition's link and reset pins from the mean
+clock arrival at that partition's registers, at SS on the routed strip.
+
+.. list-table:: Latest arrival at the link and reset pins at SS, release 1.2 (ps, against 595)
+   :header-rows: 1
+
+   * - Partition
+     - Link (``xb``)
+     - Reset (``core_rst``, ``cold_rst``, ``ring_hold``)
+   * - ``u_ch0``
+     - 133.3
+     - 261.5
+   * - ``u_ch1``
+     - 136.4
+     - 398.1
+   * - ``u_ch2``
+     - 158.5
+     - 483.8
+   * - ``u_ch3``
+     - 418.0
+     - 551.6 (``ring_hold``)
+   * - ``u_port``
+     - 484.8 (``xb3_rsp_data``)
+     - 111.3
+
+Every arrival fits 595 ps. The latest, ``ring_hold`` at ``u_ch3``, leaves
+43.4 ps, and it is the one leg longer than the derivation assumes. Its
+register's clock-to-output is 79.4 ps, more than the 60 ps estimate, and
+its inverter and six repeaters over about 500 um take 469.6 ps, less than
+1.5 ps/um. On the earliest paths that flat timing reports, the driving register's
+clock came within 15.1 ps of the receiving partition's mean at SS, against
+the 100 ps estimate of skew. The stations' figures at 1.0 ns are in `Where the cycle goes`_.
 
 Least external delay
 ~~~~~~~~~~~~~~~~~~~~
@@ -1347,14 +1675,17 @@ register files is repaired inside the channel as their views require.
 On the strip laid out with these budgets (run ``hold-budget-2``), the
 earliest link, reset or ring input arrived 38.1 ps after its partition's
 mean at FF (``u_ch3/ring_in_valid``), the earliest read data 14.5 ps and
-the earliest host input 10.2 ps.
+the earliest host input 10.2 ps. Hold does not depend on the period, and
+the least delays stand at 1.0 ns. In release 1.2's flat timing the
+earliest link, reset or ring input arrived 36.1 ps after its partition's
+mean at FF (``u_ch3/ring_in_valid``).
 
 Budgets per partition
 ~~~~~~~~~~~~~~~~~~~~~
 
-Delays are in ps, in ``func`` unless stated. The last column is what is
-left inside the partition for setup, after the external delay and the
-setup uncertainty.
+Delays are in ps, in ``func`` unless stated. "Left inside" is what remains
+inside the partition for setup after the external delay and the setup
+uncertainty, at 1.0 ns and, for reference, at release 1.2's 1.176 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1364,24 +1695,28 @@ setup uncertainty.
      - Clock
      - External, max
      - External, min
-     - Left inside
+     - Left inside, 1.0 ns
+     - Left inside, 1.176 ns
    * - ``dmc_channel``
      - ``xb_*``, ``core_rst``, ``cold_rst``, ``ring_hold``
      - ``core_clk``
-     - 700
+     - 595 (700 up to release 1.2)
      - 15 (inputs), 0 (outputs)
+     - 370
      - 441
    * - ``dmc_channel``
      - ``phy_rddata*`` (inputs)
      - ``core_clk``
      - 550
      - 0
+     - 415
      - 591
    * - ``dmc_channel``
      - other ``phy_*`` (outputs)
      - ``core_clk``
      - 450
      - 0
+     - 515
      - 691
    * - ``dmc_channel``
      - ``ring_*``, ``node_id``, ``ring_rst``
@@ -1389,17 +1724,27 @@ setup uncertainty.
      - 5,000
      - 15 (inputs), −32 (outputs)
      - 4,965
+     - 4,965
    * - ``dmc_port``
-     - ``host*``
+     - ``host*`` inputs
      - ``core_clk``
-     - 720 (inputs), 670 (outputs)
+     - 690 (720 up to release 1.2)
      - 0
-     - 421 (inputs), 471 (outputs)
+     - 275
+     - 421
+   * - ``dmc_port``
+     - ``host*`` outputs
+     - ``core_clk``
+     - 670
+     - 0
+     - 295
+     - 471
    * - ``dmc_port``
      - ``xb*``, ``core_rst``, ``ring_hold``
      - ``core_clk``
-     - 700
+     - 595 (700 up to release 1.2)
      - 15 (inputs), 0 (outputs)
+     - 370
      - 441
    * - ``dmc_port``
      - ``ring_*``, ``ring_rst``
@@ -1407,11 +1752,20 @@ setup uncertainty.
      - 5,000
      - 15 (inputs), −32 (outputs)
      - 4,965
+     - 4,965
    * - both partitions
-     - ``scan_in``, ``scan_out``, in ``shift``
-     - their chain's clock
+     - ``scan_in``, ``scan_out`` of the ``core_clk`` chains
+     - ``core_clk``
+     - half the period, 500 in ``func`` and 5,000 in ``shift``
+     - 0
+     - 465, and 4,965 in ``shift``
+     - 553, and 4,965 in ``shift``
+   * - both partitions
+     - ``scan_in``, ``scan_out`` of the ``ring_clk`` chain
+     - ``ring_clk``
      - 5,000
      - 0
+     - 4,965
      - 4,965
    * - ``dmc_top``
      - ``host*``
@@ -1419,11 +1773,13 @@ setup uncertainty.
      - 640
      - 0
      -
+     -
    * - ``dmc_top``
      - ``ch*_phy_*``
      - ``core_clk``
      - 420
      - 0
+     -
      -
    * - ``dmc_top``
      - ``ring_in_*``, ``ring_out_*``
@@ -1431,36 +1787,155 @@ setup uncertainty.
      - 5,000
      - 0
      -
+     -
 
-The PHY output budget of a channel is the top's 420 ps plus about 30 ps
-for the top's north port buffer and at most 2 um of wire. The PHY input
-budget is derived from the worst of the four placed contexts in flat
-timing (top-layout-4): an input reaches its channel pin up to 517 ps after
-the channel registers' mean clock arrival. Of that, 420 ps is the top's
+The PHY budgets are physical and keep their figures at 1.0 ns. The PHY
+output budget of a channel is the top's 420 ps plus about 30 ps for the
+top's north port buffer and at most 2 um of wire. The PHY input budget is
+derived from the worst of the four placed contexts in flat timing
+(top-layout-4): an input reaches its channel pin up to 517 ps after the
+channel registers' mean clock arrival. Of that, 420 ps is the top's
 external delay, up to 40 ps is the top's reference register, which the
-tree clocks later than the channels' registers, and the rest is the
-top's port buffer driving the channel's wire to its input cell. With
-about 30 ps of margin the budget is 550 ps, and the channel keeps 591 ps
-inside, where its capture registers need about 160. With the top's tree
-balanced on the partitions' mean (hold-budget-2), the top's registers come
-0 to 4 ps after the partitions' at FF and 7 to 17 ps after at SS, and the
-latest read data reach a channel pin 500.5 ps after its mean at SS. The
-budget stays at 550 ps. The host output budget of
-the port partition is the top's 640 ps plus about 30 ps for the gate and
-buffer on ``hostN_ready``. Its input budget is 720 ps, the top's 640 ps
-plus the west port buffer and wire and up to 17 ps by which the top's
-registers come after the port's at SS. The top's hold repair turns some of
-those port buffers into hold cells of 42 ps. Flat timing found the host
-inputs at the port's pins 700.6 ps after its mean at SS in
-``runs/hold-budget.rst`` and 709.1 ps on the layouts of this release
-(``runs/outline-1.rst``), against a budget of 700 ps that was then
-raised. The ring and scan
-budgets are half the 10 ns period. The paths that start at the reset ports
-and reach ``hostN_ready`` and ``ring_out_ready`` without a register are
-bounded to one period of their clock.
+tree clocks later than the channels' registers, and the rest is the top's
+port buffer driving the channel's wire to its input cell. With about 30 ps
+of margin the budget is 550 ps. With the top's tree balanced on the
+partitions' mean (hold-budget-2), the top's registers come 0 to 4 ps after
+the partitions' at FF and 7 to 17 ps after at SS, and the latest read data
+reach a channel pin 500.5 ps after its mean at SS. In release 1.2 they
+reached the pins of the four copies 469.1 to 483.8 ps after the mean. At
+1.0 ns the channel keeps 415 ps inside, of which the trial's worst path,
+``phy_rddata_valid`` into the capture registers' clock gate, takes 294.7 ps
+with setup and uncertainty.
+
+The host output budget of the port partition is the top's 640 ps plus
+about 30 ps for the gate and buffer on ``hostN_ready``. It leaves 295 ps
+at 1.0 ns, which the trial's routed port misses by 7.5 ps on its response
+data registers.
+
+The host input budget of the port partition is the top's own path from
+its host pins to the port's pins: the top's 640 ps, its west port buffer
+and wire, and the lag of the top's reference register behind the port's
+mean. In release 2.0's flat timing (``runs/grade-1.rst``, trial 12) the
+latest host input reaches the port's pins 680.8 ps after the port's mean
+at SS, so the budget is 690 ps and leaves 275 ps inside. Up to release 1.2
+it was 720 ps, raised to fit because the top's hold repair turned host
+port buffers into 42 ps hold cells (700.6 ps in ``runs/hold-budget.rst``,
+709.1 ps in ``runs/outline-1.rst`` and 709.4 ps in release 1.2). The cause
+was the top's delay before the port's clock pin, which evened the port's
+input and output hold windows and so put the port's mean after the top's
+reference, against the port's least input delay of 0 ps. The top now
+leaves that pin where its tree puts it, and the host inputs' hold is
+repaired in the port partition alone: the earliest host input reaches the
+port's pins 22.7 ps after its mean at FF with no hold cell of the top on
+the way.
+
+The link, reset and ring-hold budget is derived in `Link budget`_. The
+ring budgets, and the scan budgets in ``shift``, are half the 10 ns
+period. The ``core_clk`` scan budgets follow the period and are 500 ps in
+``func``, where the top's scan ports are false paths. The paths that
+start at the reset ports and reach ``hostN_ready`` and ``ring_out_ready``
+without a register are bounded to one period of their clock, 1,000 ps for
+``core_rst_n`` in ``func``.
+
+One channel budget serves all four copies, so it must hold in the
+context with the longest legs for setup (``u_ch3``) and in the one with
+the shortest for hold (``u_ch0``). In release 1.2's flat timing the four
+copies' PHY inputs arrived 469.1 to 483.8 ps after their mean against
+550 ps, and their link and reset inputs at most 551.6 ps against the
+595 ps of release 2.0, and every link, reset and ring input after its
+least external delay of 15 ps. In the trial's routed top every path into
+a channel through its timing model meets timing at 1.0 ns, ``ring_hold``
+into ``u_ch3`` with +238.9 ps and ``core_rst`` into ``u_ch3`` with
++325.2 ps. Flat timing of release 2.0's layout (``runs/grade-1.rst``,
+trial 12) passes all 412 checks: every copy's link and reset inputs arrive
+within 595 ps (``ring_hold`` at ``u_ch3`` 468.4 ps), and setup inside each
+copy is +72.0 ps.
 
 Flat timing with the extracted parasitics of both levels is the judge of
 these budgets: ``make flat-timing`` holds the latest and the earliest input
 arrival at the pins of every channel copy and of the port to the
 partition's budgets, counted from the mean clock arrival at that copy's own
 registers.
+
+Stations and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Each link has exactly one station each way at the top
+(``g_link[c].u_to_channel``, 165 bits, and ``g_link[c].u_to_port``, 144
+bits), whatever the distance, so the farthest channel, ``u_ch3``, has the
+same register stages as ``u_ch0``. The reset stages ``g_link[c].u_reset_mid``
+and ``g_link[c].u_reset_last`` are not on the request or response path.
+
+.. list-table:: Register stages to every channel, from the RTL (core cycles)
+   :header-rows: 1
+
+   * - Path
+     - ``u_port``
+     - ``dmc_top``
+     - ``u_chN``
+     - Cycles
+     - Bound
+     - Spare
+   * - request, edge 1 to the queue entry
+     - host request register, ingress head, crossbar output register
+     - station
+     - input register, queue entry
+     - 5
+     - 6
+     - 1
+   * - response, PHY read register to the host response register
+     - response input register, host response register
+     - station
+     - PHY read register, read return buffer write and read, response
+       register
+     - 6
+     - 8
+     - 2
+
+The stages are those of `Request path`_ and `Response path`_. The
+testbench's latency run measured 5 request and 6 response cycles to every
+channel in release 1.2, on the RTL and on the routed netlists of the strip
+(`Pomelo-DMC <../README.rst>`__, "Targets and results";
+``runs/signoff-strip-5.rst``).
+
+Release 2.0 keeps one station each way. The trial's worst station path at
+the top meets +193.4 ps routed, so no leg needs a second one. A second
+station would go on all four links at once, to keep the four latencies
+equal, and would take the request path's one spare cycle and one of the
+response path's two. It would also lengthen each credit loop by two
+cycles, the response credit loop from about 8 to about 10 core cycles
+against the 16 that its four credits cover.
+
+Scheduler pick
+~~~~~~~~~~~~~~
+
+The pick stays within one core cycle at 1.0 ns, as `Scheduler`_ requires,
+and needs no multicycle path. Its worst path in the trial's routed channel
+runs from ``u_pick.column_enable_q`` to ``u_pick.column_grant_q[0]``.
+
+.. list-table:: Pick path at SS, trial, routed (ps)
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock to output of ``column_enable_q``
+     - 77.5
+   * - 18 cells of the ready, age and grant logic
+     - 738.6
+   * - capture clock 29.1 ps before the launch, less 16.5 ps of pessimism
+       removal
+     - 12.6
+   * - setup
+     - 23.7
+   * - setup uncertainty
+     - 35.0
+   * - total, of 1,000
+     - 887.5
+   * - slack
+     - +112.5
+
+The same path meets +163.0 ps at placement. In release 1.2 it met
++210.6 ps at 1.176 ns, using 965.4 ps, and synthesis at 1.0 ns shortened
+it by about 78 ps. As in the first synthesis, the queue's head search
+(+72.0 ps) is a later path than the pick, and the channel's latest path
+in the trial is the reset fan-out (+62.4 ps).
