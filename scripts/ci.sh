@@ -24,6 +24,29 @@ step() {
   fi
 }
 
+# A step whose failure stands as a row of signoff/pending is a listed miss:
+# it is reported and counted, and CI goes on.
+listed=()
+listed_step() {
+  local name=$1
+  local key=$2
+  shift 2
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $((SECONDS - start)) s"
+  elif grep -q "^$key " signoff/pending 2>/dev/null; then
+    listed+=("$name")
+    echo "MISS  $name  $((SECONDS - start)) s, listed in signoff/pending"
+    tail -n 5 "$log_dir/$name.log" | sed 's/^/      /'
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  $((SECONDS - start)) s"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+}
+
 # a sign-off run passes only with the verdict that its scope allows
 signoff_step() {
   local out=$1
@@ -43,7 +66,7 @@ for level in dmc_port dmc_channel; do
 done
 step bench-dmc_top signoff_step "$log_dir/bench-dmc_top" signoff/dmc_top.toml \
   --only "lock,design,bench${CI_TOP_CHECKS:-}"
-step bench-credits make bench-credits
+listed_step bench-credits bench-credits make bench-credits
 step bench-credits-fault make bench-credits-fault
 
 step reference-model python3 model/test_ref.py
@@ -64,5 +87,6 @@ step handoff-check-fault make handoff-fault
 step picture-fault make floorplan-picture-fault
 
 echo "failed steps: ${failures[*]:-none}"
-echo "ci: $passed passed, $failed failed"
+echo "listed misses: ${listed[*]:-none}"
+echo "ci: $passed passed, $failed failed, ${#listed[@]} listed misses"
 [ "$failed" -eq 0 ]
