@@ -103,3 +103,6 @@ grade-1-trial-10,dmc_port,final,39604,174.096 x 88.560,50.4,21.0,0.0,10.4,,0,gra
 grade-1-trial-10,dmc_top,final,9504,607.392 x 106.920,78.0,-32.0,-74.1,8.2,,0,grade-1.rst
 grade-1-trial-11,dmc_top,final,9926,607.392 x 106.920,78.1,-32.2,-63.5,8.1,,0,grade-1.rst
 grade-1-trial-12,dmc_top,final,9762,607.392 x 106.920,78.1,3.2,0.0,8.1,,0,grade-1.rst
+signoff-grade-1,dmc_channel,sign-off,19066,95.904 x 88.560,52.75,69.8,0.0,10.5,,0 (sampled windows),signoff-grade-1.rst
+signoff-grade-1,dmc_port,sign-off,39604,174.096 x 88.560,50.35,22.5,0.0,10.1,,0 (sampled windows),signoff-grade-1.rst
+signoff-grade-1,dmc_top,sign-off,11043,607.392 x 106.920,78.2,8.5,0.0,8.5,,0 (sampled windows),signoff-grade-1.rst
