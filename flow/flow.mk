@@ -1,6 +1,6 @@
 PNR ?= openroad -no_init -no_splash -exit
 VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-PNR_THREADS ?= 8
+PNR_THREADS ?= 5
 PNR_DIR := $(BUILD)/pnr
 PARTITIONS := dmc_channel dmc_port
 LEVELS := $(PARTITIONS) dmc_top
