@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz grade of the strip: ``core_clk`` at 1.000 ns in
+``func``, the DRAM clock at 250 MHz, every other target as in release 1.2.
+It is not released yet. One ``make signoff SIGNOFF_RECORD=1`` from a clean
+checkout of ``0f5ba60`` gave SIGNOFF PASS at every level and passed every
+project check but the credits run (``runs/signoff-grade-1.rst``); the run
+with the release bars, the hand-off and a second DRC draw are still to
+come.
+
+Changes against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.2's ring-reset change, an ECO patch until now, is part of
+  ``rtl/`` and ``tb/``, and every level is laid out anew from synthesis.
+- The host ingress's write-data queue writes its free slot in every cycle
+  and keeps it only on a push, so the host's ``wdata_valid`` reaches no
+  clock gate. At 1.0 ns that path failed by 96.8 ps (``runs/grade-1.rst``).
+- Budgets: link, reset and ring-hold pins of both partitions 595 ps (700),
+  the port's host inputs 690 ps (720), taken from the top's own path.
+- The host inputs' hold is repaired in the port partition alone: the top
+  no longer delays the port's clock pin, and its ``shift`` hold pass keeps
+  off func paths with less than 150 ps of setup. One HB2 at each host
+  write-data pin pads the 16 entries behind it at once.
+- The host must program the timing registers and ``T_INIT`` for 250 MHz
+  before the first commit of ``CTRL.init`` (``doc/interface.rst``, Timing
+  parameters; values in ``doc/integration.rst``).
+
+Known misses
+~~~~~~~~~~~~
+
+- The credits run of the bench at 1.0 ns fails on ``u_ch3`` with one credit
+  of each kind still in flight when the bench counts (``signoff/pending``).
+- Setup across the levels is +0.3 ps in flat timing and +8.5 ps at the top.
+
 Release 1.2
 -----------
 
