@@ -7,6 +7,11 @@ PROOFS := $(patsubst tests/proofs/%/proof.sby,%,$(wildcard tests/proofs/*/proof.
 PROOF_DPROVE_egress_order_empty := -T 600
 PROOF_DPROVE_read_buffer_full := -T 600
 
+# the write-data miter makes its own clock, and phase abstraction folds its
+# two phases into one step, without which PDR stays undecided. BMC runs to
+# 80 frames, so that the fault case ends in a trace.
+PROOF_DPROVE_wdata_free_slot := -a -A 80 -E 20000
+
 
 .PHONY: proofs $(addprefix proof-,$(PROOFS))
 

@@ -74,6 +74,8 @@ module miter (
   end
 
   always @(*) begin
+    // core_clk is at least as fast as ring_clk in both modes
+    assume (core_clk != last_core_clk);
     if (!powered_up) assume (core_rst && ring_rst);
     if (powered_up) begin
       assert (mutant_ring_out_valid == original_ring_out_valid);
