@@ -923,17 +923,23 @@ covered when the named run or proof checks its case and passes.
        the free slot.
      - The push stays ``ready && host_wdata_valid``, and the enable keeps
        ``!full``.
-     - The proof ``wdata_free_slot`` in ``make proofs``, and the locked
-       bench at every level.
-     - open until the proof holds
+     - The proof ``wdata_free_slot`` in ``make proofs`` (every output of
+       the ingress equal to release 1.2's, the write data while
+       ``beat_valid`` is high, with a lemma that the egress reads it only
+       then; lane 0 of the write data free, the other lanes tied), and the
+       locked bench at every level in sign-off (``runs/signoff-grade-1.rst``).
+     - covered
    * - R6-9
      - must fix
      - Equivalence with matched registers cannot pass on the change, so it
        needs an unbounded proof against release 1.2's ingress, seen to fail
        on a copy without "not full".
      - A sequential proof with a fault case.
-     - ``make proof-wdata_free_slot``.
-     - open until the proof holds
+     - ``make proof-wdata_free_slot``: induction and PDR decide it, and the
+       fault case with the gates enabled on a full queue fails in frame 41.
+       The equivalence of the changed RTL with its netlists is sign-off's
+       equiv check at every level.
+     - covered
    * - R6-10
      - must fix
      - The host outputs failed in the trial (−7.5 ps in the port, −15.8 ps
@@ -966,8 +972,11 @@ covered when the named run or proof checks its case and passes.
        clocks each host's free slot in every cycle that the queue is not
        full.
      - Power and drop at the workload for every level at 1.0 ns.
-     - Sign-off's power and drop checks of release 2.0.
-     - open until the release run
+     - Sign-off's power and drop checks of release 2.0 in the recorded
+       run: channel 39.9 mW, port 6.1 mW, top 168.2 mW; drop 1.420% in
+       all on VDD (``runs/signoff-grade-1.rst``). The run with the release
+       bars is still to come.
+     - partly covered
    * - R6-14
      - note
      - Latency and the peak of 4.00 cycles a line hold in core cycles.
