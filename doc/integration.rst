@@ -263,6 +263,10 @@ Clocks
      - 10 ns
      - the configuration clock, asynchronous to ``core_clk``
 
+With ``scan_en`` low, ``core_clk`` runs at a period of 1.000 ns to
+1.176 ns, and its 10 ns period is for scan shifting only. ``ring_clk``
+runs whenever ``core_clk`` runs.
+
 Both clocks enter on the west edge and run as trunks along the south
 spine, and each partition has a tree of its own from a clock pin on its
 south edge. The top's tree balances the stations and the top's registers
@@ -450,15 +454,18 @@ Ring programming
 
 A ring word is 48 bits. Its fields are given in `Interface
 <interface.rst>`__ ("Ring word"). Node 0 is the port partition, nodes 1 to
-4 are channels 0 to 3 and node 7 is every channel at once. The strip is
-brought up with the reset values of the timing parameters as follows.
+4 are channels 0 to 3 and node 7 is every node, the port partition
+included. The strip is brought up with the reset values of the timing
+parameters as follows.
 
 1. Release both resets and wait until ``ring_out_ready`` is high.
 2. Write every timing parameter, ``T_INIT``, ``MODE``, ``BATCH``,
    ``PD_IDLE``, ``BANK_SHIFT`` and ``CH_SHIFT`` that must differ from its
-   reset value. A write to node 7 reaches every channel. The timing
-   parameters must meet the validity rules of `Interface <interface.rst>`__
-   ("Timing parameters"), tREFI ≥ 2 × tRFC + tRC among them.
+   reset value. A node-7 write of index 3 sets ``CH_SHIFT`` as well as
+   every ``BANK_SHIFT``, so ``CH_SHIFT`` is written to node 0 after it.
+   The timing parameters must meet the validity rules of `Interface
+   <interface.rst>`__ ("Timing parameters"), tREFI ≥ 2 × tRFC + tRC among
+   them.
 3. Write ``CTRL`` of each channel with ``enable`` and ``init`` set, and
    ``CTRL`` of the port partition with ``enable`` set.
 4. Send a commit.
@@ -653,12 +660,13 @@ given.
      -
      - reset value
 
-Every value fits its register, and the set meets the validity rules of
-the interface: tRC = 16 is tRAS + tRP, tRTW = 7 is at least RL + 4 − WL
-= 6, and tREFI = 974 is at least 2 × tRFC + tRC = 82. RL 3 and WL 1 keep
-tRTW at its reset value, and the gap that it leaves on the data bus
-between a read's last beat and a write's first is one DRAM clock, 4.0 ns
-instead of 4.7 ns.
+Every value fits its register, and the set meets the validity rules of the
+interface. RL = 3 is at least 1, tRC = 16 is tRAS + tRP, tRTW = 7 is at
+least RL + 4 − WL = 6, and tREFI = 974 is at least 2 × tRFC + tRC = 82 and
+at least max(tRAS, tRTP, WL + 3 + tWR) + tRP + 2 = 11 + 5 + 2 = 18. RL 3
+and WL 1 keep tRTW at its reset value, and the gap that it leaves on the
+data bus between a read's last beat and a write's first is one DRAM clock,
+4.0 ns instead of 4.7 ns.
 
 With these values the start-up takes 50,078 DRAM clocks (``T_INIT`` +
 tXP + tRP + 2 tRFC + tMRD), 200,312 core cycles or about 200.3 us, and the

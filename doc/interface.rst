@@ -20,11 +20,13 @@ Clocks and resets
    * - ``core_clk``
      - in
      - 1 GHz (1.000 ns) in ``func`` from release 2.0, 850 MHz (1.176 ns)
-       up to release 1.2, and 100 MHz in ``shift``. Every host, crossbar,
-       scheduler and PHY register.
+       up to release 1.2, and 100 MHz in ``shift``. With ``scan_en`` low
+       its period is 1.000 ns to 1.176 ns. The 10 ns of ``shift`` is for
+       scan shifting only. Every host, crossbar, scheduler and PHY register.
    * - ``ring_clk``
      - in
-     - 100 MHz in both modes, asynchronous to ``core_clk``. Ring registers only.
+     - 100 MHz in both modes, asynchronous to ``core_clk``. Runs whenever
+       ``core_clk`` runs. Ring registers only.
    * - ``core_rst_n``
      - in
      - Active low, asserted asynchronously, released synchronously inside.
@@ -175,9 +177,10 @@ Read responses
 Ordering and data
 ~~~~~~~~~~~~~~~~~
 
-- Requests from one host port to one line complete in request order: a
+- Requests from one host port to one line complete in request order. A
   read returns the data of the latest earlier write to that line from the
-  same port, unless a write from another port came between (below).
+  same port, unless a write from another port came between (below). Reads
+  of one line from one port return their beats in request order.
 - Requests from different host ports to one line are ordered by the order
   in which the port partition grants them toward the channel. That order
   is free. A read returns exactly the line written by one write (or the
@@ -414,7 +417,7 @@ DRAM's own figures at tCK 4.0 ns decide RL, WL, tRTW and ``MODE``.
      - bank
      - 2
    * - tRRD
-     - ACT and ACT, different banks
+     - ACT and ACT, any banks
      - channel
      - 3
    * - tWTR
@@ -452,11 +455,18 @@ DRAM's own figures at tCK 4.0 ns decide RL, WL, tRTW and ``MODE``.
      - 42500
 
 "Last write beat" is DRAM clock n + WL + 3 of a WR at n. PREA counts as a
-PRE of every bank that is open. Parameters are valid when tRC is at least
-tRAS + tRP, tRTW is at least RL + 4 − WL, and tREFI is at least
-2 × tRFC + tRC. Below that bound a loaded channel can keep repeating ACT,
-PREA and REF without a column command (tREFI 40 with tRFC 28, for
-example).
+PRE of every bank that is open. Parameters are valid when:
+
+- RL is at least 1,
+- tRC is at least tRAS + tRP,
+- tRTW is at least RL + 4 − WL,
+- tREFI is at least 2 × tRFC + tRC,
+- tREFI is at least max(tRAS, tRTP, WL + 3 + tWR) + tRP + 2.
+
+Below the first tREFI bound a loaded channel can keep repeating ACT, PREA
+and REF without a column command (tREFI 40 with tRFC 28, for example).
+Below the second, a loaded channel can come to owe a ninth refresh before
+its first REF, one more than `Refresh`_ and the recovery allow for.
 
 Configuration ring
 ------------------
@@ -575,13 +585,13 @@ Each channel (nodes 1 to 4):
      - ``BATCH``
      - [3:0]
      - 8
-     - Column commands of one direction in a row while the other direction
-       has a ready command. A write of 0 is stored, and reads back, as 1.
+     - Limit on column commands of one direction, see `Column commands`_.
+       A write of 0 is stored, and reads back, as 1.
    * - 0x02
      - ``PD_IDLE``
      - [7:0]
      - 16
-     - Idle DRAM clocks before power-down.
+     - Delay of power-down entry in DRAM clocks, see `Power-down`_.
    * - 0x03
      - ``BANK_SHIFT``
      - [4:0]
@@ -604,11 +614,14 @@ Each channel (nodes 1 to 4):
      - 0x0032
      - Value of ``{ba, addr}`` in the MRS command.
 
-Reads return the ring-side value. The core side of each node changes only
-at a commit or after a core reset, when it reloads from the ring side.
-The address map and the timing parameters may be changed only while the
-port and every channel are disabled, all queues are empty and every
-credit is back with the host. A reconfiguration takes these steps:
+Reads return the ring-side value. Bits outside a register's field are
+ignored on a write and read as 0. The core side of each node changes only
+at a commit or after a core reset, when it reloads from the ring side. A
+timer or tREFI interval that runs at a commit ends on the value that it
+started with, and the owed refreshes are kept. The address map and the
+timing parameters may be changed only while the port and every channel are
+disabled, all queues are empty and every credit is back with the host. A
+reconfiguration takes these steps:
 
 1. Stop the hosts and wait for their last responses and credits.
 2. Commit ``CTRL.enable`` = 0 in every node.
@@ -634,7 +647,8 @@ both domains:
 It then returns its queue and write-buffer credits to the port partition
 and reports ready. ``hostN_ready`` rises when every channel is ready and
 the port is enabled. Credits are returned once after each core reset, so
-a start-up that is repeated later returns none.
+a start-up that is repeated later returns none. A commit that clears
+``init`` changes nothing in a running channel.
 
 A disable (a commit with ``CTRL.enable`` = 0) is made only with the hosts
 stopped and every credit back, as in the reconfiguration order under
@@ -655,8 +669,10 @@ Core reset alone
   The host discards its credits and outstanding tags.
 - The port partition is reset first and released last: its reset starts
   before any channel's and ends after every channel's.
-- The channels issue no command during reset. ``phy_phase`` keeps its
-  four-cycle cadence.
+- A channel can still put a command on the PHY up to the fourth
+  ``core_clk`` edge after ``core_rst_n`` falls (one edge later when the
+  fall meets an edge), and issues none after that until the recovery.
+  ``phy_phase`` keeps its four-cycle cadence.
 - The ring-side registers, ring words in flight and ``ring_out_ready`` are
   not affected.
 - A line named by a write that the host presented before the reset holds
@@ -700,8 +716,9 @@ Ring reset alone
 ``ring_rst_n`` asserted while ``core_rst_n`` is high:
 
 - ``ring_out_ready`` falls within the cycle of assertion and rises after
-  the release. Ring words in flight are lost and ``ring_out_valid`` stays
-  low until new words come out.
+  the release. The word on ``ring_out`` when ``ring_rst_n`` falls may be
+  taken or lost, and every later word in flight is lost.
+  ``ring_out_valid`` stays low until new words come out.
 - Ring-side registers return to their reset values. The core sides keep
   their committed values, so traffic, refresh and ``hostN_ready`` go on
   unchanged. A ring reset that falls shortly after a core reset is the
@@ -809,7 +826,10 @@ Scheduling
 Each channel holds up to ``QUEUE_DEPTH`` = 37 requests in arrival order and
 picks at most one command per DRAM clock. Sequence commands (start-up,
 recovery, refresh and power-down entry and exit) come first, then a column
-command, then a row command.
+command, then a row command. A refresh or power-down entry picked in the
+DRAM clock that starts at edge P (see `Latency`_) is decided from the queue
+as it stands before edge P, so a request whose queue entry is written at P
+is served after it.
 
 Row runs
 ~~~~~~~~
@@ -847,16 +867,18 @@ If its entry is written at the edge at which that older request is
 granted, it is released one cycle later, before the next pick, and loses
 no DRAM clock.
 
-The channel keeps one direction while it has ready column commands, and
-for at most ``BATCH`` of them while the other direction also has one. In
-this decision a command counts as ready without regard to tRTW, tWTR and
-tCCD, so a change of direction can be followed by a DRAM clock or two
-without a column command.
+The channel keeps one direction while it has ready column commands, and for
+at most ``BATCH`` of them while the other direction also has one. Only
+column commands issued while the other direction has a ready one count
+toward ``BATCH``. In this decision a command counts as ready without regard
+to tRTW, tWTR and tCCD, so a change of direction can be followed by a DRAM
+clock or two without a column command.
 
 Refresh
 ~~~~~~~
 
-A refresh falls due every tREFI from the end of the start-up or recovery.
+A refresh falls due every tREFI, counted from the end of the start-up or
+recovery and of the credit return that follows it.
 
 - With the queue empty, owed refreshes are issued at once, after a PREA if
   a bank is open.
@@ -872,11 +894,14 @@ Power-down
 ~~~~~~~~~~
 
 With the power-down enable bit of ``CTRL`` set, a DRAM clock is idle when
-the queue is empty, every bank is closed, no refresh is owed, no data is
-on the bus or expected, tRFC has passed and no command is issued. ``cke``
-falls about ``PD_IDLE`` + 2 DRAM clocks after the first of a series of idle
-DRAM clocks. Because rows stay open, a channel that has served requests
-usually enters power-down only after its next refresh has closed them.
+the queue is empty, every bank is closed, no refresh is owed, no command is
+issued in it, no column command was issued in the 15 DRAM clocks before it,
+no data is on the bus or expected, and tRFC allows a command in the next
+DRAM clock. ``cke`` falls ``PD_IDLE`` + 1 DRAM clocks after the first of a
+series of idle DRAM clocks. Idle DRAM clocks are counted from the end of
+the credit return that follows a start-up or recovery. Because rows stay
+open, a channel that has served requests usually enters power-down only
+after its next refresh has closed them.
 
 A queued request or an owed refresh takes ``cke`` high, and tXP passes
 before the next command. A request that arrives in the DRAM clock of
