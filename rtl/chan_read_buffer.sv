@@ -26,7 +26,7 @@ module chan_read_buffer (
   logic [127:0] capture_q;
   logic         capture_clk;
   logic [6:0]   expected_q;
-  logic         issue_q;
+  logic [1:0]   issue_q;
   logic         accept;
   logic [5:0]   write_pointer_q;
   logic [5:0]   read_pointer_q;
@@ -66,22 +66,23 @@ module chan_read_buffer (
   end
 
   // expected beats
-  // A beat that arrives while none is expected is dropped. A read counts from
-  // the edge that puts its RD on the PHY, and a beat captured at that edge came
-  // in before it, so the read's four beats are added one cycle later.
+  // A beat that arrives while none is expected is dropped. A read is
+  // outstanding from the edge after the one that puts its RD on the PHY, and a
+  // beat captured at or before that edge came in ahead of it, so the read's four
+  // beats are added two cycles after the RD.
   assign accept = capture_valid_q && (expected_q != 7'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_q <= 1'b0;
+      issue_q <= '0;
       expected_q <= '0;
     end else begin
-      issue_q <= read_issue;
-      expected_q <= expected_q + (issue_q ? 7'd4 : 7'd0) - (accept ? 7'd1 : 7'd0);
+      issue_q <= {issue_q[0], read_issue};
+      expected_q <= expected_q + (issue_q[1] ? 7'd4 : 7'd0) - (accept ? 7'd1 : 7'd0);
     end
   end
 
-  assign beats_expected = issue_q || (expected_q != 7'd0);
+  assign beats_expected = (issue_q != 2'b00) || (expected_q != 7'd0);
 
   // line reservation
   // Tag and port follow from the payload one cycle after the reservation.
