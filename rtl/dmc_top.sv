@@ -118,6 +118,7 @@ module dmc_top (
   logic [3:0]             reset_cold_mid;
   logic                   ring_hold;
   logic                   ring_rst_early;
+  logic                   ring_rst_sync;
   logic                   port_ring_rst;
   logic                   channel_ring_rst;
   logic [3:0]             port_ready;
@@ -168,6 +169,7 @@ module dmc_top (
     .channel_cold_head (channel_cold_head),
     .ring_hold        (ring_hold),
     .ring_rst_early   (ring_rst_early),
+    .ring_rst_sync    (ring_rst_sync),
     .port_ring_rst    (port_ring_rst),
     .channel_ring_rst (channel_ring_rst)
   );
@@ -183,6 +185,7 @@ module dmc_top (
   top_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_early (ring_rst_early),
+    .ring_rst_sync  (ring_rst_sync),
     .port_ring_rst  (port_ring_rst),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

@@ -9,6 +9,7 @@ module top_reset (
   output logic channel_cold_head,
   output logic ring_hold,
   output logic ring_rst_early,
+  output logic ring_rst_sync,
   output logic port_ring_rst,
   output logic channel_ring_rst
 );
@@ -22,7 +23,6 @@ module top_reset (
   logic       cold_rst_delay;
   logic       cold_ring_sync;
   logic       ring_rst_delay;
-  logic       ring_rst_sync;
   logic [1:0] ring_rst_stage;
 
   // core reset

@@ -1,6 +1,7 @@
 module top_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_early,
+  input  logic        ring_rst_sync,
   input  logic        port_ring_rst,
   input  logic        ring_in_valid,
   input  logic [47:0] ring_in_data,
@@ -14,37 +15,42 @@ module top_ring (
 );
 
   logic ready;
-  logic early_seen;
+  logic return_valid_q;
+  logic reset_gate;
+
+  // ring_rst_early is set without a clock, so no register takes it. It only
+  // forces ring_out_ready and ring_out_valid low from the assertion until the
+  // registered ring_rst_sync takes over at the second ring edge, whatever the
+  // pulse's width.
+  assign reset_gate = ring_rst_early || ring_rst_sync;
 
   // ready follows the port ring reset, which ends last
-  // A pulse shorter than a ring_clk period lets ring_rst_early fall at the
-  // second ring edge, before the port ring reset has risen at the third.
-  // ready therefore also stays low while ring_rst_early, or its copy one edge
-  // later, is high, so that ring_out_ready stays low from the assertion until
-  // the port has left its reset, whatever the pulse's width.
   always_ff @(posedge ring_clk) begin
-    early_seen <= ring_rst_early;
-    ready <= !port_ring_rst && !ring_rst_early && !early_seen;
+    ready <= !ring_rst_sync && !port_ring_rst;
   end
 
-  assign ring_out_ready = ready && !ring_rst_early;
+  assign ring_out_ready = ready && !reset_gate;
 
   // ring input register
+  // A word taken at the first two edges of a reset, which the host sees
+  // refused, is lost with the other words in flight.
   always_ff @(posedge ring_clk) begin
-    port_in_valid <= ring_in_valid && ring_out_ready;
+    port_in_valid <= ring_in_valid && ready && !ring_rst_sync;
     port_in_data <= ring_in_data;
   end
 
   // ring return register
-  // Cleared from the first edge of a ring reset until the port leaves it, so
-  // no word that was in flight at the reset comes out afterwards.
+  // Cleared from ring_rst_sync until the port leaves its reset, so no word that
+  // was in flight at the reset comes out afterwards.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_early || port_ring_rst) begin
-      ring_out_valid <= 1'b0;
+    if (ring_rst_sync || port_ring_rst) begin
+      return_valid_q <= 1'b0;
     end else begin
-      ring_out_valid <= return_valid;
+      return_valid_q <= return_valid;
     end
   end
+
+  assign ring_out_valid = return_valid_q && !reset_gate;
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= return_data;
