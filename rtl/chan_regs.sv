@@ -12,6 +12,7 @@ module chan_regs (
   input  logic [31:0] reg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] reg_rdata,
+  input  logic        stage_load,
   input  logic        core_load,
 
   output logic        load_done_q,
@@ -80,7 +81,9 @@ module chan_regs (
   endfunction
 
   logic [BITS-1:0] ring_q;
+  logic [BITS-1:0] stage_q;
   logic [BITS-1:0] core_q;
+  logic            stage_clk;
   logic [BITS-1:0] reset_value;
   logic            core_reg_clk;
   logic            init_before_q;
@@ -138,6 +141,17 @@ module chan_regs (
   end
 
   // core side
+  dmc_clock_gate u_stage_gate (
+    .clk       (core_clk),
+    .enable    (stage_load),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_q <= ring_q;
+  end
+
   dmc_clock_gate u_core_gate (
     .clk       (core_clk),
     .enable    (core_load || core_rst),
@@ -149,7 +163,7 @@ module chan_regs (
     if (core_rst) begin
       core_q <= reset_value;
     end else begin
-      core_q <= ring_q;
+      core_q <= stage_q;
     end
   end
 

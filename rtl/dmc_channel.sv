@@ -70,6 +70,7 @@ module dmc_channel #(
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
   logic        core_load;
+  logic        stage_load;
   logic        load_done;
   logic        init_rise;
   logic        enable;
@@ -236,6 +237,7 @@ module dmc_channel #(
     .reg_index      (reg_index),
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
+    .stage_load     (stage_load),
     .core_load      (core_load)
   );
 
@@ -249,6 +251,7 @@ module dmc_channel #(
     .reg_index         (reg_index),
     .reg_wdata         (reg_wdata),
     .reg_rdata         (reg_rdata),
+    .stage_load        (stage_load),
     .core_load         (core_load),
     .load_done_q       (load_done),
     .init_rise         (init_rise),

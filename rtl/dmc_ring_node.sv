@@ -13,6 +13,7 @@ module dmc_ring_node (
   output logic [7:0]  reg_index,
   output logic [31:0] reg_wdata,
   input  logic [31:0] reg_rdata,
+  output logic        stage_load,
   output logic        core_load
 );
 
@@ -23,6 +24,8 @@ module dmc_ring_node (
 
   // settle time after a core reset, see the reload below
   localparam logic [4:0] SETTLE_CYCLES = 5'd16;
+  // ring-side reset after ring_hold, see ring_landing below
+  localparam logic [5:0] LANDING_CYCLES = 6'd63;
 
   logic [1:0]  operation;
   logic [2:0]  target;
@@ -33,10 +36,17 @@ module dmc_ring_node (
   logic [47:0] next_data;
   logic        ring_live;
   logic        commit_toggle;
-  logic [1:0]  ring_state_sync;
+  logic        ring_tick;
+  logic [2:0]  ring_state_sync;
   logic        live_sync;
   logic        toggle_sync;
   logic        toggle_seen;
+  logic        toggle_change;
+  logic        tick_sync;
+  logic        tick_seen;
+  logic        stage_current;
+  logic        commit_wait;
+  logic [5:0]  landing_count;
   logic [4:0]  settle_count;
   logic        reload_pending;
   logic        load_request;
@@ -98,18 +108,73 @@ module dmc_ring_node (
     end
   end
 
+  // ring edge marker
+  // The ring-side registers change only at a ring edge, and the marker moves
+  // at every ring edge outside a ring reset.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      ring_tick <= 1'b0;
+    end else begin
+      ring_tick <= !ring_tick;
+    end
+  end
+
   // crossing into core_clk
-  dmc_sync #(.WIDTH(2)) u_sync (
+  dmc_sync #(.WIDTH(3)) u_sync (
     .clk (core_clk),
-    .d   ({ring_live, commit_toggle}),
+    .d   ({ring_live, commit_toggle, ring_tick}),
     .q   (ring_state_sync)
   );
 
-  assign live_sync = ring_state_sync[1];
-  assign toggle_sync = ring_state_sync[0];
+  assign live_sync = ring_state_sync[2];
+  assign toggle_sync = ring_state_sync[1];
+  assign tick_sync = ring_state_sync[0];
+  assign toggle_change = toggle_sync != toggle_seen;
 
   always_ff @(posedge core_clk) begin
     toggle_seen <= toggle_sync;
+    tick_seen <= tick_sync;
+  end
+
+  // core-side stage of the ring-side registers
+  // The stage samples the ring side three core edges after the marker's move
+  // is seen, at least two core periods after the ring edge and five before the
+  // next at the slowest core_clk of 1.176 ns, so it always holds values that
+  // the ring side kept stable. Every copy, for a commit or a reload, is taken
+  // from the stage.
+  always_ff @(posedge core_clk) begin
+    stage_load <= tick_sync != tick_seen;
+  end
+
+  // ring reset under way at this node
+  // ring_hold reaches the core side two core_clk edges after ring_rst_n falls,
+  // but the ring-side registers are reset only at the fourth ring_clk edge (the
+  // fifth in a channel), later than ring_hold falls after a short pulse.
+  // ring_landing covers that gap: it lasts LANDING_CYCLES after ring_hold, or
+  // until the synchronized ring_live shows the ring side in reset, and
+  // ring_busy then lasts until ring_live is back. The count covers the fifth
+  // ring edge at the fastest core_clk, and ends by itself after a pulse that
+  // only the core side's synchronizer saw.
+  always_ff @(posedge core_clk) begin
+    if (ring_hold) begin
+      landing_count <= LANDING_CYCLES;
+    end else if (!live_sync) begin
+      landing_count <= '0;
+    end else if (landing_count != '0) begin
+      landing_count <= landing_count - 6'd1;
+    end
+  end
+
+  assign ring_landing = landing_count != '0;
+  assign ring_busy = ring_hold || ring_landing || !live_sync;
+
+  // the stage has been loaded since the last ring reset
+  always_ff @(posedge core_clk) begin
+    if (ring_busy) begin
+      stage_current <= 1'b0;
+    end else if (stage_load) begin
+      stage_current <= 1'b1;
+    end
   end
 
   // reload after core reset
@@ -125,31 +190,13 @@ module dmc_ring_node (
     end
   end
 
-  // ring reset under way at this node
-  // ring_hold reaches the core side two core_clk edges after ring_rst_n falls,
-  // but the ring-side registers are reset only at the fourth ring_clk edge (the
-  // fifth in a channel), later than ring_hold falls after a short pulse.
-  // ring_landing covers that gap: it is set by ring_hold and cleared once the
-  // synchronized ring_live shows the ring side in reset. ring_busy then lasts
-  // until ring_live is back, so it spans the whole ring-side reset whatever the
-  // pulse's width.
-  always_ff @(posedge core_clk) begin
-    if (ring_hold) begin
-      ring_landing <= 1'b1;
-    end else if (!live_sync) begin
-      ring_landing <= 1'b0;
-    end
-  end
-
-  assign ring_busy = ring_hold || ring_landing || !live_sync;
-
   // Nothing is copied while a ring reset is under way. The reload after a
-  // core reset waits until the ring side has left its reset, and then copies
-  // the ring side's reset values; a commit seen in that time is dropped, and
-  // the host repeats it. A ring reset that reaches this node before its first
-  // copy after a core reset therefore leaves the core side at its reset
-  // values, whatever the pulse's width; one that comes after it leaves the
-  // copied values.
+  // core reset waits until the ring side has left its reset and the stage has
+  // sampled it, and then copies the ring side's reset values; a commit seen in
+  // that time is dropped, and the host repeats it. A ring reset that reaches
+  // this node before its first copy after a core reset therefore leaves the
+  // core side at its reset values, whatever the pulse's width; one that comes
+  // after it leaves the copied values.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       reload_pending <= 1'b1;
@@ -158,13 +205,24 @@ module dmc_ring_node (
     end
   end
 
+  // a commit is copied from the first stage sampled after its toggle is seen
+  always_ff @(posedge core_clk) begin
+    if (core_rst || ring_busy || (settle_count != 5'd0)) begin
+      commit_wait <= 1'b0;
+    end else if (toggle_change) begin
+      commit_wait <= !stage_load;
+    end else if (stage_load) begin
+      commit_wait <= 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       load_request <= 1'b0;
     end else if (settle_count != 5'd0) begin
-      load_request <= (settle_count == 5'd1) && !ring_busy;
+      load_request <= (settle_count == 5'd1) && !ring_busy && stage_current;
     end else begin
-      load_request <= !ring_busy && ((reload_pending && !core_load) || (toggle_sync != toggle_seen));
+      load_request <= !ring_busy && stage_load && ((reload_pending && !core_load) || toggle_change || commit_wait);
     end
   end
 

@@ -23,6 +23,9 @@ module port_config (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] reg_rdata;
   logic        core_load;
+  logic        stage_load;
+  logic        stage_enable;
+  logic [4:0]  stage_ch_shift;
   logic        ring_enable;
   logic [4:0]  ring_ch_shift;
 
@@ -41,6 +44,7 @@ module port_config (
     .reg_index      (reg_index),
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
+    .stage_load     (stage_load),
     .core_load      (core_load)
   );
 
@@ -69,14 +73,21 @@ module port_config (
     end
   end
 
-  // core side, loaded only on the node's core_load
+  // core side, staged on the node's stage_load and loaded on its core_load
+  always_ff @(posedge core_clk) begin
+    if (stage_load) begin
+      stage_enable <= ring_enable;
+      stage_ch_shift <= ring_ch_shift;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       enable <= 1'b0;
       ch_shift <= 5'd0;
     end else if (core_load) begin
-      enable <= ring_enable;
-      ch_shift <= ring_ch_shift;
+      enable <= stage_enable;
+      ch_shift <= stage_ch_shift;
     end
   end
 
