@@ -11,6 +11,7 @@ all: place
 -include scripts/checks.mk
 -include scripts/timing.mk
 -include scripts/sim.mk
+-include scripts/cases.mk
 -include scripts/gate_bench.mk
 -include scripts/handoff.mk
 -include scripts/picture.mk
