@@ -91,9 +91,9 @@ if {$mode eq "func"} {
 
 # asynchronous resets
 # Both resets are asserted asynchronously through the reset synchronizers
-# (u_reset.u_core_sync, u_cold_sync and u_ring_sync) and reach hostN_ready and
-# ring_out_ready without a register, so each is bounded to one period of its
-# own clock, output budget included, and has no hold check.
+# (u_reset.u_core_sync, u_cold_sync and u_ring_sync) and reach hostN_ready,
+# ring_out_ready and ring_out_valid without a register, so each is bounded to
+# one period of its own clock, output budget included, and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period

@@ -147,10 +147,10 @@ reason = "scan flops replace the functional flops and the chains are stitched af
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.ring_live*", "u_ring_node.commit_toggle*"]
-reason = "ring node state toward the core side, through dmc_sync"
+from = ["u_ring_node.ring_live*", "u_ring_node.commit_toggle*", "u_ring_node.ring_tick*"]
+reason = "ring node state and the ring-edge marker toward the core side, through dmc_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.g_ring*"]
-reason = "ring-side registers, copied to the core side only under a clock gate that the synchronized commit opens"
+reason = "ring-side registers, sampled into the core-side stage only under a clock gate that the synchronized ring-edge marker opens, three core edges after the marker moves, so at least two core periods after the ring edge that changed them and before the next; commits and reloads alike copy the stage, never the ring side"

@@ -178,13 +178,13 @@ reason = "scan flops replace the functional flops and the chains are stitched af
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.u_node.ring_live*", "u_config.u_node.commit_toggle*"]
-reason = "ring node state toward the core side, through dmc_sync"
+from = ["u_config.u_node.ring_live*", "u_config.u_node.commit_toggle*", "u_config.u_node.ring_tick*"]
+reason = "ring node state and the ring-edge marker toward the core side, through dmc_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.ring_enable*", "u_config.ring_ch_shift*"]
-reason = "ring-side registers, copied to the core side only on a commit that the synchronized toggle reports"
+reason = "ring-side registers, sampled into the core-side stage only on the node's stage_load, which follows the synchronized ring-edge marker by three core edges, so at least two core periods after the ring edge that changed them and before the next; commits and reloads alike copy the stage, never the ring side"
 
 # the top's bench, which tests this partition where it stands, also holds the channels' register files
 [[macro]]

@@ -313,7 +313,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through two-stage reset synchronizers"
+reason = "outside pins, asserted asynchronously and released through two-stage reset synchronizers; the synchronizer outputs ring_rst_early and core_rst_early reach no register but the plain one behind each, and gate ring_out_ready, ring_out_valid and hostN_ready without a register, bounded to one period of their clock"
 
 [[crossing]]
 scheme = "other"
