@@ -695,6 +695,11 @@ contents and may have been in any state:
 The reload waits 16 core cycles after the release, so that a ring reset
 released with the core reset has settled first, and it is never copied
 while a ring reset is under way (see `A ring reset near a core reset`_).
+It copies each ring-side register as it stood after a ``ring_clk`` edge
+at most one ``ring_clk`` period and five ``core_clk`` periods before the
+reload. A ring write that reaches the node in that time is therefore
+copied whole or not at all, and in the second case takes effect at the
+next commit.
 The channel then returns its credits and reports ready as at start-up.
 
 If ``CTRL.init`` reads 0 after the reload, the channel waits. A later

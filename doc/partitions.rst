@@ -63,9 +63,9 @@ Resets inside the strip
      - ``ring_hold`` ANDed with ``core_rst_sync``, through the same
        stages of each channel as ``core_rst``
      - Both resets at once. Restarts ``phy_phase`` and drives ``cke`` low.
-   * - ``ring_rst_early``, ``ring_rst``
+   * - ``ring_rst_early``, ``ring_rst_sync``, ``ring_rst``
      - ``ring_rst_n`` on ``ring_clk``, as for the core reset
-     - ``ring_out_ready`` and the ring registers.
+     - ``ring_out_ready``, ``ring_out_valid`` and the ring registers.
 
 Synchronous reset is active high inside the strip.
 
@@ -85,22 +85,26 @@ take effect in some nodes and not in others, and never loads reset values.
 The host repeats it.
 
 After a short pulse ``ring_hold`` falls before the ring-side registers are
-reset. From release 1.2 each node therefore keeps ``ring_busy``:
-``ring_hold``, or ``ring_landing``, which ``ring_hold`` sets and the
-synchronized ``ring_live`` clears once it shows the ring side in reset, or
-``ring_live`` seen low. It spans the whole ring-side reset whatever the
-pulse's width. No copy is requested while ``ring_busy`` is set: a commit
-seen in that time is dropped, and a reload after a core reset waits and
-then copies the ring side's reset values. ``ring_landing`` has no reset of
-its own; ``ring_hold`` falls four core edges after ``ring_rst_n`` rises,
-well before any ring side leaves reset, so it is always cleared by the
-ring reset that set it. A state that a scan shift leaves in it is cleared
-by the resets of both domains that follow a test, and a core reset alone
-after a scan shift with no ring reset could leave a reload waiting.
+reset. Each node therefore keeps ``ring_busy``: ``ring_hold``, or
+``ring_landing``, or ``ring_live`` seen low. ``ring_landing`` is a count
+that ``ring_hold`` sets to 63 core cycles. It ends when the synchronized
+``ring_live`` shows the ring side in reset, or when it runs out. The count
+covers the fifth ``ring_clk`` edge after the fall, at which a channel's
+ring side is reset at the latest, at the fastest ``core_clk``: the core
+side sees that reset at most 53 ns after the fall, and the count ends no
+earlier than 63 ns after ``ring_hold`` rose. ``ring_busy`` therefore spans
+the whole ring-side reset whatever the pulse's width. A pulse too narrow for the ring side's
+synchronizer, which raises ``ring_hold`` alone, and any state that a scan
+shift leaves in the count, end with it, so a later reload is never kept
+waiting. No copy is requested while ``ring_busy`` is set: a commit seen in
+that time is dropped, and a reload after a core reset waits and then
+copies the ring side's reset values.
 
 The reload after a core reset waits 16 core cycles (``SETTLE_CYCLES`` in
 ``dmc_ring_node``), so that a ring reset released together with the core
-reset has reached the ring-side registers before they are copied.
+reset has reached the ring-side registers before they are copied. It
+copies the core-side stage, which samples the ring side after every
+``ring_clk`` edge (Specification, "Ring node").
 
 Channel partition ports
 -----------------------

@@ -287,7 +287,8 @@ Channel partition
      - Counts tREFI and the owed refreshes.
    * - power-down
      - flops
-     - Takes ``cke`` low after ``PD_IDLE`` idle DRAM clocks.
+     - Takes ``cke`` low ``PD_IDLE`` + 1 DRAM clocks after the first idle
+       one.
    * - scheduler
      - flops
      - Picks one command per DRAM clock.
@@ -401,7 +402,8 @@ Rows stay open after their last column command (open-page policy), and
 power-down is entered only with all banks closed. An idle channel with
 open rows therefore waits for its next refresh to close them, and with the
 power-down enable bit of ``CTRL`` set, power-down begins at most about
-tREFI + tRP + tRFC + ``PD_IDLE`` + 2 DRAM clocks after the queue empties.
+tREFI + tRP + tRFC + ``PD_IDLE`` + 1 DRAM clocks after the last column
+command's idle window (`Interface <interface.rst>`__, "Power-down").
 The exit for a request or a due refresh raises ``cke`` and waits tXP before
 the next command.
 
@@ -522,31 +524,44 @@ one gate after the output register. These two ports are the only partition
 outputs with logic between register and pin.
 
 Read beats are captured in the cycle in which ``phy_rddata_valid`` is high.
-A counter adds four expected beats for each RD one edge after the RD is on
+A counter adds four expected beats for each RD two edges after the RD is on
 the PHY outputs and takes one off for each beat it accepts. A beat that
-arrives while none is expected is dropped, and the counter is cleared by a
-core reset, so the beats of reads in flight at the reset are dropped too.
+arrives while none is expected is dropped, so a stray beat sampled at the
+edge after the RD is dropped too, as the Interface requires ("Data
+timing"). With RL of at least 1 no beat of the read itself comes that
+early. The counter is cleared by a core reset, so the beats of reads in
+flight at the reset are dropped as well.
 
 Ring node
 ~~~~~~~~~
 
 Each channel has one ring node on ``ring_clk``. It passes each ring word on
 after one register and acts on words that name it, as specified in
-`Interface <interface.rst>`__ ("Configuration ring"). A commit toggles a
-flag that crosses to ``core_clk`` through a two-stage synchronizer, and the
-core side copies all ring-side registers in one ``core_clk`` cycle when the
-toggle is seen. The host sends no ring write until the commit word has
-come out of ``ring_out``, which keeps the ring side stable until the copy.
+`Interface <interface.rst>`__ ("Configuration ring"). The ring-side
+registers change only at a ``ring_clk`` edge. A marker that moves at every
+``ring_clk`` edge outside a ring reset crosses to ``core_clk`` through a
+two-stage synchronizer, together with the commit toggle and the ring-live
+flag. Three core edges after a move of the marker is seen, the core side
+samples every ring-side register into a stage of its own. That is at least
+two core periods after the ring edge and, at the slowest ``func`` period
+of 1.176 ns, more than four before the next one, so the stage always holds
+values that the ring side kept stable. Every copy to the core side is
+taken from the stage in one ``core_clk`` cycle. A commit copies the first
+stage sampled after its toggle is seen, two or three core cycles after the
+toggle. The host sends no ring write until the commit word has come out of
+``ring_out``, so that stage holds the committed values.
 
 The copy is gated by ``ring_hold`` while a ring reset is under way, so a
 commit word that passed the node just before the reset never copies reset
 values (`Partitions and links <partitions.rst>`__, "Ring hold"). After a
-core reset the core side reloads after 16 core cycles, so that a ring
-reset released with it has settled first. From release 1.2 no copy is
-requested while ``ring_busy`` is set, from ``ring_hold`` until the ring
-side has left its reset and the core side has seen it live: a commit in
-that time is dropped, and a reload waits and then copies the ring side's
-reset values (`Interface <interface.rst>`__, "A ring reset near a core
+core reset the core side reloads from the stage after 16 core cycles, so
+that a ring reset released with it has settled first. The stage is then at
+most one ``ring_clk`` period and five core cycles old, and a ring write
+that reached the node in that time is copied at the next commit. No copy
+is requested while ``ring_busy`` is set, from ``ring_hold`` until the ring
+side has left its reset and the stage has sampled it: a commit in that
+time is dropped, and a reload waits and then copies the ring side's reset
+values (`Interface <interface.rst>`__, "A ring reset near a core
 reset").
 
 Port partition
@@ -642,8 +657,9 @@ Top level
        inside the strip").
    * - ready gating
      - west margin
-     - ``hostN_ready`` forced low by ``host_block`` and ``ring_out_ready`` by
-       ``ring_rst_early``, without a register.
+     - ``hostN_ready`` forced low by ``host_block``, and ``ring_out_ready``
+       and ``ring_out_valid`` by ``ring_rst_early`` and ``ring_rst_sync``,
+       without a register.
    * - ring return
      - east margin and spine
      - Carries the ring from ``u_ch3`` back to ``ring_out`` on the west edge.
@@ -715,17 +731,18 @@ Crossings
    * - From
      - To
      - Scheme
-   * - ``ring_clk`` commit toggle and ring-live flag
+   * - ``ring_clk`` commit toggle, ring-live flag and ring-edge marker
      - ``core_clk``
      - ``dmc_sync``, two stages
    * - ring-side registers
-     - core-side registers
-     - Held stable from the commit until the core copy, which follows the
-       synchronized toggle, because the host sends no ring write until the
-       commit word has come out of ``ring_out``. ``ring_hold`` blocks the
-       copy during a ring reset, and from release 1.2 ``ring_busy`` keeps
-       it blocked until the ring side has left that reset. Bounded to one
-       ``core_clk`` period with no hold check.
+     - core-side stage
+     - Sampled only under a clock gate that opens three core edges after
+       the synchronized marker moves, at least two core periods after the
+       ring edge that changed them and more than four before the next.
+       Commits and reloads copy the stage, never the ring side.
+       ``ring_hold`` blocks the copy during a ring reset, and ``ring_busy``
+       keeps it blocked until the ring side has left that reset. Bounded to
+       one ``core_clk`` period with no hold check.
    * - ``core_rst_n``, ``ring_rst_n``
      - the clock of the reset
      - ``dmc_reset_sync``, asserted asynchronously, released after two
@@ -734,10 +751,19 @@ Crossings
      - ``core_clk``
      - ``dmc_reset_sync`` and two plain registers, for ``ring_hold`` and
        ``cold_rst``
+   * - ``ring_rst_n``
+     - ``ring_out_ready``, ``ring_out_valid``
+     - ``ring_rst_early`` gates both outputs without a register from the
+       fall until ``ring_rst_sync`` takes over, so that no word is taken or
+       comes out after the fall, whatever the pulse's width
+   * - ``core_rst_n``
+     - ``hostN_ready``
+     - ``host_block`` gates the outputs without a register
 
-The only paths without a synchronizer are the asynchronous gating of
-``hostN_ready`` and ``ring_out_ready``, which are bounded to one period of
-their clock.
+The only paths without a synchronizer are these asynchronous gatings of
+``hostN_ready``, ``ring_out_ready`` and ``ring_out_valid``, which are
+bounded to one period of their clock. No register takes a synchronizer's
+output but the plain register behind it.
 
 Resets
 ~~~~~~
@@ -748,8 +774,8 @@ made at the top as `Partitions and links <partitions.rst>`__ states. The
 rules behind them are:
 
 - The output of a synchronizer is asserted asynchronously and is used
-  directly only to force ``hostN_ready`` or ``ring_out_ready`` low, so that
-  they fall in the cycle of assertion. Any use as a synchronous reset
+  directly only to force ``hostN_ready``, ``ring_out_ready`` or
+  ``ring_out_valid`` low, so that they fall in the cycle of assertion. Any use as a synchronous reset
   comes after two plain registers, so that assertion as well as release
   reaches the logic on a clock edge.
 - The core reset reaches the channels through registered stages of equal
