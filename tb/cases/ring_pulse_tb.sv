@@ -109,7 +109,7 @@ module ring_pulse_tb;
 
   // a write and a read of PD_IDLE in flight, then a ring_rst_n pulse that falls
   // position after edge K-lead, where K takes the read from ring_out
-  task automatic trial(int lead, realtime position, realtime width);
+  task automatic trial(int lead, realtime position, realtime width, bit offer = 0);
     logic [31:0] value;
     logic [47:0] old_write;
     logic [47:0] old_read;
@@ -126,9 +126,10 @@ module ring_pulse_tb;
     bit          fresh_sent;
     bit          answered;
     bit          held_taken;
+    int          failures_before = failures;
 
     trials++;
-    label = $sformatf("fall K-%0d+%.2fns width %.2fns", lead, position, width);
+    label = $sformatf("fall K-%0d+%.2fns width %.2fns%s", lead, position, width, offer ? " with a write offered" : "");
     value = 32'h40 + trials;
     old_write = word(OP_WRITE, value);
     old_read = word(OP_READ, 32'h0);
@@ -143,6 +144,13 @@ module ring_pulse_tb;
 
     ring_rst_n = 1'b0;
     fall_edge = edge_count;
+
+    // a write offered from the fall until ring_out_ready rises must be dropped
+    if (offer) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = word(OP_WRITE, 32'h77);
+    end
+
     held_valid = ring_out_valid === 1'b1;
     held_data = ring_out_data;
     window = 1;
@@ -211,7 +219,7 @@ module ring_pulse_tb;
     window = 0;
     ring_in_valid = 1'b0;
 
-    if (out_edge != 0)
+    if (failures == failures_before)
       $display("%s: ring_out_valid low until the new read at edge %s, ring_out_ready back %0d edges after the rise%s",
                label, at_edge(out_edge), READY_EDGE, held_taken ? ", word on ring_out at the fall taken" : "");
     expect_quiet(6, "after the new read");
@@ -274,6 +282,13 @@ module ring_pulse_tb;
     // longer pulses
     trial(4, 0.5ns, 20ns);
     trial(4, 6.0ns, 35ns);
+
+    // a host that keeps offering a write through the reset
+    trial(4, 0.05ns, 0.3ns, 1);
+    trial(4, 5.0ns, 4.4ns, 1);
+    trial(4, 9.5ns, 0.3ns, 1);
+    trial(4, 3.0ns, 20ns, 1);
+    trial(1, 2.0ns, 0.3ns, 1);
 
     // falls at other edges before K
     foreach (others[o]) begin
