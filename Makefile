@@ -12,6 +12,7 @@ all: place
 -include scripts/timing.mk
 -include scripts/sim.mk
 -include scripts/cases.mk
+-include scripts/reset_uses.mk
 -include scripts/gate_bench.mk
 -include scripts/handoff.mk
 -include scripts/picture.mk

@@ -80,6 +80,10 @@ step stage-log-check-fault make check-stage-log-fault
 step targets-check-fault make check-targets-fault check-targets-outline-fault
 step cell-census-fault make cell-census-fault
 step bench-simulator make bench-rtl
+step directed-benches make cases
+step directed-benches-fault make -k cases-fault
+step reset-uses make check-reset-uses
+step reset-uses-fault make check-reset-uses-fault
 step bench-simulator-fault make bench-rtl-fault
 step reset-from-unknown make xstate-rtl
 step reset-from-unknown-fault make xstate-fault
