@@ -18,6 +18,7 @@ all: place
 -include scripts/picture.mk
 -include scripts/census.mk
 -include tests/proofs/proofs.mk
+-include tests/proofs/reload_stable.mk
 
 # constraints of every level before routing, on the placed DEF where there is one
 EARLY_LEVELS := dmc_channel dmc_port dmc_top
