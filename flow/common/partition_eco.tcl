@@ -61,6 +61,106 @@ foreach line [split $slews "\n"] {
   }
 }
 
+# partition clock pins moved to the top's reference
+# A level may name partition clock pins in eco_clock_delays, each with the
+# cell that goes before it. The cell goes in after every repair, so no hold
+# or setup pass of the level reacts to it.
+if {[info exists eco_clock_delays]} {
+  foreach {name pin_name cell} $eco_clock_delays {
+    set old_net [[[$block findInst $name] findITerm $pin_name] getNet]
+    set x [iterm_position $name $pin_name x]
+    set y [iterm_position $name $pin_name y]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$pin_name] \
+      -location [list $x [expr {$y - 1.0}]] -buffer_name ${name}_eco_clock_delay -net_name ${name}_eco_clock_delay
+    set new_net [[[$block findInst $name] findITerm $pin_name] getNet]
+    $new_net setSigType CLOCK
+    lappend changed $old_net $new_net
+    puts "eco: $cell before $name/$pin_name"
+  }
+}
+
+# hold cells off the output paths that the level names
+# The level's hold pass reads the port budgets from a reference register
+# chosen over all corners at once, which sign-off, one corner at a time, does
+# not share. It can pad outputs that sign-off finds far from a hold miss. On
+# each named output, the cells named hold* between the port and the
+# partition pin come out, and the port buffer becomes eco_output_buffer.
+# the cells between a net and the partition pins that drive it through
+# combinational cells alone, up to depth steps back
+proc partition_path_insts {net depth} {
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || $depth == 0} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return [list partition]
+  }
+  if {[[$inst getMaster] isSequential]} {
+    return {}
+  }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[partition_path_insts [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  if {[llength $found]} {
+    lappend found $inst
+  }
+  return $found
+}
+
+proc output_path_insts {port_name} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach item [partition_path_insts [[$block findBTerm $port_name] getNet] 8] {
+    if {$item ne "partition"} {
+      lappend insts $item
+    }
+  }
+  return [lsort -unique $insts]
+}
+
+if {[info exists eco_unpadded_outputs]} {
+  set hold_names {}
+  set resized 0
+  set buffer_master [[ord::get_db] findMaster $eco_output_buffer]
+  set unpadded_ports [get_ports $eco_unpadded_outputs]
+  foreach port $unpadded_ports {
+    foreach inst [output_path_insts [get_full_name $port]] {
+      set master [[$inst getMaster] getName]
+      if {[string match hold* [$inst getName]]} {
+        lappend hold_names [$inst getName]
+      } elseif {[string match port_output_buffer* [$inst getName]] && $master ne $eco_output_buffer} {
+        $inst swapMaster $buffer_master
+        incr resized
+      }
+    }
+  }
+  if {[llength $hold_names]} {
+    remove_buffers {*}[get_cells $hold_names]
+  }
+  foreach port $unpadded_ports {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    lappend changed $net
+    foreach inst [output_path_insts [get_full_name $port]] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend changed [$iterm getNet]
+        }
+      }
+    }
+  }
+  set changed [lsort -unique $changed]
+  puts "eco: [llength $hold_names] hold cells taken off and $resized port buffers made $eco_output_buffer on [llength $unpadded_ports] outputs"
+}
+
 # ports without a buffer of their own
 # The port placer leaves an input that drives a reset gate unbuffered, and
 # core_rst of the channel reached its logic directly (signoff-channel-4).
