@@ -572,16 +572,20 @@ the review's proposals; the last two columns say what covers each row now.
        two ``ring_clk`` cycles after any ring-side reset so that the core
        side always sees it. State a minimum width for ``ring_rst_n`` in
        the interface and in the integration notes, and drop "any width".
-     - Not fixed. ``ring_landing`` has no bound of its own; at the
-       clocks of ``func`` the ring side stays in reset for at
-       least two ``ring_clk`` periods and ``ring_hold`` falls long
-       before it leaves it, so the core side sees ``ring_live``
-       low (the reload model's invariant on ``ring_landing``). The
-       cases at the 1:1 ratio of ``shift``, a pulse seen by one
-       domain only and a stopped ``ring_clk`` are listed as a
-       weakness in ``doc/partitions.rst`` (Ring hold) and in the
-       README. No proof with delayed synchronizer stages was made.
-     - open
+     - ``ring_landing`` is a count of 63 core cycles from
+       ``ring_hold``, ended early by ``ring_live`` seen low, so a
+       pulse seen by one domain only no longer blocks a reload:
+       ``make case-ring_hold_pulse`` drives ``ring_hold`` alone
+       for 2 to 4 cycles into a channel and the port partition,
+       and each reloads and recovers after the next core reset,
+       while the bench fails with the unbounded flag put back.
+       The Interface now requires ``ring_clk`` to run whenever
+       ``core_clk`` runs and gives ``func`` a ``core_clk`` period
+       of 1.000 ns to 1.176 ns, which leaves out a stopped
+       ``ring_clk`` and the 1:1 ratio of ``shift``. ``ring_live``
+       was not lengthened and no minimum pulse width was stated,
+       since the count does not rely on either.
+     - closed
    * - R5-3
      - defect
      - The new table still holds the unfilled fields ``{CH_WAIT}``,
