@@ -2,15 +2,20 @@ PROOF_BUILD ?= $(BUILD)/proofs
 PROOF_TIMEOUT ?= 1500
 PROOFS := $(patsubst tests/proofs/%/proof.sby,%,$(wildcard tests/proofs/*/proof.sby))
 
-# the ingress lemma and the read buffer's fill lemma can need more than the
-# default minute of PDR
+# the ingress lemma, the read buffer's fill lemma and the two miters of the
+# ring node can need more than the default minute of PDR
 PROOF_DPROVE_egress_order_empty := -T 600
 PROOF_DPROVE_read_buffer_full := -T 600
+PROOF_DPROVE_toggle_clear := -T 600
+PROOF_DPROVE_ring_toggle := -T 600
 
-# the write-data miter makes its own clock, and phase abstraction folds its
-# two phases into one step, without which PDR stays undecided. BMC runs to
-# 80 frames, so that the fault case ends in a trace.
+# the write-data and reload miters make their own core_clk, and phase
+# abstraction folds its two phases into one step, without which PDR stays
+# undecided. BMC runs far enough that every fault case ends in a trace: 80
+# frames for the write data, and 400 for the reload, whose ring_clk of up to
+# 12 core periods makes its traces long.
 PROOF_DPROVE_wdata_free_slot := -a -A 80 -E 20000
+PROOF_DPROVE_reload_retry := -a -A 400 -E 200000
 
 
 .PHONY: proofs $(addprefix proof-,$(PROOFS))

@@ -19,7 +19,7 @@ module fill_lemma (
   wire [4:0] lines_used;
   wire [6:0] expected;
   wire [6:0] held;
-  wire       issue_q;
+  wire [1:0] issue_q;
   wire       captured;
   wire [5:0] read_pointer;
 
@@ -86,7 +86,8 @@ module fill_lemma (
 
   // beats not yet sent, line by line
   wire [8:0] beats_reserved = (issue_delay[0] ? 9'd4 : 9'd0) + (issue_delay[1] ? 9'd4 : 9'd0)
-                              + (issue_q ? 9'd4 : 9'd0) + {2'd0, expected} + {2'd0, held};
+                              + (issue_q[0] ? 9'd4 : 9'd0) + (issue_q[1] ? 9'd4 : 9'd0)
+                              + {2'd0, expected} + {2'd0, held};
 
   reg       latency_seen = 1'b0;
   reg [3:0] latency_last = 4'd0;
@@ -101,6 +102,8 @@ module fill_lemma (
     if (powered_up) assume (!core_rst);
     // RL changes only with every queue empty and every credit back
     if (latency_seen) assume (read_latency == latency_last);
+    // RL is at least 1 (Interface, Timing parameters)
+    assume (read_latency != 4'd0);
     // lemma issue: picks in phase 1, at least four DRAM clocks apart, RD two cycles later
     if (reserve) assume (powered_up && !core_reset && phase == 2'd1 && since_reserve == 4'd15);
     // data timing: one beat in each of DRAM clocks n + RL to n + RL + 3 after an RD at n
@@ -112,7 +115,8 @@ module fill_lemma (
     if (powered_up) begin
       assert (spaced);
       assert (owed == owed_by_age);
-      assert ({2'd0, expected} + (issue_q ? 9'd4 : 9'd0) == {4'd0, owed} + {8'd0, captured});
+      assert ({2'd0, expected} + (issue_q[0] ? 9'd4 : 9'd0) + (issue_q[1] ? 9'd4 : 9'd0)
+              == {4'd0, owed} + {8'd0, captured});
       assert ({2'd0, lines_used, 2'b00} == beats_reserved + {7'd0, read_pointer[1:0]});
     end
     // never 16 lines in use

@@ -1,7 +1,7 @@
 module miter #(
-  parameter RING_LEVEL = 2
+  parameter RING_LEVEL_MIN = 8,
+  parameter RING_LEVEL_MAX = 12
 ) (
-  input wire        core_clk,
   input wire        ring_clk,
   input wire        core_rst_n,
   input wire        ring_rst_n,
@@ -11,9 +11,16 @@ module miter #(
   input wire [47:0] return_data
 );
 
+  // core_clk is made here, so that phase abstraction can fold its two
+  // phases into one step
+  reg core_clk = 1'b0;
+
+  always @($global_clock) core_clk <= !core_clk;
+
   // the top's reset pipeline and ring input, wired as in dmc_top
   wire        ring_hold;
   wire        ring_rst_early;
+  wire        ring_rst_sync;
   wire        port_core_rst;
   wire        port_ring_rst;
   wire        port_in_valid;
@@ -22,14 +29,14 @@ module miter #(
   reset u_reset (
     .core_clk (core_clk), .ring_clk (ring_clk), .core_rst_n (core_rst_n), .ring_rst_n (ring_rst_n),
     .host_block (), .port_core_rst (port_core_rst), .channel_core_head (), .channel_cold_head (),
-    .ring_hold (ring_hold), .ring_rst_early (ring_rst_early), .port_ring_rst (port_ring_rst),
-    .channel_ring_rst ()
+    .ring_hold (ring_hold), .ring_rst_early (ring_rst_early), .ring_rst_sync (ring_rst_sync),
+    .port_ring_rst (port_ring_rst), .channel_ring_rst ()
   );
 
   ring u_ring (
-    .ring_clk (ring_clk), .ring_rst_early (ring_rst_early), .port_ring_rst (port_ring_rst),
-    .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data), .ring_out_ready (),
-    .port_in_valid (port_in_valid), .port_in_data (port_in_data),
+    .ring_clk (ring_clk), .ring_rst_early (ring_rst_early), .ring_rst_sync (ring_rst_sync),
+    .port_ring_rst (port_ring_rst), .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
+    .ring_out_ready (), .port_in_valid (port_in_valid), .port_in_data (port_in_data),
     .return_valid (return_valid), .return_data (return_data), .ring_out_valid (), .ring_out_data ()
   );
 
@@ -60,9 +67,9 @@ module miter #(
     .enable (mutant_enable), .ch_shift (mutant_ch_shift)
   );
 
-  // clocks: core_clk toggles in every step, ring_clk holds each level for
-  // at least RING_LEVEL steps and may stop, so RING_LEVEL 2 gives a ring
-  // period of at least two core cycles
+  // clocks: core_clk toggles in every step and ring_clk holds each level for
+  // RING_LEVEL_MIN to RING_LEVEL_MAX steps, a ring period of 8 to 12 core
+  // periods against 8.5 to 10 in func
   reg       last_core_clk = 1'b0;
   reg       last_ring_clk = 1'b0;
   reg [3:0] ring_steps = 4'd0;
@@ -80,8 +87,8 @@ module miter #(
   end
 
   always @(*) begin
-    assume (core_clk != last_core_clk);
-    if (ring_clk != last_ring_clk) assume (ring_steps >= RING_LEVEL);
+    if (ring_clk != last_ring_clk) assume (ring_steps >= RING_LEVEL_MIN);
+    if (ring_steps >= RING_LEVEL_MAX) assume (ring_clk != last_ring_clk);
     // power-up: both resets asserted for four rising edges of each clock
     if (!powered_up) assume (!core_rst_n && !ring_rst_n);
     if (powered_up) begin

@@ -15,12 +15,14 @@ module miter (
   wire        original_reg_write;
   wire [7:0]  original_reg_index;
   wire [31:0] original_reg_wdata;
+  wire        original_stage_load;
   wire        original_core_load;
   wire        mutant_ring_out_valid;
   wire [47:0] mutant_ring_out_data;
   wire        mutant_reg_write;
   wire [7:0]  mutant_reg_index;
   wire [31:0] mutant_reg_wdata;
+  wire        mutant_stage_load;
   wire        mutant_core_load;
 
   original u_original (
@@ -38,6 +40,7 @@ module miter (
     .reg_index      (original_reg_index),
     .reg_wdata      (original_reg_wdata),
     .reg_rdata      (reg_rdata),
+    .stage_load     (original_stage_load),
     .core_load      (original_core_load)
   );
 
@@ -56,6 +59,7 @@ module miter (
     .reg_index      (mutant_reg_index),
     .reg_wdata      (mutant_reg_wdata),
     .reg_rdata      (reg_rdata),
+    .stage_load     (mutant_stage_load),
     .core_load      (mutant_core_load)
   );
 
@@ -65,12 +69,14 @@ module miter (
   reg [2:0] core_edges = 3'd0;
   reg [2:0] ring_edges = 3'd0;
   wire      powered_up = (core_edges == 3'd4) && (ring_edges == 3'd4);
+  reg [2:0] flushed_edges = 3'd0;
 
   always @($global_clock) begin
     last_core_clk <= core_clk;
     last_ring_clk <= ring_clk;
     if (core_clk && !last_core_clk && !powered_up && core_edges != 3'd4) core_edges <= core_edges + 3'd1;
     if (ring_clk && !last_ring_clk && !powered_up && ring_edges != 3'd4) ring_edges <= ring_edges + 3'd1;
+    if (core_clk && !last_core_clk && powered_up && flushed_edges != 3'd4) flushed_edges <= flushed_edges + 3'd1;
   end
 
   always @(*) begin
@@ -83,6 +89,9 @@ module miter (
       assert (mutant_reg_write == original_reg_write);
       assert (mutant_reg_index == original_reg_index);
       assert (mutant_reg_wdata == original_reg_wdata);
+      // stage_load has no reset, and the copies' start states reach it
+      // through the synchronizer until four core edges after power-up
+      if (flushed_edges == 3'd4) assert (mutant_stage_load == original_stage_load);
       assert (mutant_core_load == original_core_load);
     end
   end
