@@ -255,13 +255,18 @@ Reload model
 
 The reload model follows the ring nodes of the port partition and of one
 channel through one core reset and one ring reset alone, in any order and
-overlap except both resets. Each node has a ring side and a core side
-that hold one register. The value 0 is the reset value, 1 is committed at
-the start, 2 is written by the host before the ring reset and 3 is the
-rewrite after it. The host may write 2 to every node (node 7) and commit
-before the ring reset, and it rewrites 3 and commits once
+overlap except both resets. Each node has a ring side, a core-side stage
+and a core side that hold one register. The value 0 is the reset value, 1
+is committed at the start, 2 is written by the host before the ring reset
+and 3 is the rewrite after it. The host may write 2 to every node (node
+7) and commit before the ring reset, and it rewrites 3 and commits once
 ``ring_out_ready`` has risen again, as the Interface page requires in its
 section A ring reset near a core reset.
+
+The ring reset is either a pulse that both domains see, or a pulse
+narrower than the ``ring_clk`` synchronizer takes. The second kind raises
+``ring_hold`` in the core domain and resets no ring side, so no word is
+lost and ``ring_out_ready`` stays high.
 
 Two nodes are the smallest size at which the two resets collide in every
 way that the interface names. The port partition leaves core reset a
@@ -284,84 +289,134 @@ adds nothing.
      - 1, with values 0 to 3
      - up to 24
    * - Core resets, ring resets alone
-     - 1, 1
+     - 1, 1 (seen by both domains or by the core side only)
      - any
    * - Host words
      - a write and a commit before the ring reset, a rewrite and a commit
        after it
      - any
 
+Every copy into the core side is taken from the stage, as in the RTL. The
+stage samples the ring side after a ring edge outside a ring reset
+(``stage_load``), and ``stage_current`` is set by a stage load while
+``ring_busy`` is low and cleared while it is high. At the end of the
+16-cycle wait the reload is requested if ``ring_busy`` is low and
+``stage_current`` is set. Otherwise it is retried at the first stage load
+with ``ring_busy`` low. A commit that is seen outside the wait is held in
+``commit_wait`` and requested at the next stage load, and is dropped if
+``ring_busy`` rises first. A requested copy is made at the next core edge
+unless ``ring_hold`` has risen, which drops it and leaves a reload to its
+retry. A stage load that changes nothing and serves no copy is not a step
+of the model.
+
 Time is reduced to the order of events. Each step of the two synchronizers
 is a rule of its own, and the model keeps only the orders that the RTL
-guarantees at a ``core_clk`` of 850 MHz and a ``ring_clk`` of 100 MHz:
+guarantees at a ``core_clk`` of 850 MHz to 1 GHz and a ``ring_clk`` of
+100 MHz:
 
 - ``ring_hold`` rises two core edges after ``ring_rst_n`` falls, before
   the ring-side reset reaches any node (the fourth ``ring_clk`` edge at
-  the port partition, the fifth in a channel). The fall of ``ring_hold``
-  and the arrival of the ring-side reset may come in either order, which
+  the port partition, the fifth in a channel) and before any word that the
+  host sends after the fall reaches a node. The fall of ``ring_hold`` and
+  the arrival of the ring-side reset may come in either order, which
   stands for every pulse width.
 - The ring-side reset reaches the port partition before the channel.
 - ``ring_hold`` falls four core edges after ``ring_rst_n`` rises, before
   any ring side leaves reset.
 - ``ring_live`` stays low for at least two ring cycles, so the core side
   sees it low before the ring side leaves reset and high again after.
-- A commit crosses into ``core_clk`` within six core cycles of passing a
-  node. Its copy, or its loss to ``ring_hold``, therefore comes before the
-  ring-side reset reaches that node, and before the end of the 16-cycle
-  wait unless it passed the node during the wait.
+- The count of ``ring_landing`` (63 core cycles after ``ring_hold``
+  falls) outlasts the arrival of the ring-side reset at the fifth
+  ``ring_clk`` edge and its sight on the core side at 1 GHz. Where a
+  ring-side reset comes, ``ring_live`` seen low therefore ends
+  ``ring_landing`` first, and the count runs out only after a pulse that
+  reset no ring side.
+- The stage loads within a ring period of every ring edge, so it has
+  taken each change of a node's ring side before the next word passes the
+  node and before the node's ring-side reset.
+- A commit crosses into ``core_clk`` and is copied within a few core
+  cycles of passing a node. Its copy, or its loss to ``ring_hold``,
+  therefore comes before the ring-side reset reaches that node, before
+  the host's next word, and before the end of the 16-cycle wait unless it
+  passed the node during the wait.
 - The toggle of a commit after a ring reset changes a ring cycle after
   ``ring_live`` rises, so the core side sees the commit only with
   ``ring_live`` high.
 - A ring word that has not passed a node when its ring-side reset arrives
   is lost.
 - The core side sees ``ring_live`` high again two core cycles after it
-  rises, and a reload that was held off copies a few core cycles after
-  that, while the host's first write after the ring reset reaches a node
-  two ring edges after ``ring_out_ready`` rises at the earliest. Both come
-  before that write.
+  rises, the stage loads at the next ring edge, and a reload that was held
+  off copies then, while the host's first write after the ring reset
+  reaches a node two ring edges after ``ring_out_ready`` rises at the
+  earliest. All three come before that write.
+- After a pulse that only the core side sees, the host sends its rewrite
+  once its earlier words have come out of the ring.
+
+The checks are:
 
 - No copy, by a commit or by the reload, takes place while the node's
   ring-side registers are in reset. A copy in the cycle in which they are
   reset is one of these, so no copy mixes values from before and after.
 - After a core reset, the reload copies the committed values (1 or 2) if
-  ``ring_hold`` has not risen before it, and otherwise the reset values or
-  the host's rewrite.
+  ``ring_hold`` has not risen before it. After a pulse that reached the
+  ring side it copies the reset values or the host's rewrite, and after
+  one that only the core side saw, anything but the reset values.
 - A commit never loads reset values into a core side.
-- Every reload happens, and every run ends with the host's rewrite in the
-  ring side and the core side of both nodes. A state in which no rule can
-  fire before that is a deadlock.
+- Every reload happens, also after a pulse that only the core side sees,
+  and every run ends with the host's rewrite in the ring side and the
+  core side of both nodes, with the one exception below. A state in which no rule can fire before that
+  is a deadlock.
 - ``ring_landing`` is clear in every node whose ring side has left reset
   and has been seen live by the core side.
-- A reload that found a ring reset under way at the end of its wait, and
-  is retried once ``ring_busy`` clears, copies the reset values.
+- A reload that is retried after a pulse that reached the ring side
+  copies the reset values.
+
+After a pulse that only the core side sees, ``ring_out_ready`` does not
+fall, and the host can rewrite and commit at once. A commit that reaches a
+running node before the count of ``ring_landing`` has run out is dropped,
+and nothing tells the host. The end-of-run check therefore accepts a core
+side without the rewrite in that case, in a node that dropped the host's
+commit. With that exception taken out the checker gives a counterexample
+of 21 steps, in which both nodes reload before the pulse and drop the
+commit of the rewrite while ``ring_hold`` is still high (``rewrite not in
+a core side``). ``ring_landing`` drops it in the same way for 63 core
+cycles after ``ring_hold`` falls. The Interface states that both domains
+see a pulse of any width, so this case lies outside it.
 
 The last check settles port mutant 103 of release 1.2 (``reload_pending``
-stuck at 0, which was mutant 102 of release 1.1). The mutant drops the
-retry, so a reload held off at the end of its wait never copies. The core
-reset has already loaded the reset values into the core side, and the
-retry would copy the same values, so in the port partition, whose core
-side holds only the copied registers, the mutant's core values equal the
-design's at every step that the model covers. The argument rests on the
-model's abstractions and on the ordering above; it is not a proof on the
-RTL. In a channel the retry also ends the sequencer's RELOAD state, and no
-such mutant was drawn there. With ``COMMIT_GATED_BY_RING_BUSY`` cleared,
-this check is the one that fails first in one order of the rules (``a
-retried reload copies other than the reset values``).
+stuck at 0, which was mutant 102 of release 1.1) for pulses that reach
+the ring side. The mutant drops the retry, so a reload held off at the end
+of its wait never copies. The core reset has already loaded the reset
+values into the core side, and the retry would copy the same values, so
+in the port partition, whose core side holds only the copied registers,
+the mutant's core values equal the design's at every step that the model
+covers. The argument rests on the model's abstractions and on the
+ordering above; it is not a proof on the RTL. After a pulse that only the
+core side sees, the retry copies the committed values while the mutant
+keeps the reset values, so the argument does not cover that case. In a
+channel the retry also ends the sequencer's RELOAD state, and no such
+mutant was drawn there.
 
 Left out: the clock ratio and the cycle counts themselves, both resets at
-once (``cold_rst``), the commit toggle's own values (its clearing by the
-ring reset is taken as unseen, which the RTL ensures with ``ring_live``),
-more than one register per node, ring reads, the channels' recovery, the
-credits and ``hostN_ready``, and scan.
+once (``cold_rst``), a pulse that only the ring side's synchronizer sees,
+the commit toggle's own values (its clearing by the ring reset is taken
+as unseen, which the RTL ensures with ``ring_live``), the ring-edge
+marker's own values, more than one register per node, ring reads, the
+channels' recovery, the credits and ``hostN_ready``, and scan.
 
-``RELOAD_WAITS_FOR_LANDING`` selects the reload of release 1.2, which
-waits while ``ring_busy`` (``ring_hold``, ``ring_landing`` or ``ring_live``
-seen low) is set. Cleared, the model has the reload of release 1.1, which
-waits only while ``ring_hold`` is high and is retried once it falls.
-``COMMIT_GATED_BY_RING_BUSY`` drops a commit while ``ring_busy`` is set,
-as release 1.2's RTL does, instead of only while ``ring_hold`` is high.
+``RELOAD_WAITS_FOR_LANDING`` selects the reload that waits while
+``ring_busy`` (``ring_hold``, ``ring_landing`` or ``ring_live`` seen low)
+is set. Cleared, the model has the reload of release 1.1, which waits only
+while ``ring_hold`` is high and is retried once it falls.
+``COMMIT_GATED_BY_RING_BUSY`` drops a commit while ``ring_busy`` is set
+instead of only while ``ring_hold`` is high. ``LANDING_BOUNDED`` lets the
+count of ``ring_landing`` run out by itself. Cleared, ``ring_landing`` is
+the flag of release 1.2, which only ``ring_live`` seen low clears.
 
-With release 1.1's reload the checker gives, in 9 steps:
+Counterexamples in this section are the shortest, from runs of the
+checker on one thread. ``make model-bad`` runs it on two threads and may
+report a longer one. With ``RELOAD_WAITS_FOR_LANDING`` cleared the checker
+gives, in 10 steps:
 
 .. list-table::
    :header-rows: 1
@@ -371,46 +426,59 @@ With release 1.1's reload the checker gives, in 9 steps:
    * - 1, 2
      - ``core_rst_n`` falls and rises.
    * - 3, 4
-     - The channel leaves core reset and ends its 16-cycle wait.
+     - The channel leaves core reset and ends its 16-cycle wait. Its
+       stage is current, and the reload is requested.
    * - 5, 6
      - ``ring_rst_n`` falls and rises again (a short pulse).
-   * - 7, 8
-     - ``ring_hold`` rises and falls before the ring-side reset reaches
-       any node.
-   * - 9
-     - The channel reloads the committed value 1, although the ring reset
-       reached it first (``reload keeps the committed values although a
-       ring reset reached the node first``).
+   * - 7
+     - ``ring_hold`` rises and drops the requested copy, so the reload is
+       retried.
+   * - 8
+     - ``ring_hold`` falls before the ring-side reset reaches any node.
+   * - 9, 10
+     - The stage samples the committed value 1 and the retried reload
+       copies it, although the ring reset reached the channel first (``a
+       retried reload copies other than the reset values``).
 
 The ring-side reset arrives after the reload, so the channel is left with
 its committed values and a ring side at its reset values. With a long
 pulse ``ring_hold`` is still high when the ring-side reset arrives, and
-the reload copies the reset values after it falls, while the ring side is
-still in reset. Release 1.1's outcome thus depends on the pulse's width.
-Release 1.2's reload waits for ``ring_landing`` in the first case and for
-``ring_live`` in the second, and copies the reset values once the ring
-side has left reset.
+the reload copies the reset values after it falls. Release 1.1's outcome
+thus depends on the pulse's width. The reload that waits for ``ring_busy``
+waits for ``ring_landing`` in the first case and for ``ring_live`` in the
+second, and copies the reset values once the ring side has left reset.
 
 The model also found a second case in the first form of release 1.2's
 change, in which the commit term of ``load_request`` was gated by
-``ring_hold`` alone. A commit passes the channel during its 16-cycle wait,
-just before ``ring_rst_n`` falls, and reaches the core side after the wait,
+``ring_hold`` alone. A commit passes a node during its 16-cycle wait, just
+before ``ring_rst_n`` falls, and reaches the core side after the wait,
 after ``ring_hold`` of a short pulse has fallen, and before the ring-side
-reset arrives. The channel then copies the committed values and clears
-``reload_pending``, while with a long pulse ``ring_hold`` drops the same
+reset arrives. The node then copies the committed values and clears
+``reload_pending``, while with a long pulse ``ring_busy`` drops the same
 commit and the reload copies the reset values. The outcome again depended
 on the pulse's width. With ``COMMIT_GATED_BY_RING_BUSY`` cleared the
-checker gives that 16-step counterexample; release 1.2 gates the commit
-term with ``ring_busy``, and the model passes with 12,421 states.
+checker gives that case in 18 steps, in the port partition, whose
+requested reload ``ring_hold`` had dropped (``a retried reload copies
+other than the reset values``).
 
-``ring_landing`` is cleared only while ``ring_hold`` is low and
-``ring_live`` is seen low. With the order "``ring_hold`` falls before a
-ring side leaves reset" taken out, the checker finds a node whose
-``ring_landing`` stays set after the ring reset (the invariant above),
-and its next reload would wait without bound. The order holds with a wide
-margin at both clock rates (the fourth core edge after the rise against
-the seventh ``ring_clk`` edge at the earliest), and ``ring_landing`` has no
-reset of its own.
+With ``LANDING_BOUNDED`` cleared the checker gives a deadlock in 20 steps.
+Both nodes request their reload at the end of the wait, and a pulse that
+only the core side sees follows. ``ring_hold`` drops both requests, no
+ring side is reset, and ``ring_landing`` stays set, so neither reload is
+ever retried.
+
+``ring_landing`` ends when ``ring_live`` is seen low with ``ring_hold``
+low, or when its count runs out. With the order "``ring_hold`` falls
+before a ring side leaves reset" taken out, the checker finds a node whose
+``ring_landing`` stays set after the ring reset (the invariant above).
+The counterexample has 7 steps. The order holds with a wide margin at
+both clock rates (the fourth core edge after the rise against the seventh
+``ring_clk`` edge at the earliest). With ``stage_current`` taken out of
+the reload at the end of the wait, the checker gives a counterexample of
+14 steps. The marker moves at the ring-side reset only if it was set, so
+the stage can still hold 1 when ``ring_live`` is seen high again, and the
+channel's reload copies it (``reload keeps the committed values although
+a ring reset reached the node first``).
 
 Rules found by the models
 -------------------------
@@ -500,18 +568,28 @@ here on.
      - The reload after a core reset is never copied while a ring reset
        is under way at the node, from the rise of ``ring_hold`` until the
        ring side has left reset and is seen live.
-     - A short ``ring_rst_n`` pulse during the channel's 16-cycle wait.
-       ``ring_hold`` falls before the ring-side reset arrives and the
-       channel reloads its committed values (``reload keeps the committed
-       values although a ring reset reached the node first``).
+     - A short ``ring_rst_n`` pulse after the channel's 16-cycle wait.
+       ``ring_hold`` drops the requested reload and falls before the
+       ring-side reset arrives, and the retried reload copies the
+       committed value (``a retried reload copies other than the reset
+       values``).
    * - ``COMMIT_GATED_BY_RING_BUSY``
-     - No commit is copied while a ring reset is under way at the node; a
+     - No commit is copied while a ring reset is under way at the node. A
        commit seen in that time is dropped, and the host repeats it.
-     - The host writes 2 and commits. The commit passes the channel
-       during its 16-cycle wait, ``ring_rst_n`` gives a short pulse, and
-       the commit reaches the core side after ``ring_hold`` has fallen and
-       before the ring-side reset (``reload keeps the committed values
-       although a ring reset reached the node first``).
+     - The host writes 2 and commits. The commit passes the port
+       partition during its 16-cycle wait, ``ring_rst_n`` gives a short
+       pulse, and the commit reaches the core side after ``ring_hold`` has
+       fallen and before the ring-side reset (``a retried reload copies
+       other than the reset values``).
+   * - ``LANDING_BOUNDED``
+     - ``ring_landing`` ends by itself a bounded time after ``ring_hold``
+       falls, longer than the latest ring-side reset takes to be seen at
+       the fastest ``core_clk``, or earlier when ``ring_live`` is seen
+       low.
+     - A core reset, then a ``ring_rst_n`` pulse that only the core side
+       sees. ``ring_hold`` drops both requested reloads, no ring side is
+       reset and ``ring_landing`` stays set, so the reloads never come
+       (deadlock).
 
 Runs and results
 ----------------
@@ -529,46 +607,39 @@ Runs and results
      - ``links.m``
      - 7,230,302
      - 39,261,879
-     - 178 s
+     - 126 s
      - pass
    * - ``links_disable``
      - ``links.m``, C = 1, no reset, one disable and enable
      - 1,703,869
      - 7,382,401
-     - 23 s
+     - 18 s
      - pass
    * - ``channel_queue``
      - ``channel.m``, refresh off
      - 2,279,461
      - 6,695,428
-     - 47 s
+     - 38 s
      - pass
    * - ``channel_refresh``
      - ``channel.m``, two queue entries
      - 1,168,787
      - 2,858,587
-     - 18 s
+     - 12 s
      - pass
    * - ``reload``
      - ``reload.m``
-     - 12,421
-     - 33,630
+     - 66,368
+     - 228,863
      - under 1 s
      - pass
 
 Figures are from one ``make model`` run with rumur 2025.02.02 on two
-threads, which took 8.5 minutes in all with the compiling of the generated
-checkers, except the ``reload`` row, which comes from a run of that model
-alone once its check of retried reloads had been added. Times vary with the
-load on the machine by about 10%. ``make model-bad`` makes each of the
-twelve runs in the rules table fail with the message given there, the
-slowest (``PICK_BYPASS``) after 143 s. The two ``reload`` runs, again run
-alone with the final model, fail in under a second, after 153 states
-(``RELOAD_WAITS_FOR_LANDING``, with the message of the rules table) and
-6,595 states (``COMMIT_GATED_BY_RING_BUSY``, first on the retried reload,
-``a retried reload copies other than the reset values``). ``make model``
-and ``make model-bad`` were not run as a whole after that check was
-added.
+threads, which took 5 minutes in all with the compiling of the generated
+checkers. Times vary with the load on the machine. ``make model-bad`` makes
+each of the thirteen runs in the rules table fail with the message given
+there, the slowest (``PICK_BYPASS``) after 117 s, and took 9 minutes in
+all. The three ``reload`` runs fail in under a second.
 The longest wait of the oldest request in ``channel_queue`` is 11 DRAM
 clocks. A bound of 10 gives a counterexample that is a legal schedule
 (a batch of writes after a full read return buffer), so 11 is the

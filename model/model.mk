@@ -27,7 +27,8 @@ MODEL_BAD := \
 	channel_refresh:REFRESH_CLEARS_ROW_OPENED \
 	channel_refresh:FORCED_REFRESH_STOPS_COLUMNS \
 	reload:RELOAD_WAITS_FOR_LANDING \
-	reload:COMMIT_GATED_BY_RING_BUSY
+	reload:COMMIT_GATED_BY_RING_BUSY \
+	reload:LANDING_BOUNDED
 
 .PHONY: model model-bad model-ref
 

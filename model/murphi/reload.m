@@ -11,6 +11,8 @@ const
   -- a commit is dropped while ring_busy, not only while ring_hold, so that a
   -- commit in flight at a short ring reset can't end the reload either
   COMMIT_GATED_BY_RING_BUSY: true;
+  -- ring_landing ends by itself after a pulse that the ring side never saw
+  LANDING_BOUNDED: true;
 
 type
   -- node 0 is the port partition, the others are channels in ring order
@@ -36,10 +38,17 @@ type
     crossing_in_wait: boolean;
     live_sync: boolean;
     ring_landing: boolean;
+    stage_value: value_t;
+    stage_current: boolean;
+    commit_wait: boolean;
+    load_request: boolean;
     core_state: core_state_t;
     core_value: value_t;
-    -- the reload found a ring reset under way at the end of its wait and
-    -- is retried once ring_busy clears
+    -- the host's commit of the rewrite was dropped at a running node
+    rewrite_dropped: boolean;
+    -- the reload found no current stage or a ring reset under way at the
+    -- end of its wait, or lost its copy to ring_hold, and is retried at a
+    -- stage load once ring_busy clears
     retry: boolean;
   end;
 
@@ -54,6 +63,9 @@ var
   core_rst_sync: boolean;
 
   ring_started: boolean;
+  -- the pulse was narrower than the ring_clk synchronizer takes, so only
+  -- ring_hold shows it and no ring side is reset
+  core_side_only: boolean;
   ring_rst_n_low: boolean;
   ring_hold: boolean;
   hold_rose: boolean;
@@ -65,37 +77,74 @@ begin
   return ring_hold | node[n].ring_landing | !node[n].live_sync;
 end;
 
+function reload_blocked(n: node_t): boolean;
+begin
+  return RELOAD_WAITS_FOR_LANDING ? ring_busy(n) : ring_hold;
+end;
+
+function commit_blocked(n: node_t): boolean;
+begin
+  return COMMIT_GATED_BY_RING_BUSY ? ring_busy(n) : ring_hold;
+end;
+
 function ring_finished(): boolean;
 begin
   return ring_started & ring_out_ready;
 end;
 
--- copy of the ring side into the core side
+function words_out(): boolean;
+begin
+  return (!write_word.alive | write_word.position = NODES)
+         & (!commit_word.alive | commit_word.position = NODES);
+end;
 
-procedure copy(n: node_t; reload: boolean; by_commit: boolean);
+-- copy of the stage into the core side
+
+procedure copy(n: node_t; reload: boolean);
+var value: value_t;
 begin
   if node[n].ring_in_reset then
     error "copy while the ring-side registers are in reset";
   end;
-  node[n].core_value := node[n].ring_value;
+  value := node[n].stage_value;
+  node[n].core_value := value;
 
   if reload then
-    if node[n].retry & node[n].ring_value != RESET_VALUE then
+    if node[n].retry & !core_side_only & value != RESET_VALUE then
       error "a retried reload copies other than the reset values";
     end;
     node[n].retry := false;
     node[n].core_state := core_running;
-    if hold_rose then
-      if node[n].ring_value != RESET_VALUE & node[n].ring_value != REWRITTEN_VALUE then
+    if hold_rose & core_side_only then
+      if value = RESET_VALUE then
+        error "reload loads reset values although no ring side was reset";
+      end;
+    elsif hold_rose then
+      if value != RESET_VALUE & value != REWRITTEN_VALUE then
         error "reload keeps the committed values although a ring reset reached the node first";
       end;
     else
-      if node[n].ring_value = RESET_VALUE | node[n].ring_value = REWRITTEN_VALUE then
+      if value = RESET_VALUE | value = REWRITTEN_VALUE then
         error "reload loads other than the committed values with no ring reset before it";
       end;
     end;
-  elsif node[n].ring_value = RESET_VALUE then
+  elsif value = RESET_VALUE then
     error "commit loads reset values into a core side";
+  end;
+end;
+
+procedure drop_commit(n: node_t);
+begin
+  if host_step = host_recommitted then node[n].rewrite_dropped := true; end;
+end;
+
+-- ring_busy rises
+procedure busy_clears(n: node_t);
+begin
+  node[n].stage_current := false;
+  if node[n].commit_wait & (COMMIT_GATED_BY_RING_BUSY | ring_hold) then
+    node[n].commit_wait := false;
+    drop_commit(n);
   end;
 end;
 
@@ -109,9 +158,14 @@ begin
     node[n].crossing_in_wait := false;
     node[n].live_sync := true;
     node[n].ring_landing := false;
+    node[n].stage_value := COMMITTED_VALUE;
+    node[n].stage_current := true;
+    node[n].commit_wait := false;
+    node[n].load_request := false;
     node[n].core_state := core_running;
     node[n].core_value := COMMITTED_VALUE;
     node[n].retry := false;
+    node[n].rewrite_dropped := false;
   end;
   write_word.alive := false;
   write_word.position := 0;
@@ -124,6 +178,7 @@ begin
   core_rst_sync := false;
 
   ring_started := false;
+  core_side_only := false;
   ring_rst_n_low := false;
   ring_hold := false;
   hold_rose := false;
@@ -152,15 +207,20 @@ begin
   host_step := host_committed;
 end;
 
--- every word of the first write and commit has left the ring or been
--- dropped by the time that every ring side has left reset
+-- Every word of the first write and commit has left the ring or been
+-- dropped by the time that every ring side has left reset. After a pulse
+-- that reset no ring side the words come out, and the host waits for them.
+-- ring_hold rises two core edges after the fall, and a commit crosses and
+-- is copied within a few core cycles, both before the rewrite reaches a
+-- node.
 rule "host rewrites after the ring reset"
-  ring_finished()
+  ring_finished() & hold_rose
   & (host_step = host_idle | host_step = host_wrote | host_step = host_committed)
+  & (!core_side_only | words_out())
+  & forall n: node_t do !node[n].commit_crossing & !node[n].commit_wait end
 ==>
 begin
-  assert !write_word.alive | write_word.position = NODES "write word left in the ring";
-  assert !commit_word.alive | commit_word.position = NODES "commit word left in the ring";
+  assert words_out() "word of the first write or commit left in the ring";
   write_word.alive := true;
   write_word.position := 0;
   write_value := REWRITTEN_VALUE;
@@ -180,14 +240,18 @@ end;
 -- ring words
 
 ruleset n: node_t do
-  -- The core side sees ring_live high two core cycles after it rises, and
-  -- a retried reload copies a few core cycles later, while the host's first
-  -- write after the ring reset reaches a node two ring edges after
-  -- ring_out_ready rises at the earliest. So both come first.
+  -- The stage samples the ring side between two ring edges, so it has taken
+  -- the last change at a node before the next word passes the node.
+  -- After a ring reset the core side sees ring_live high two core cycles
+  -- after it rises and the stage loads at the next ring edge, and a retried
+  -- reload copies then, while the host's first write reaches a node two ring
+  -- edges after ring_out_ready rises at the earliest. So all three come first.
   rule "write passes a node"
     write_word.alive & write_word.position = n
-    & !(write_value = REWRITTEN_VALUE
-        & (!node[n].live_sync | (node[n].retry & node[n].core_state = core_reload_pending)))
+    & node[n].stage_value = node[n].ring_value
+    & !(write_value = REWRITTEN_VALUE & !core_side_only
+        & (!node[n].live_sync | !node[n].stage_current
+           | (node[n].retry & node[n].core_state = core_reload_pending)))
   ==>
   begin
     assert !node[n].ring_in_reset "word taken by a node in ring reset";
@@ -199,6 +263,7 @@ ruleset n: node_t do
   rule "commit passes a node"
     commit_word.alive & commit_word.position = n
     & (!write_word.alive | write_word.position > n)
+    & node[n].stage_value = node[n].ring_value
   ==>
   begin
     assert !node[n].ring_in_reset "word taken by a node in ring reset";
@@ -209,7 +274,8 @@ ruleset n: node_t do
   end;
 
   -- The toggle changes a ring cycle after ring_live, so the core side sees
-  -- ring_live high before a commit that follows a ring reset.
+  -- ring_live high before a commit that follows a ring reset. The copy waits
+  -- in commit_wait for the stage that samples the ring edge of the commit.
   rule "commit reaches the core side"
     node[n].commit_crossing & node[n].live_sync
   ==>
@@ -217,10 +283,58 @@ ruleset n: node_t do
     node[n].commit_crossing := false;
     node[n].crossing_in_wait := false;
     if node[n].core_state = core_in_reset | node[n].core_state = core_waiting then
-      -- the reload copies the ring side later
-    elsif !ring_hold & (!COMMIT_GATED_BY_RING_BUSY | !ring_busy(n)) then
-      copy(n, node[n].core_state = core_reload_pending, true);
+      -- the reload copies the stage later
+    elsif !commit_blocked(n) then
+      node[n].commit_wait := true;
+    else
+      drop_commit(n);
     end;
+  end;
+end;
+
+-- core-side stage
+
+-- A stage load that changes nothing and serves no copy is left out. The
+-- ring-side reset clears the marker, which moves at that edge only if it
+-- was set, so the stage may take the reset values once.
+ruleset n: node_t do
+  rule "stage samples the ring side"
+    node[n].stage_value != node[n].ring_value
+    | (!node[n].ring_in_reset
+       & ((!ring_busy(n) & !node[n].stage_current)
+          | node[n].commit_wait
+          | (node[n].core_state = core_reload_pending & !node[n].load_request
+             & !reload_blocked(n))))
+  ==>
+  begin
+    node[n].stage_value := node[n].ring_value;
+    if node[n].ring_in_reset then
+      -- the marker stops
+    else
+      if !ring_busy(n) then
+        node[n].stage_current := true;
+      end;
+      if node[n].core_state = core_reload_pending & !reload_blocked(n) then
+        node[n].load_request := true;
+      end;
+      if node[n].commit_wait then
+        node[n].commit_wait := false;
+        if commit_blocked(n) then
+          drop_commit(n);
+        else
+          node[n].load_request := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- the copy comes at the edge after the request unless ring_hold has risen
+  rule "core_load"
+    node[n].load_request
+  ==>
+  begin
+    node[n].load_request := false;
+    copy(n, node[n].core_state = core_reload_pending);
   end;
 end;
 
@@ -237,6 +351,9 @@ begin
   for n: node_t do
     node[n].core_state := core_in_reset;
     node[n].core_value := RESET_VALUE;
+    node[n].commit_wait := false;
+    node[n].load_request := false;
+    node[n].retry := false;
   end;
 end;
 
@@ -259,6 +376,8 @@ ruleset n: node_t do
 
   -- A commit crosses in at most six core cycles, so only one that passed
   -- the node during the 16-cycle wait can still be crossing at its end.
+  -- At the end the reload copies the stage if it is current and the node
+  -- is not busy, and otherwise waits for a later stage load.
   rule "reload wait ends"
     node[n].core_state = core_waiting
     & (n != 0 | forall m: node_t do m = 0 | node[m].core_state = core_reload_pending | node[m].core_state = core_running end)
@@ -266,15 +385,11 @@ ruleset n: node_t do
   ==>
   begin
     node[n].core_state := core_reload_pending;
-    node[n].retry := ring_busy(n);
-  end;
-
-  rule "reload"
-    node[n].core_state = core_reload_pending & !ring_hold
-    & (!RELOAD_WAITS_FOR_LANDING | !ring_busy(n))
-  ==>
-  begin
-    copy(n, true, false);
+    if !reload_blocked(n) & node[n].stage_current then
+      node[n].load_request := true;
+    else
+      node[n].retry := true;
+    end;
   end;
 end;
 
@@ -289,6 +404,15 @@ begin
   ring_out_ready := false;
 end;
 
+rule "ring_rst_n gives a pulse that only the core side sees"
+  !ring_started & !core_rst_sync
+==>
+begin
+  ring_started := true;
+  core_side_only := true;
+  ring_rst_n_low := true;
+end;
+
 rule "ring_rst_n rises"
   ring_rst_n_low
 ==>
@@ -296,6 +420,7 @@ begin
   ring_rst_n_low := false;
 end;
 
+-- a copy requested before the rise is dropped
 rule "ring_hold rises"
   ring_started & !hold_rose
 ==>
@@ -303,7 +428,18 @@ begin
   assert !core_rst_sync "ring_hold rises during core_rst_sync";
   ring_hold := true;
   hold_rose := true;
-  for n: node_t do node[n].ring_landing := true; end;
+  for n: node_t do
+    node[n].ring_landing := true;
+    busy_clears(n);
+    if node[n].load_request then
+      node[n].load_request := false;
+      if node[n].core_state = core_reload_pending then
+        node[n].retry := true;
+      else
+        drop_commit(n);
+      end;
+    end;
+  end;
 end;
 
 rule "ring_hold falls"
@@ -317,13 +453,29 @@ begin
   end;
 end;
 
+-- The count of ring_landing runs from the fall of ring_hold and covers the
+-- ring-side reset at the fifth ring_clk edge after the fall of ring_rst_n at
+-- the fastest core_clk, so it runs out only where no ring-side reset is to
+-- come. Where one comes, ring_live seen low clears it first.
+ruleset n: node_t do
+  rule "ring_landing runs out"
+    LANDING_BOUNDED & node[n].ring_landing & !ring_hold
+    & (core_side_only | node[n].ring_reset_done)
+  ==>
+  begin
+    node[n].ring_landing := false;
+  end;
+end;
+
 -- The ring side is reset at the fourth ring_clk edge after the fall at the
 -- port and the fifth in a channel, well after ring_hold rises and after the
 -- copy of any commit that passed the node before its reset.
 ruleset n: node_t do
   rule "ring reset lands"
-    hold_rose & !node[n].ring_reset_done & !node[n].ring_in_reset
-    & !node[n].commit_crossing
+    hold_rose & !core_side_only
+    & !node[n].ring_reset_done & !node[n].ring_in_reset
+    & !node[n].commit_crossing & !node[n].commit_wait & !node[n].load_request
+    & node[n].stage_value = node[n].ring_value
     & (n = 0 | node[n = 0 ? 0 : n - 1].ring_reset_done | node[n = 0 ? 0 : n - 1].ring_in_reset)
   ==>
   begin
@@ -339,6 +491,7 @@ ruleset n: node_t do
   begin
     node[n].live_sync := false;
     if !ring_hold then node[n].ring_landing := false; end;
+    busy_clears(n);
   end;
 
   -- ring_live stays low for at least two ring cycles, and ring_hold falls
@@ -371,13 +524,15 @@ end;
 rule "rewrite committed everywhere"
   host_step = host_recommitted & commit_word.position = NODES & core_resets = 1
   & forall n: node_t do
-      node[n].core_state = core_running & !node[n].commit_crossing & node[n].live_sync
+      node[n].core_state = core_running & !node[n].commit_crossing
+      & !node[n].commit_wait & !node[n].load_request & node[n].live_sync
     end
 ==>
 begin
   for n: node_t do
     assert node[n].ring_value = REWRITTEN_VALUE "rewrite lost in a ring side";
-    assert node[n].core_value = REWRITTEN_VALUE "rewrite not in a core side";
+    assert node[n].core_value = REWRITTEN_VALUE | (core_side_only & node[n].rewrite_dropped)
+      "rewrite not in a core side";
   end;
 end;
 
