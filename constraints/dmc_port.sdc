@@ -40,9 +40,10 @@ set ring [at_mean_arrival ring_clk]
 # latest host input to these pins 680.8 ps after this partition's mean clock
 # arrival at SS in flat timing, so 690 ps. The least delay stays at the top's
 # 0 ps: the earliest input comes 22.7 ps after the mean at FF, and its hold is
-# repaired here alone. The output budget keeps 30 ps for the top's buffer.
+# repaired here alone. The output budget keeps 55 ps for the top's port
+# buffer and wire, where 30 ps left the host outputs short in flat timing.
 set host_input_budget 690
-set host_output_budget 670
+set host_output_budget 695
 set host_in [get_ports {host*_req_valid host*_req[*] host*_wdata_valid host*_wdata[*]}]
 set host_out [get_ports {host*_ready host*_req_credit host*_rsp_valid host*_rsp_tag[*] host*_rsp_beat[*] host*_rsp_data[*]}]
 set_input_delay {*}$core -max $host_input_budget $host_in

@@ -10,7 +10,7 @@ gds = "build/pnr/dmc_port/final.gds"
 [[timing.port]]
 name = "host*"
 input_ns = [0.0, 0.69]
-output_ns = [0.0, 0.67]
+output_ns = [0.0, 0.695]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

@@ -61,24 +61,6 @@ foreach line [split $slews "\n"] {
   }
 }
 
-# partition clock pins moved to the top's reference
-# A level may name partition clock pins in eco_clock_delays, each with the
-# cell that goes before it. The cell goes in after every repair, so no hold
-# or setup pass of the level reacts to it.
-if {[info exists eco_clock_delays]} {
-  foreach {name pin_name cell} $eco_clock_delays {
-    set old_net [[[$block findInst $name] findITerm $pin_name] getNet]
-    set x [iterm_position $name $pin_name x]
-    set y [iterm_position $name $pin_name y]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$pin_name] \
-      -location [list $x [expr {$y - 1.0}]] -buffer_name ${name}_eco_clock_delay -net_name ${name}_eco_clock_delay
-    set new_net [[[$block findInst $name] findITerm $pin_name] getNet]
-    $new_net setSigType CLOCK
-    lappend changed $old_net $new_net
-    puts "eco: $cell before $name/$pin_name"
-  }
-}
-
 # hold cells off the output paths that the level names
 # The level's hold pass reads the port budgets from a reference register
 # chosen over all corners at once, which sign-off, one corner at a time, does

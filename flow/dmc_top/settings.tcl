@@ -107,20 +107,12 @@ set case_held_slew_margin 30
 # padded them a second time, and cost the host outputs its delay in setup.
 set clock_pin_windows {u_ch0 core_clk u_ch1 core_clk u_ch2 core_clk u_ch3 core_clk u_port ring_clk}
 set partition_clock_delay_cell BUFx4_ASAP7_75t_L
-# The tree balances the top's registers against the port's mean arrival as its
-# view gives it, but with the derates of flat timing that mean came 40 ps
-# ahead of the top's reference at SS: the latest host input reached the port's
-# pins 698.3 ps after it (budget 690) and the earliest 31.8 ps after it at FF
-# (at least 0). One BUFx4 before the pin, put in by the ECO stage after every
-# repair, moves the mean back by about 33 ps at SS and 23 ps at FF.
-set eco_clock_delays {u_port core_clk BUFx4_ASAP7_75t_L}
 # The route stage's hold pass put up to three delay cells on a host output
 # (HB2, HB1 as the port buffer, HB2: 148 ps at SS), where sign-off read a
 # host output with its port buffer alone 74.9 ps clear of hold at FF. Only
-# the cells on the way from the port partition's pins come out. Flat timing
-# then read the host outputs 1.2 ps short after the clock pin's BUFx4 (a
-# BUFx2 of the hold pass as port buffer, 28.6 ps at SS), so their port
-# buffers become the SLVT BUFx4f.
+# the cells on the way from the port partition's pins come out, and the port
+# buffers become the SLVT BUFx4f (a BUFx2 of the hold pass took 28.6 ps at
+# SS).
 set eco_output_buffer BUFx4f_ASAP7_75t_SL
 set eco_unpadded_outputs {host*_ready host*_rsp_valid host*_rsp_tag[*] host*_rsp_beat[*] host*_rsp_data[*] host*_req_credit}
 
