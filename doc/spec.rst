@@ -1761,10 +1761,10 @@ uncertainty, at 1.0 ns and, for reference, at release 1.2's 1.176 ns.
    * - ``dmc_port``
      - ``host*`` outputs
      - ``core_clk``
-     - 670
+     - 695 (670 up to the first run of release 2.0)
      - 0
-     - 295
-     - 471
+     - 270
+     - 446
    * - ``dmc_port``
      - ``xb*``, ``core_rst``, ``ring_hold``
      - ``core_clk``
@@ -1834,9 +1834,14 @@ reached the pins of the four copies 469.1 to 483.8 ps after the mean. At
 with setup and uncertainty.
 
 The host output budget of the port partition is the top's 640 ps plus
-about 30 ps for the gate and buffer on ``hostN_ready``. It leaves 295 ps
-at 1.0 ns, which the trial's routed port misses by 7.5 ps on its response
-data registers.
+55 ps for the top's port buffer and wire and the gate on ``hostN_ready``.
+It leaves 270 ps at 1.0 ns. With 30 ps for the top, as first planned, the
+routed port met its budget, but across the levels the host outputs came
+18.0 ps short in a clean build, where the top's tree put the port's clock
+pin late against the top's reference (``runs/signoff-grade-2.rst``). The
+extra 25 ps widens the window that the host inputs and outputs share
+across the levels, so that neither depends on where the tree puts the
+pin within about 10 ps.
 
 The host input budget of the port partition is the top's own path from
 its host pins to the port's pins: the top's 640 ps, its west port buffer
