@@ -61,12 +61,14 @@ foreach line [split $slews "\n"] {
   }
 }
 
-# hold cells off the output paths that the level names
+# hold cells off the input and output paths that the level names
 # The level's hold pass reads the port budgets from a reference register
 # chosen over all corners at once, which sign-off, one corner at a time, does
-# not share. It can pad outputs that sign-off finds far from a hold miss. On
-# each named output, the cells named hold* between the port and the
-# partition pin come out, and the port buffer becomes eco_output_buffer.
+# not share. It can pad ports that sign-off finds far from a hold miss. On
+# each named input and output, the cells named hold* between the port and
+# the partition pins come out. An input's port buffer that the pass made a
+# delay cell is put back to the level's input buffer, and an output's port
+# buffer becomes eco_output_buffer.
 # the cells between a net and the partition pins that drive it through
 # combinational cells alone, up to depth steps back
 proc partition_path_insts {net depth} {
@@ -107,6 +109,66 @@ proc output_path_insts {port_name} {
     }
   }
   return [lsort -unique $insts]
+}
+
+# the cells between an input port and the partition pins that it reaches
+# through buffers alone
+proc input_path_insts {port_name} {
+  set block [ord::get_db_block]
+  set insts {}
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [llength [$inst getITerms]] > 4} {
+        continue
+      }
+      lappend insts $inst
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $insts
+}
+
+if {[info exists eco_unpadded_inputs]} {
+  set hold_names {}
+  set resized 0
+  set buffer_master [[ord::get_db] findMaster $input_port_buffer]
+  set unpadded_ports [get_ports $eco_unpadded_inputs]
+  foreach port $unpadded_ports {
+    foreach inst [input_path_insts [get_full_name $port]] {
+      if {[string match hold* [$inst getName]]} {
+        lappend hold_names [$inst getName]
+      } elseif {[string match port_input_buffer* [$inst getName]] && [string match HB* [[$inst getMaster] getName]]} {
+        $inst swapMaster $buffer_master
+        incr resized
+      }
+    }
+  }
+  if {[llength $hold_names]} {
+    remove_buffers {*}[get_cells $hold_names]
+  }
+  foreach port $unpadded_ports {
+    lappend changed [[$block findBTerm [get_full_name $port]] getNet]
+    foreach inst [input_path_insts [get_full_name $port]] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend changed [$iterm getNet]
+        }
+      }
+    }
+  }
+  set changed [lsort -unique $changed]
+  puts "eco: [llength $hold_names] hold cells taken off and $resized port buffers made $input_port_buffer on [llength $unpadded_ports] inputs"
 }
 
 if {[info exists eco_unpadded_outputs]} {

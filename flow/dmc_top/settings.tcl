@@ -114,6 +114,10 @@ set partition_clock_delay_cell BUFx4_ASAP7_75t_L
 # buffers become the SLVT BUFx4f (a BUFx2 of the hold pass took 28.6 ps at
 # SS).
 set eco_output_buffer BUFx4f_ASAP7_75t_SL
+# In one build the same pass made 33 host input port buffers delay cells,
+# and the latest host input came 704.8 ps after the port's mean against its
+# budget of 690; the port repairs their hold itself.
+set eco_unpadded_inputs {host*_req_valid host*_req[*] host*_wdata_valid host*_wdata[*]}
 set eco_unpadded_outputs {host*_ready host*_rsp_valid host*_rsp_tag[*] host*_rsp_beat[*] host*_rsp_data[*] host*_req_credit}
 
 # repair after the tree, in ps
