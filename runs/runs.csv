@@ -106,3 +106,6 @@ grade-1-trial-12,dmc_top,final,9762,607.392 x 106.920,78.1,3.2,0.0,8.1,,0,grade-
 signoff-grade-1,dmc_channel,sign-off,19066,95.904 x 88.560,52.75,69.8,0.0,10.5,,0 (sampled windows),signoff-grade-1.rst
 signoff-grade-1,dmc_port,sign-off,39604,174.096 x 88.560,50.35,22.5,0.0,10.1,,0 (sampled windows),signoff-grade-1.rst
 signoff-grade-1,dmc_top,sign-off,11043,607.392 x 106.920,78.2,8.5,0.0,8.5,,0 (sampled windows),signoff-grade-1.rst
+signoff-grade-2,dmc_channel,sign-off,19385,96.768 x 88.560,53.19,105.8,0.0,10.7,,0 (sampled windows),signoff-grade-2.rst
+signoff-grade-2,dmc_port,sign-off,40197,174.528 x 88.560,50.50,22.4,0.0,10.0,,0 (sampled windows),signoff-grade-2.rst
+signoff-grade-2,dmc_top,sign-off,8521,611.280 x 106.920,78.0,9.6,0.0,9.9,,0 (sampled windows),signoff-grade-2.rst
