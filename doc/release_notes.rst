@@ -6,11 +6,11 @@ Release 2.0
 
 Release 2.0 is the 1 GHz grade of the strip: ``core_clk`` at 1.000 ns in
 ``func``, the DRAM clock at 250 MHz, every other target as in release 1.2.
-It is not released yet. One ``make signoff SIGNOFF_RECORD=1`` from a clean
-checkout of ``0f5ba60`` gave SIGNOFF PASS at every level and passed every
-project check but the credits run (``runs/signoff-grade-1.rst``); the run
-with the release bars, the hand-off and a second DRC draw are still to
-come.
+It is not released yet. One ``make signoff SIGNOFF_RECORD=1`` on a
+clone of ``88cfc7a`` gave SIGNOFF PASS at every level and passed
+every project check (``runs/signoff-grade-2.rst``).
+The run with the release bars, the hand-off and a second DRC draw are
+still to come.
 
 Changes against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -20,22 +20,40 @@ Changes against release 1.2
 - The host ingress's write-data queue writes its free slot in every cycle
   and keeps it only on a push, so the host's ``wdata_valid`` reaches no
   clock gate. At 1.0 ns that path failed by 96.8 ps (``runs/grade-1.rst``).
+- A read is outstanding from the second edge after its RD, so a stray beat
+  sampled at the edge after the RD is dropped instead of being taken as the
+  read's beat 0. RL must be at least 1.
+- No register takes the asynchronously set ``ring_rst_early``. The ring
+  input, ready and return registers are cleared from registered forms of
+  the ring reset, and ``ring_out_valid`` is gated like ``ring_out_ready``,
+  so no word in flight comes out after a ring reset of any width.
+- Each ring node samples its ring-side registers into a core-side stage a
+  fixed number of core edges after every ring edge, and the reload after a
+  core reset copies that stage, as a commit does. A ring write that reaches
+  a node around the reload is copied whole or not at all.
+- ``ring_landing`` ends after 63 core cycles, so a ring reset pulse that
+  only the core side's synchronizer sees no longer keeps the next reload,
+  recovery and ``hostN_ready`` waiting.
 - Budgets: link, reset and ring-hold pins of both partitions 595 ps (700),
-  the port's host inputs 690 ps (720), taken from the top's own path.
-- The host inputs' hold is repaired in the port partition alone: the top
-  no longer delays the port's clock pin, and its ``shift`` hold pass keeps
-  off func paths with less than 150 ps of setup. One HB2 at each host
-  write-data pin pads the 16 entries behind it at once.
+  the port's host inputs 690 ps (720) and host outputs 695 ps (670).
+- The host inputs' hold is repaired in the port partition alone, and the
+  top's ECO stage takes the route stage's hold cells off the host outputs.
 - The host must program the timing registers and ``T_INIT`` for 250 MHz
   before the first commit of ``CTRL.init`` (``doc/interface.rst``, Timing
-  parameters; values in ``doc/integration.rst``).
+  parameters; values in ``doc/integration.rst``), and the interface's
+  validity rules now bound tREFI from below and require RL of at least 1.
 
 Known misses
 ~~~~~~~~~~~~
 
-- The credits run of the bench at 1.0 ns fails on ``u_ch3`` with one credit
-  of each kind still in flight when the bench counts (``signoff/pending``).
-- Setup across the levels is +0.3 ps in flat timing and +8.5 ps at the top.
+- Setup at the top is +9.6 ps, and where the top's tree puts the
+  port's clock pin differs between builds of one commit by about 20 ps,
+  which the host paths' margins only just absorb.
+- A ring reset pulse that only the core side's synchronizer sees leaves
+  ``ring_out_ready`` high, and a commit that reaches a node in the 63
+  cycles of ``ring_landing`` after it is dropped without a sign to the
+  host (``doc/protocol_models.rst``). The interface's rule that both
+  domains see every pulse leaves this case out.
 
 Release 1.2
 -----------
